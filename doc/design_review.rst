@@ -1,0 +1,129 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by reviewers who had no part in it. Each row is a fault that they showed with a failing case, the fix taken into the specification, and the bench run or flow run that covers it. Bench runs are named by their plusargs (``test=workload`` and so on). The second table holds the cases of a later review of the same plan.
+
+.. list-table:: First review
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - In the fifth pass at 18 units nine units are gated while their hold registers still hold pass 4 results, and after a pair's last pass every unit is gated, so the last results never drain and the update never ends.
+     - serious
+     - The hold chain has its own clock gate, open while any result remains.
+     - ``test=workload`` checks the last pair of the run in the offset table; ``test=update`` checks the set after a full update.
+   * - R2
+     - With one window register per search row a row change needs two fresh words, so a row takes 68 cycles and a pair 5,440, over the 5,400 goal.
+     - serious
+     - A shadow window per search row, filled during the previous row. ``pair_cycles`` is the steady-state interval between offset-table writes from the fourth pair on.
+     - ``test=workload`` prints ``pair_cycles``, held to the goal by sign-off.
+   * - R3
+     - A virus that writes and reads every strip SRAM in every cycle cannot occur in function.
+     - serious
+     - The virus window is an interval in which capture streams a half at one beat a cycle while all units compute passes 1 to 4 and the estimator works.
+     - ``test=virus``, with the SRAM accesses per cycle in its run record.
+   * - R4
+     - At 18 units a fifth pass of two rows would score ``dy = +5`` from row 24, which is never written, and that score could win.
+     - minor
+     - Only the first nine units work in the fifth pass, the others are gated and their reads suppressed, so 81 scores are made.
+     - ``test=corr``, a pair with true offset ``dy = +4``.
+   * - R5
+     - No unit summed the reference, and one register would be overwritten by the next pair while the last pass drains.
+     - minor
+     - The reader sums the reference in the first pass and keeps the sums with the pair.
+     - ``test=corr``, back-to-back pairs with different references.
+   * - R6
+     - The measured offsets are residuals after the corrections sent, so fitting them alone settles at half the drift or oscillates in closed loop.
+     - serious
+     - The estimator adds the correction back and fits ``M = I + A``.
+     - ``test=closed`` and the model's closed-loop test.
+   * - R7
+     - A peak finder that keeps only the running best loses the upper neighbor of a later best.
+     - serious
+     - The previous and current rows of scores are kept, with results drained row by row.
+     - ``test=corr``, a secondary peak earlier in raster order.
+   * - R8
+     - A set stalled by ``dfl_ready`` across an estimator update could mix two matrices, and the end of an update was not tied to its last pair.
+     - serious
+     - A set copies the terms at its start, an update that ends during a set sets ``OVERRUN`` and its set follows, and the update-start flag travels with its strips.
+     - ``test=stalls``.
+   * - R9
+     - A reset of one domain cleared a bridge bundle while the other side still held the handshake, giving OKAY with zero data or a zeroed write.
+     - serious
+     - See the second table, case 1, which replaced this fix.
+     - ``test=resets``, each reset in each cycle of a read and a write.
+   * - R10
+     - MBIST started while the pipeline ran would drop beats and break the SRAM rule of no access around an ``A_BIST_EN`` change.
+     - serious
+     - MBIST starts only when idle with capture stopped, and the enables are low around each change.
+     - ``test=mbist`` and the wrappers' assertions.
+   * - R11
+     - Choosing ``LAG_UNITS`` nearest 32,000 cells could pick 9 units, which take 9,360 cycles a pair.
+     - reported serious
+     - No change. The requirements accept 9 to 27 units.
+     - First synthesis run record.
+   * - R12
+     - The cell ceiling of 64,000 lets synthesis hold up to 96,000 cells.
+     - reported serious
+     - No change. The ceiling guards against a runaway netlist, and the size is held by the sizing rule.
+     - First synthesis run record.
+   * - R13
+     - The lag array does not fit the center column at 70% with other units beside it.
+     - serious
+     - The column holds only the lag array and its windows, and the first placement reports each region's density.
+     - First placement run record.
+   * - R14
+     - The first outline gives 48% utilization, not 53%.
+     - serious
+     - Utilization is defined precisely and the outline derived from it.
+     - The floorplan check in CI.
+   * - R15
+     - VDD and VSS taps centered on the same points short, and a 50 um tap can miss every stripe of its net.
+     - minor
+     - The taps of a site lie side by side, and the TopMetal1 pitch puts two stripes of each net under each tap.
+     - The floorplan check in CI and the IR run.
+
+.. list-table:: Second review
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A fabric reset just before a core edge cleared core-side bridge flops and the request bundle asynchronously, which could leave the core's handshake in a state with no exit or run a write at a wrong address.
+     - serious
+     - Each domain sees the other's reset only through its own two-flop synchronizer, for assertion and release. No flop is cleared by the other domain's reset, and bundles are captured locally after their control is stable.
+     - ``test=resets`` and the crossing check of sign-off.
+   * - 2
+     - A core reset alone zeroes the stored matrix while the sequencer keeps its corrections, so the next set removes them and offsets can leave the search range.
+     - serious
+     - Terms, ``P`` and the applied matrix are readable and loadable. After a core reset capture stays stopped until a correction set has been sent.
+     - ``test=resets``.
+   * - 3
+     - A re-run over an unchanged table added back the matrix of the set sent after the update, not the one in force when its frames were taken.
+     - serious
+     - The applied matrix is latched at each update's first beat and kept with that update's table as the base matrix (``B11`` to ``B22``).
+     - ``test=replay`` and ``test=closed``.
+   * - 4
+     - A core reset during a beam-table read can corrupt an SRAM word, and software would keep the table.
+     - serious
+     - Both tables are undefined after a core reset, and software reloads the beam table before capture or a set.
+     - Specification rule, exercised in ``test=resets``.
+   * - 5
+     - A core reset mid-update left a pair waiting in a half that never fills, or dropped the set that the upstream waits for.
+     - serious
+     - After a core reset capture discards beats until an update start, and the upstream starts a new update without waiting.
+     - ``test=resets`` and ``test=tags``.
+   * - 6
+     - Nothing kept the pipeline and AHB off the SRAMs while MBIST ran, so capture enabled mid-test lost beats and table writes were lost with OKAY.
+     - serious
+     - While MBIST runs ``pix_ready`` is low, and table accesses, capture enable and the commands end with ERROR.
+     - ``test=mbist``.

@@ -1,0 +1,243 @@
+Chautauqua-BPT specification
+============================
+
+Chautauqua-BPT tracks the pitch, rotation and magnification of the 91-beam array of a scanning electron microscope. Neighboring beamlet fields overlap at their hexagon edges. For each of the 240 neighbor pairs, the upstream detection processor sends the overlap strip of the reference beam and the strip of its neighbor. The block finds the offset between the two strips to a fraction of a pixel, fits the 2x2 placement matrix of the array by recursive least squares, and sends a correction for each beam to the deflection sequencer.
+
+The block is one flat IHP SG13G2 macro, top module ``bpt``, with 14 single-port SRAMs. It runs on two clocks. The core clock ``core_clk`` (137 MHz) carries the whole pipeline. The fabric clock ``fab_clk`` (75 MHz, asynchronous) carries only the AHB-Lite slave and one half of its bridge. The ports and registers are given in the interface description, which you need alongside this page.
+
+Data flow
+---------
+
+An update is 240 pairs. Each pair is two strips, the reference strip first and then the search strip. A strip is 72 x 24 pixels of 8 bits, sent row by row in 9 beats of 8 pixels, so a strip is 216 beats. Beat ``b`` of a strip holds row ``b / 9`` and pixels ``8 (b mod 9)`` to ``8 (b mod 9) + 7`` of that row, lowest x in ``pix_data[7:0]``.
+
+.. list-table:: Pipeline units
+   :header-rows: 1
+
+   * - Unit
+     - Work
+   * - ``strip_capture``
+     - Accepts beats, checks tags, writes each pair into a slot of the capture half of the strip buffer
+   * - ``strip_buffer``
+     - Twelve 256x64 SRAMs in two halves of three pair slots, a reference and a search SRAM in each slot
+   * - ``strip_reader``
+     - Reads one pair pass by pass, broadcasts the reference pixel, shifts the search windows, sums the reference
+   * - ``lag_array``
+     - ``LAG_UNITS`` lag units, each accumulating three sums for one offset, and the result hold chain
+   * - ``normalizer``
+     - Computes the correlation score of each offset
+   * - ``peak_finder``
+     - Finds the best score, fits a parabola on each axis and writes the pair's entry to the offset table
+   * - ``estimator``
+     - Fits the four terms of the placement matrix by recursive least squares with forgetting
+   * - ``deflection_out``
+     - Sends a correction set of 91 beams after each update
+   * - ``ahb_slave``, ``cdc_bridge``, ``reg_file``
+     - Configuration, status and both table windows
+   * - ``mbist``
+     - March C- test of all 14 SRAMs over their BIST ports
+
+Strip capture and buffer
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A beat transfers on a rising edge of ``core_clk`` with ``pix_valid`` and ``pix_ready`` both high. Beat ``b`` of a strip is written at word address ``b`` (0 to 215) of its SRAM. The first strip of a pair goes to the reference SRAM of the slot and the second to the search SRAM.
+
+Capture fills the three slots of one half, pair by pair, and then the other half. The halves are used in turn, starting with half 0 after reset. A half is full once the last beat of its third pair is written. Capture then moves to the other half, and ``pix_ready`` is low while that half is still full, that is, until the reader has finished its last pass there. An update of 240 pairs is exactly 80 halves.
+
+``pix_tag`` names the pair, not the beam that took the strip. Both strips of a pair carry the reference beam (bits 14:8, 0 to 90) and the reference edge (bits 7:5, 0 to 5). Bits 4:0 give the row (0 to 23). Bit 15 marks the first pair of an update and is set on every beat of both of its strips. Capture counts the pairs of an update from 0, and starts again from 0 at each pair that has bit 15 set. The pair index wraps from 239 to 0.
+
+Capture records a tag error for the pair when a beat's row field differs from its row, when its beam, edge or bit 15 differs from the first beat of the pair or when a pair gets index 0 without bit 15. A pair with a tag error is still processed and written to the offset table with its tag error flag set, and it does not update the estimator. Each such pair sets ``STATUS.TAG_ERROR`` and adds one to ``TAG_ERRORS``.
+
+Capture is in seek after a core reset and whenever ``CTRL.CAPTURE_EN`` rises. In seek it accepts and discards beats until a beat with bit 15 set and row 0 arrives, which starts pair 0 of a new update in the next free slot. So you can recover from lost beats by clearing and setting ``CAPTURE_EN``, and after a core reset the upstream must start a new update without waiting for the correction set of the interrupted one.
+
+Correlation
+~~~~~~~~~~~
+
+The reference ``R`` is the central 64 x 16 pixels of the reference strip, strip pixels ``(4 + x, 4 + y)`` for ``x`` 0 to 63 and ``y`` 0 to 15. For each offset ``(dx, dy)``, both from -4 to 4, lag unit sums run over the 1,024 reference pixels with the search pixel ``S(4 + x + dx, 4 + y + dy)`` of the search strip:
+
+.. list-table:: Sums
+   :header-rows: 1
+
+   * - Sum
+     - Definition
+     - Width
+   * - ``C``
+     - sum of R times S
+     - 26 bits
+   * - ``SS``
+     - sum of S
+     - 18 bits
+   * - ``SQ``
+     - sum of S squared
+     - 26 bits
+   * - ``SR``
+     - sum of R, once per pair
+     - 18 bits
+   * - ``SRR``
+     - sum of R squared, once per pair
+     - 26 bits
+
+One pass of the array covers ``LAG_UNITS / 9`` search rows of nine offsets. Pass ``p`` covers ``dy = -4 + p (LAG_UNITS / 9) + j`` for row ``j`` of the array. A row whose ``dy`` is above 4 does not exist. Its units are gated and their reads suppressed, so exactly 81 results are made for every pair. ``LAG_UNITS`` is 9, 18 or 27, which gives 9, 5 or 3 passes.
+
+A pass reads the reference once, one pixel a cycle, row by row. Each search row has a 16-pixel window register that shifts one pixel a cycle, and a shadow window that is filled during the previous row, so a row change costs one cycle and a pass takes 16 x 65 = 1,040 cycles. Unit ``(dx, dy)`` takes window tap ``dx + 4``. The reader sums ``SR`` and ``SRR`` during the first pass and keeps both with the pair until its last score is made.
+
+Every unit has a hold register for its three sums. When a pass ends, the units load their hold registers, and the hold registers drain as a shift chain into the normalizer, one result every 32 cycles, in the order of ``dy`` and then ``dx``, both ascending. The chain has its own clock gate, open while any result remains, so it drains while the next pass runs and after the last pass of a pair.
+
+With 18 units a pair takes five passes. The steady-state interval between offset-table writes is at most 5,400 cycles, and about 5,200 are planned. A full update takes about 1.25 M cycles (9.1 ms).
+
+Score
+~~~~~
+
+With ``N = 1024``, the normalizer forms, exactly and in integers,
+
+* ``num = N C - SR SS``
+* ``vs = N SQ - SS SS``
+* ``vr = N SRR - SR SR``
+
+The score is 0 when ``num <= 0``, ``vs = 0`` or ``vr = 0``. Otherwise it is ``floor(65536 num^2 / (vr vs))``, saturated at 65,535. It is the square of the normalized correlation coefficient, as an unsigned fraction of 65,536. Because ``num^2 <= vr vs`` holds exactly, the saturation acts only at a perfect match. Each score carries a zero-variance bit, set when ``vs = 0`` or ``vr = 0``.
+
+The normalizer is sequential and finishes one offset every 32 cycles or faster.
+
+Peak and sub-pixel fit
+~~~~~~~~~~~~~~~~~~~~~~
+
+The scores arrive row by row. The best offset ``(bx, by)`` is the first one, in arrival order, whose score is strictly greater than every score before it. The peak finder keeps the previous and the current row of scores, so the four neighbors of the best score are at hand for the fit. For the x axis, with ``l``, ``c`` and ``r`` the scores at ``bx - 1``, ``bx`` and ``bx + 1`` in row ``by``:
+
+* If ``bx`` is -4 or 4, the fraction ``fx`` is 0 and the pair is flagged as an edge peak.
+* Otherwise, with ``d = 2c - l - r``, ``fx = 0`` when ``d = 0``, and else ``fx = trunc(128 (r - l) / d)``, rounded toward zero. ``|fx| <= 128``.
+
+The y axis is the same with the scores at ``by - 1`` and ``by + 1`` in column ``bx``. The offset on each axis is ``256 b + f``, a signed 16-bit value in units of 1/256 pixel.
+
+The pair is flagged low when the best score is below ``THRESHOLD``, and zero-variance when the best offset's zero-variance bit is set. The entry of the pair goes to the offset table at the pair's index, as the interface description gives it. A pair with any flag set does not update the estimator.
+
+Estimator
+~~~~~~~~~
+
+The estimator fits ``T = A p``, where ``M = I + A`` is the placement matrix of the array and ``p`` is the nominal pitch in pixels (``PITCH``). For a pair on edge ``e``, the regressor is the unit vector ``u`` at 60e degrees, in signed Q2.14:
+
+.. list-table:: Regressor
+   :header-rows: 1
+
+   * - Edge
+     - ``u1``
+     - ``u2``
+   * - 0
+     - 16384
+     - 0
+   * - 1
+     - 8192
+     - 14189
+   * - 2
+     - -8192
+     - 14189
+   * - 3
+     - -16384
+     - 0
+   * - 4
+     - -8192
+     - -14189
+   * - 5
+     - 8192
+     - -14189
+
+The measured offset is what remains after the correction that was in force when the frames were taken. The estimator therefore adds that correction back. At the first beat of each update, capture latches the applied matrix ``S`` (the terms copied at the start of the last correction set) as the update's base matrix ``B``, which travels with the update and is kept with its offset table for re-runs.
+
+The terms ``t11, t12, t21, t22`` and the base terms are signed 32-bit values in units of 2^-16 pixel. ``P`` is symmetric, held as ``p11, p12, p22``, signed 32-bit in units of 2^-24. ``FORGET`` is the forgetting factor ``lambda`` in unsigned Q1.15. All products are exact. ``>>`` is an arithmetic shift (toward minus infinity), and ``/`` divides magnitudes and applies the sign (toward zero). For a pair with offsets ``ox, oy``, in this order:
+
+#. ``yx = (ox << 8) + ((b11 u1 + b12 u2) >> 14)`` and ``yy = (oy << 8) + ((b21 u1 + b22 u2) >> 14)``
+#. ``g1 = (p11 u1 + p12 u2) >> 14`` and ``g2 = (p12 u1 + p22 u2) >> 14``
+#. ``s = (lambda << 9) + ((u1 g1 + u2 g2) >> 14)``. If ``s <= 0`` the pair is skipped and ``STATUS.EST_FAULT`` is set.
+#. ``k1 = (g1 << 24) / s`` and ``k2 = (g2 << 24) / s``
+#. ``ex = yx - ((t11 u1 + t12 u2) >> 14)`` and ``ey = yy - ((t21 u1 + t22 u2) >> 14)``
+#. ``t11 += (k1 ex) >> 24``, ``t12 += (k2 ex) >> 24``, ``t21 += (k1 ey) >> 24``, ``t22 += (k2 ey) >> 24``
+#. ``p11 = ((p11 - ((k1 g1) >> 24)) << 15) / lambda``, ``p12 = ((p12 - ((k1 g2) >> 24)) << 15) / lambda``, ``p22 = ((p22 - ((k2 g2) >> 24)) << 15) / lambda``
+
+Every result that is stored is saturated to its signed 32-bit range. Step 7 uses the values of ``p11``, ``p12`` and ``p22`` from before the step.
+
+When an update ends (its pair 239 has passed the estimator) and when a re-run ends, the estimator computes
+
+* ``MAG_DELTA = ((t11 + t22) << 11) / PITCH``, so that magnification is ``1 + MAG_DELTA / 2^24``
+* ``ROTATION = ((t21 - t12) << 11) / PITCH``, in units of 2^-24 radian
+* ``PITCH_EST = PITCH + ((PITCH MAG_DELTA) >> 24)``, in the Q12.4 pixel format of ``PITCH``
+
+The estimator is sequential, with one multiplier of at most 18 x 18 bits a cycle (wider products take several cycles) and one divider. It finishes a pair in fewer than 1,000 cycles.
+
+``COMMAND.EST_CLEAR`` sets the terms to 0, ``p11`` and ``p22`` to ``P_INIT`` and ``p12`` to 0. ``COMMAND.RERUN`` runs the estimator, from its present state, over entries 0 to 239 of the offset table in order, with the base matrix of the update that wrote the table, skipping entries with any flag set.
+
+Correction set
+~~~~~~~~~~~~~~
+
+A correction set starts at the end of each update and on ``COMMAND.SEND_SET``. It first copies the terms into the applied matrix ``S``, so that one set of 91 beams uses one matrix. For beam ``b`` from 0 to 90 it reads beam-table words ``2b`` (nominal position ``nx`` in bits 15:0, ``ny`` in bits 31:16, signed Q4.12 in units of the pitch) and ``2b + 1`` (trim ``tx`` in bits 15:0, ``ty`` in bits 31:16, signed, in 1/256 pixel), and sends
+
+* ``cx = ((s11 nx + s12 ny) >> 20) + tx``
+* ``cy = ((s21 nx + s22 ny) >> 20) + ty``
+
+each saturated to signed 16 bits, on ``dfl_data`` as the interface description gives. The sequencer moves each beam by minus its correction. If an update ends while a set is still being sent, ``STATUS.OVERRUN`` is set and a new set with the newest terms follows as soon as the first ends.
+
+Memories
+--------
+
+.. list-table:: SRAMs
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Count
+     - Use
+   * - Strip buffer
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 12
+     - Halves 0 and 1, pair slots 0 to 2, a reference and a search SRAM in each slot
+   * - Offset table
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 1
+     - One 64-bit entry for each of the 240 pairs
+   * - Beam table
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 1
+     - Nominal position and trim of each of the 91 beams
+
+Every SRAM is behind a wrapper (``sram_256x64``, ``sram_256x32``) that ties ``A_DLY`` high and registers ``A_DOUT`` in a flop bank beside its pins. The read takes 5.3 ns from ``A_CLK`` at the slow corner, so no mux or long wire comes before that register. Read data is therefore available two cycles after the address.
+
+The offset table and the beam table are shared between the pipeline and the AHB windows. The pipeline has priority, and an AHB access waits at most one pipeline access. Accesses to one table are serialized in that order, so a read after a write in the same or a later cycle sees the write. The outcomes of collisions on one entry are given in the interface description.
+
+The contents of both tables are undefined after a core reset and after an MBIST run. You must load the beam table again before you enable capture or send a correction set.
+
+MBIST runs a March C- over all 14 SRAMs in parallel through their BIST ports, with solid backgrounds of all zeros and all ones: up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), down (r0). It takes about 2,600 cycles. ``A_MEN`` and ``A_BIST_MEN`` are low for one cycle before and after every change of ``A_BIST_EN``, as the SRAM datasheet requires. Each wrapper compares its read data and keeps its own fail bit. MBIST starts only when the pipeline is idle and capture is stopped (``CTRL.CAPTURE_EN`` clear and no pair in the buffer). Otherwise the start command ends with an ERROR response. While MBIST runs, ``pix_ready`` is low, and table accesses, writes that set ``CTRL.CAPTURE_EN``, and the commands RERUN, SEND_SET and MBIST_START end with an ERROR response.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Functional
+     - Scan shift
+     - Uncertainty, setup and hold
+   * - ``core_clk``
+     - 137 MHz (7.299 ns)
+     - 25 MHz (40 ns)
+     - 220 ps and 50 ps
+   * - ``fab_clk``
+     - 75 MHz (13.333 ns)
+     - 25 MHz (40 ns)
+     - 400 ps and 50 ps
+
+The clocks are asynchronous. Each has an active-low reset, ``core_rst_n`` and ``fab_rst_n``, asserted asynchronously and released through a two-flop reset synchronizer in its own domain. In test mode (``test_mode`` high) the synchronizer is bypassed so that scan controls the reset.
+
+Each reset must be held low for at least 8 cycles of ``fab_clk`` (107 ns) with both clocks running. That clears both reset synchronizers and lets the other domain see the reset through its own synchronizer. The resets may be asserted alone, together or in any order.
+
+A core reset alone clears the whole pipeline, the registers and the estimator. ``pix_ready`` and ``dfl_valid`` are low while the core is in reset and after it until software acts. Capture then stays stopped until a correction set has been sent (``STATUS.RESTORE_NEEDED``), so that the deflection sequencer is never left with a correction that the block has forgotten. To resume, load the beam table, write the terms and the applied matrix from your last readout, write ``SEND_SET``, wait for ``STATUS.SET_ACTIVE`` to clear, and set ``CAPTURE_EN``. An AHB transfer that is pending when the core enters reset ends with an ERROR response, and so does every transfer while the fabric side sees the core in reset. The fabric domain keeps working.
+
+A fabric reset alone clears the AHB slave and the fabric half of the bridge. The core finishes or drops the request in flight without acting on a partial one, and the pipeline keeps working.
+
+The only crossings are in the AHB bridge. The request bundle (word address, write data, direction) is held stable under a four-phase request and acknowledge, the response bundle (read data, error) is held under the acknowledge, and the interrupt is a level. Each control signal crosses through a ``sync_2ff`` synchronizer, and each bundle is captured into the receiving domain only after its synchronized control says that it is stable. The reset of one domain reaches the other only through a two-flop synchronizer in the other domain, for assertion as well as release, and no flop of one domain is cleared directly by the other domain's reset. The side that sees the other in reset abandons the handshake and waits for the other side's control to be low before it starts a new one.
+
+Clock gating is used throughout. Coarse gates stop each lag unit, the strip reader, the normalizer, the estimator, the deflection unit and MBIST when idle, and every register group with a common enable has its own gate. Every gate is an ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with ``scan_en`` on its test enable so that every chain shifts.
+
+The modes are ``func`` (``test_mode`` and ``scan_en`` low) and ``scan_shift`` (both high, both clocks at 25 MHz).
+
+Test
+----
+
+Every flop is a scan flop with reset. There are eight chains of equal length within one flop, stitched by location, from ``scan_in[7:0]`` to ``scan_out[7:0]`` on the south edge. The fabric domain fills one chain segment, which is joined to the core segment of the same chain by one lock-up latch (``sg13g2_dllrq_1``). No chain ends on the first stage of a synchronizer. In the RTL the scan outputs are tied low. The chains are added to the netlist after synthesis.
