@@ -254,7 +254,7 @@ Unlisted addresses below 0x400 read 0 and ignore writes, with OKAY. Fields not l
 
 ``ahb_irq`` is high while ``STATUS.UPDATE_DONE`` and ``IRQ_UPDATE_EN``, or ``TAG_ERROR``, ``OVERRUN`` or ``EST_FAULT`` and ``IRQ_ERROR_EN``, or ``MBIST_DONE`` and ``IRQ_MBIST_EN``, are set. It reaches the port through the fabric's synchronizer, two to three ``fab_clk`` cycles after the core sets it.
 
-A write to ``T11`` to ``P22`` or ``B11`` to ``B22`` while the estimator is working (an update in flight in the estimator, or ``RERUN_ACTIVE``) ends with ERROR and changes nothing. A write to ``S11`` to ``S22`` while ``SET_ACTIVE`` ends with ERROR.
+A write to ``T11`` to ``P22`` or ``B11`` to ``B22`` while the estimator is working (an update in flight in the estimator, or ``RERUN_ACTIVE``) ends with ERROR and changes nothing. A write to ``S11`` to ``S22`` while ``SET_ACTIVE`` ends with ERROR. A write of 0 to ``PITCH`` or ``FORGET`` ends with ERROR and changes nothing, because both are divisors.
 
 The commands act once for each write with the bit set. ``RERUN`` while the estimator is working, ``SEND_SET`` while a set is active, and ``MBIST_START`` while MBIST runs, the pipeline holds a pair or ``CAPTURE_EN`` is set, end with ERROR and do nothing. While MBIST runs, ``RERUN``, ``SEND_SET``, every table access and a write that sets ``CAPTURE_EN`` end with ERROR. ``EST_CLEAR`` while the estimator works ends with ERROR. Several bits in one write act in the order ``EST_CLEAR``, ``RERUN``, ``SEND_SET``, ``MBIST_START``, and the write ends with ERROR if any of them is refused, in which case none acts.
 

@@ -45,9 +45,9 @@ Capture fills the three slots of one half, pair by pair, and then the other half
 
 ``pix_tag`` names the pair, not the beam that took the strip. Both strips of a pair carry the reference beam (bits 14:8, 0 to 90) and the reference edge (bits 7:5, 0 to 5). Bits 4:0 give the row (0 to 23). Bit 15 marks the first pair of an update and is set on every beat of both of its strips. Capture counts the pairs of an update from 0, and starts again from 0 at each pair that has bit 15 set. The pair index wraps from 239 to 0.
 
-Capture records a tag error for the pair when a beat's row field differs from its row, when its beam, edge or bit 15 differs from the first beat of the pair or when a pair gets index 0 without bit 15. A pair with a tag error is still processed and written to the offset table with its tag error flag set, and it does not update the estimator. Each such pair sets ``STATUS.TAG_ERROR`` and adds one to ``TAG_ERRORS``.
+The first beat of a pair decides its beam, edge and bit 15, and so whether it starts an update. Capture records a tag error for the pair when a beat's row field differs from its row, when its beam, edge or bit 15 differs from the first beat of the pair or when a pair gets index 0 without bit 15. A pair with a tag error is still processed and written to the offset table with its tag error flag set, and it does not update the estimator. Each such pair sets ``STATUS.TAG_ERROR`` and adds one to ``TAG_ERRORS``.
 
-Capture is in seek after a core reset and whenever ``CTRL.CAPTURE_EN`` rises. In seek it accepts and discards beats until a beat with bit 15 set and row 0 arrives, which starts pair 0 of a new update in the next free slot. So you can recover from lost beats by clearing and setting ``CAPTURE_EN``, and after a core reset the upstream must start a new update without waiting for the correction set of the interrupted one.
+Capture is in seek after a core reset and whenever ``CTRL.CAPTURE_EN`` rises. In seek it accepts and discards beats until a beat with bit 15 set and row 0 arrives, which starts pair 0 of a new update in the next free slot. While ``CAPTURE_EN`` is clear, capture is in seek and a partly captured pair is dropped. Complete pairs in a half that is not yet full stay in the buffer, and keep ``STATUS.BUSY`` set, until capture fills the half or the core is reset. So you can recover from lost beats by clearing and setting ``CAPTURE_EN``, and after a core reset the upstream must start a new update without waiting for the correction set of the interrupted one.
 
 Correlation
 ~~~~~~~~~~~
@@ -107,7 +107,7 @@ The scores arrive row by row. The best offset ``(bx, by)`` is the first one, in 
 
 The y axis is the same with the scores at ``by - 1`` and ``by + 1`` in column ``bx``. The offset on each axis is ``256 b + f``, a signed 16-bit value in units of 1/256 pixel.
 
-The pair is flagged low when the best score is below ``THRESHOLD``, and zero-variance when the best offset's zero-variance bit is set. The entry of the pair goes to the offset table at the pair's index, as the interface description gives it. A pair with any flag set does not update the estimator.
+When every score is equal, as for a flat reference, the best offset is (-4, -4), so the pair has the edge flag. The pair is flagged low when the best score is below ``THRESHOLD``, and zero-variance when the best offset's zero-variance bit is set. The entry of the pair goes to the offset table at the pair's index, as the interface description gives it. A pair with any flag set does not update the estimator.
 
 Estimator
 ~~~~~~~~~
@@ -151,7 +151,7 @@ The terms ``t11, t12, t21, t22`` and the base terms are signed 32-bit values in 
 #. ``t11 += (k1 ex) >> 24``, ``t12 += (k2 ex) >> 24``, ``t21 += (k1 ey) >> 24``, ``t22 += (k2 ey) >> 24``
 #. ``p11 = ((p11 - ((k1 g1) >> 24)) << 15) / lambda``, ``p12 = ((p12 - ((k1 g2) >> 24)) << 15) / lambda``, ``p22 = ((p22 - ((k2 g2) >> 24)) << 15) / lambda``
 
-Every result that is stored is saturated to its signed 32-bit range. Step 7 uses the values of ``p11``, ``p12`` and ``p22`` from before the step.
+The stored values (the terms, ``P``, ``MAG_DELTA`` and ``ROTATION``) are saturated to their signed 32-bit range, and ``PITCH_EST`` is clamped to 0 to 65,535. Intermediate values are exact. Step 7 uses the values of ``p11``, ``p12`` and ``p22`` from before the step.
 
 When an update ends (its pair 239 has passed the estimator) and when a re-run ends, the estimator computes
 
@@ -161,7 +161,7 @@ When an update ends (its pair 239 has passed the estimator) and when a re-run en
 
 The estimator is sequential, with one multiplier of at most 18 x 18 bits a cycle (wider products take several cycles) and one divider. It finishes a pair in fewer than 1,000 cycles.
 
-``COMMAND.EST_CLEAR`` sets the terms to 0, ``p11`` and ``p22`` to ``P_INIT`` and ``p12`` to 0. ``COMMAND.RERUN`` runs the estimator, from its present state, over entries 0 to 239 of the offset table in order, with the base matrix of the update that wrote the table, skipping entries with any flag set.
+``COMMAND.EST_CLEAR`` sets the terms to 0, ``p11`` and ``p22`` to ``P_INIT`` and ``p12`` to 0. ``COMMAND.RERUN`` runs the estimator, from its present state, over entries 0 to 239 of the offset table in order, with the base matrix of the update that wrote the table, skipping entries with any flag set. An entry whose edge field is 6 or 7, which only an AHB write can make, has no regressor and is skipped like a flagged one.
 
 Correction set
 ~~~~~~~~~~~~~~
