@@ -129,7 +129,7 @@ Both streams transfer on a rising edge of ``core_clk`` with valid and ready high
 AHB-Lite slave
 --------------
 
-The slave decodes a 4 KB window on ``ahb_haddr[11:0]``. It accepts only word transfers (``ahb_hsize`` = 2) at word-aligned addresses. Any other transfer, and every refused access named below, ends with the two-cycle ERROR response. IDLE and BUSY transfers get a zero-wait OKAY. Every accepted transfer crosses to the core domain, so it has wait states, typically six to eight ``fab_clk`` cycles. ``ahb_hrdata`` is zero except in the last cycle of a read. HBURST, HPROT and HMASTLOCK are not used.
+The slave decodes a 4 KB window on ``ahb_haddr[11:0]``. It accepts only word transfers (``ahb_hsize`` = 2) at word-aligned addresses. Any other transfer, and every refused access named below, ends with the two-cycle ERROR response. IDLE and BUSY transfers get a zero-wait OKAY. Every accepted transfer crosses to the core domain, so it has wait states, typically nine ``fab_clk`` cycles for a read and eleven for a write. Before a response is released, the fabric side checks that the core has stayed out of reset since it took the request, and the core acts on a write only once the request has been stable for two of its cycles. Both checks cost wait states and keep a reset from turning a transfer into a wrong one. ``ahb_hrdata`` is zero except in the last cycle of a read. HBURST, HPROT and HMASTLOCK are not used.
 
 .. list-table:: Address map
    :header-rows: 1
@@ -146,7 +146,7 @@ The slave decodes a 4 KB window on ``ahb_haddr[11:0]``. It accepts only word tra
 Registers
 ---------
 
-Unlisted addresses below 0x400 read 0 and ignore writes, with OKAY. Fields not listed read 0.
+Unlisted addresses below 0x400 read 0 and ignore writes, with OKAY, and so do writes to read-only registers. Every register can be read at any time. If an event and a W1C clear of the same ``STATUS`` bit fall in one cycle, the event wins. Fields not listed read 0.
 
 .. list-table::
    :header-rows: 1
@@ -258,6 +258,8 @@ A write to ``T11`` to ``P22`` or ``B11`` to ``B22`` while the estimator is worki
 
 The commands act once for each write with the bit set. ``RERUN`` while the estimator is working, ``SEND_SET`` while a set is active, and ``MBIST_START`` while MBIST runs, the pipeline holds a pair or ``CAPTURE_EN`` is set, end with ERROR and do nothing. While MBIST runs, ``RERUN``, ``SEND_SET``, every table access and a write that sets ``CAPTURE_EN`` end with ERROR. ``EST_CLEAR`` while the estimator works ends with ERROR. Several bits in one write act in the order ``EST_CLEAR``, ``RERUN``, ``SEND_SET``, ``MBIST_START``, and the write ends with ERROR if any of them is refused, in which case none acts.
 
+``MBIST_START`` is also refused while ``SET_ACTIVE`` is set, and when ``RERUN`` or ``SEND_SET`` is in the same write. ``EST_CLEAR`` and writes of ``PITCH``, ``THRESHOLD``, ``FORGET`` and ``P_INIT`` are allowed while MBIST runs.
+
 ``BUSY`` is set while any pair is in the strip buffer, the lag array, the normalizer, the peak finder or the estimator.
 
 Offset table entry
@@ -297,4 +299,4 @@ The pipeline writes one offset-table entry per pair and reads entries during a r
 AHB bridge and resets
 ---------------------
 
-A core reset during an AHB transfer ends the transfer with ERROR, whichever phase of the handshake it is in. A write that the core completed before its reset stays done. A fabric reset during a transfer clears the slave's outputs (``ahb_hreadyout`` high, ``ahb_hresp`` low) and the fabric half of the bridge. The core completes the access in flight if it had already captured the request, and its acknowledge is then dropped. A transfer that starts in the first cycle after a reset ends is handled normally.
+A core reset during an AHB transfer ends the transfer with ERROR, whichever phase of the handshake it is in. A write that the core completed before its reset stays done. A fabric reset during a transfer clears the slave's outputs (``ahb_hreadyout`` high, ``ahb_hresp`` low) and the fabric half of the bridge. The core completes the access in flight if it had already captured the request, and its acknowledge is then dropped. A reset ends on the second rising edge of its own clock after its pin rises, when its reset synchronizer releases. A transfer that starts in the first cycle after that is handled normally. The AHB master must start no transfer before a fabric reset has ended, because the slave answers OKAY without acting while it is held in reset.

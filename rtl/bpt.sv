@@ -474,7 +474,6 @@ module bpt #(
     .fab_clk         (fab_clk),
     .fab_rst_n       (fab_reset_n),
     .fab_rst_n_raw   (fab_rst_n),
-    .test_mode       (test_mode),
     .fab_req_valid   (fab_req_valid),
     .fab_req_write   (fab_req_write),
     .fab_req_addr    (fab_req_addr),
