@@ -82,7 +82,7 @@ A pass reads the reference once, one pixel a cycle, row by row. Each search row 
 
 Every unit has a hold register for its three sums. When a pass ends, the units load their hold registers, and the hold registers drain as a shift chain into the normalizer, one result every 32 cycles, in the order of ``dy`` and then ``dx``, both ascending. The chain has its own clock gate, open while any result remains, so it drains while the next pass runs and after the last pass of a pair.
 
-With 18 units a pair takes five passes. The steady-state interval between offset-table writes is at most 5,400 cycles, and about 5,200 are planned. A full update takes about 1.25 M cycles (9.1 ms).
+``LAG_UNITS`` is 9 in this design. It was set by the first synthesis, which gave 36,923 logic cells at 9 units, 47,111 at 18 and 57,944 at 27 (the sizing record in runs/), and 9 comes nearest the planned 32,000 instances. A pair then takes nine passes, so the steady-state interval between offset-table writes is 9,360 cycles, and a full update takes about 2.25 M cycles (16.4 ms at 137 MHz). At 18 units the same logic gives 5,200 cycles a pair, and at 27 units 3,120.
 
 Score
 ~~~~~

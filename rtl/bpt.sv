@@ -1,6 +1,6 @@
 // Beam pitch tracker top
 module bpt #(
-  parameter int LAG_UNITS = 18
+  parameter int LAG_UNITS = 9
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

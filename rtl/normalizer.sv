@@ -50,6 +50,8 @@ module normalizer (
   logic [68:0] acc_x;
   logic [67:0] acc_y;
   logic [16:0] quotient;
+  logic [35:0] partial_sum;
+  logic [35:0] partial_carry;
   logic        skip;
   logic        score_zero;
 
@@ -65,63 +67,118 @@ module normalizer (
     .gclk    (norm_clk)
   );
 
-  // Multiplier operands
-  logic [17:0] mul_a;
-  logic [17:0] mul_b;
+  // Multiplier operand selects, decoded a cycle ahead so that the multiplier starts from flops
+  localparam int A_SUM_R  = 0;
+  localparam int A_SUM_S  = 1;
+  localparam int A_LOW    = 2;
+  localparam int A_HIGH   = 3;
+  localparam int A_NUM    = 4;
+  localparam int B_SUM_R  = 0;
+  localparam int B_SUM_S  = 1;
+  localparam int B_LOW    = 2;
+  localparam int B_HIGH   = 3;
+  localparam int B_NUM    = 4;
+  localparam int B_A_HIGH = 5;
+
+  logic [4:0] step_next;
+  logic       running_next;
+  logic [4:0] select_a;
+  logic [5:0] select_b;
+  logic [4:0] select_a_next;
+  logic [5:0] select_b_next;
+
+  assign step_next    = start ? 5'd0 : step + 5'd1;
+  assign running_next = start | (running & (step != S_LAST));
 
   always_comb begin
-    mul_a = sum_r;
-    mul_b = sum_r;
-    if (running) begin
-      case (step)
+    select_a_next = 5'(1 << A_HIGH);
+    select_b_next = 6'(1 << B_A_HIGH);
+    if (!running_next) begin
+      select_a_next = 5'(1 << A_SUM_R);
+      select_b_next = 6'(1 << B_SUM_R);
+    end else begin
+      case (step_next)
         5'd0: begin
-          mul_a = sum_s;
-          mul_b = sum_s;
+          select_a_next = 5'(1 << A_SUM_S);
+          select_b_next = 6'(1 << B_SUM_S);
         end
         S_VR: begin
-          mul_a = sum_r;
-          mul_b = sum_s;
+          select_a_next = 5'(1 << A_SUM_R);
+          select_b_next = 6'(1 << B_SUM_S);
         end
         S_NUM: begin
-          mul_a = 18'(op_a[16:0]);
-          mul_b = 18'(op_b[16:0]);
+          select_a_next = 5'(1 << A_LOW);
+          select_b_next = 6'(1 << B_LOW);
         end
         S_CHECK: begin
-          mul_a = 18'(op_a[16:0]);
-          mul_b = 18'(op_b[33:17]);
+          select_a_next = 5'(1 << A_LOW);
+          select_b_next = 6'(1 << B_HIGH);
         end
         S_D0: begin
-          mul_a = 18'(op_a[33:17]);
-          mul_b = 18'(op_b[16:0]);
+          select_a_next = 5'(1 << A_HIGH);
+          select_b_next = 6'(1 << B_LOW);
         end
         S_D1: begin
-          mul_a = 18'(op_a[33:17]);
-          mul_b = 18'(op_b[33:17]);
+          select_a_next = 5'(1 << A_HIGH);
+          select_b_next = 6'(1 << B_HIGH);
         end
         S_D2: begin
-          mul_a = 18'(acc_x[16:0]);
-          mul_b = 18'(acc_x[16:0]);
+          select_a_next = 5'(1 << A_NUM);
+          select_b_next = 6'(1 << B_NUM);
         end
         S_D3: begin
-          mul_a = 18'(op_a[16:0]);
-          mul_b = 18'(op_a[33:17]);
+          select_a_next = 5'(1 << A_LOW);
+          select_b_next = 6'(1 << B_A_HIGH);
         end
-        default: begin
-          mul_a = 18'(op_a[33:17]);
-          mul_b = 18'(op_a[33:17]);
-        end
+        default: ;
       endcase
     end
   end
 
-  // Shared adder
+  // Store the sum_r bits inverted, so that the reset value of zero selects sum_r
+  logic [4:0] select_a_stored;
+  logic [5:0] select_b_stored;
+
+  always_ff @(posedge norm_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_a_stored <= '0;
+      select_b_stored <= '0;
+    end else begin
+      select_a_stored <= select_a_next ^ 5'(1 << A_SUM_R);
+      select_b_stored <= select_b_next ^ 6'(1 << B_SUM_R);
+    end
+  end
+
+  assign select_a = select_a_stored ^ 5'(1 << A_SUM_R);
+  assign select_b = select_b_stored ^ 6'(1 << B_SUM_R);
+
+  // Multiplier operands
+  logic [17:0] mul_a;
+  logic [17:0] mul_b;
+
+  assign mul_a = ({18{select_a[A_SUM_R]}} & sum_r)
+               | ({18{select_a[A_SUM_S]}} & sum_s)
+               | ({18{select_a[A_LOW]}} & 18'(op_a[16:0]))
+               | ({18{select_a[A_HIGH]}} & 18'(op_a[33:17]))
+               | ({18{select_a[A_NUM]}} & 18'(acc_x[16:0]));
+
+  assign mul_b = ({18{select_b[B_SUM_R]}} & sum_r)
+               | ({18{select_b[B_SUM_S]}} & sum_s)
+               | ({18{select_b[B_LOW]}} & 18'(op_b[16:0]))
+               | ({18{select_b[B_HIGH]}} & 18'(op_b[33:17]))
+               | ({18{select_b[B_NUM]}} & 18'(acc_x[16:0]))
+               | ({18{select_b[B_A_HIGH]}} & 18'(op_a[33:17]));
+
+  // Shared adder, also the subtractor of each division step
   logic [69:0] add_a;
   logic [69:0] add_b;
   logic        subtract;
-  logic [68:0] add_sum;
+  logic [69:0] add_sum;
   logic        dividing;
+  logic [69:0] divide_base;
 
-  assign dividing = (step >= S_DIVIDE);
+  assign dividing    = (step >= S_DIVIDE);
+  assign divide_base = (step == S_DIVIDE) ? 70'(acc_x) : {acc_x, 1'b0};
 
   always_comb begin
     add_a    = '0;
@@ -156,18 +213,63 @@ module normalizer (
         add_a = 70'(acc_x);
         add_b = {product, 34'd0};
       end
-      default: ;
+      default: begin
+        if (dividing) begin
+          add_a    = divide_base;
+          add_b    = 70'(acc_y);
+          subtract = 1'b1;
+        end
+      end
     endcase
   end
 
-  assign add_sum = 69'(add_a + (subtract ? ~add_b : add_b) + 70'(subtract));
+  // Sklansky carry trees, 0 for the shared adder and 1 for the multiplier's last add
+  localparam int LEVELS = 7;
 
-  // Divider subtractor, apart from the shared adder to keep its path short
-  logic [69:0] divide_base;
-  logic [69:0] divide_difference;
+  logic [1:0][69:0] tree_left;
+  logic [1:0][69:0] tree_right;
+  logic [1:0]       tree_carry;
+  logic [1:0][69:0] tree_half;
+  logic [1:0][69:0] tree_sum;
 
-  assign divide_base       = (step == S_DIVIDE) ? 70'(acc_x) : {acc_x, 1'b0};
-  assign divide_difference = divide_base - 70'(acc_y);
+  // Keep every level, so that mapping cannot fold a tree back into a ripple chain
+  (* keep *) logic [1:0][LEVELS:0][69:0] carry_generate;
+  (* keep *) logic [1:0][LEVELS:0][69:0] carry_propagate;
+
+  assign tree_left[0]  = add_a;
+  assign tree_right[0] = subtract ? ~add_b : add_b;
+  assign tree_carry[0] = subtract;
+  assign tree_left[1]  = 70'(partial_sum);
+  assign tree_right[1] = 70'(partial_carry);
+  assign tree_carry[1] = 1'b0;
+
+  for (genvar tree = 0; tree < 2; tree++) begin : g_tree
+    assign tree_half[tree]             = tree_left[tree] ^ tree_right[tree];
+    assign carry_generate[tree][0]     = (tree_left[tree] & tree_right[tree]) | 70'(tree_half[tree][0] & tree_carry[tree]);
+    assign carry_propagate[tree][0]    = tree_half[tree];
+
+    for (genvar level = 0; level < LEVELS; level++) begin : g_level
+      for (genvar i = 0; i < 70; i++) begin : g_bit
+        localparam int LOW = ((i >> level) << level) - 1;
+
+        if (((i >> level) & 1) == 1) begin : g_node
+          assign carry_generate[tree][level + 1][i] = carry_generate[tree][level][i] | (carry_propagate[tree][level][i] & carry_generate[tree][level][LOW]);
+        end else begin : g_pass
+          assign carry_generate[tree][level + 1][i] = carry_generate[tree][level][i];
+        end
+
+        if ((((i >> level) & 1) == 1) && ((i >> (level + 1)) != 0)) begin : g_group
+          assign carry_propagate[tree][level + 1][i] = carry_propagate[tree][level][i] & carry_propagate[tree][level][LOW];
+        end else begin : g_hold
+          assign carry_propagate[tree][level + 1][i] = carry_propagate[tree][level][i];
+        end
+      end
+    end
+
+    assign tree_sum[tree] = tree_half[tree] ^ {carry_generate[tree][LEVELS][68:0], tree_carry[tree]};
+  end
+
+  assign add_sum = tree_sum[0];
 
   // Register groups, each behind its own gate
   logic product_clk;
@@ -180,7 +282,7 @@ module normalizer (
   logic y_write;
   logic fit;
 
-  assign fit     = !divide_difference[69];
+  assign fit     = !add_sum[69];
   assign x_write = running && (step == S_NUM || step == S_N0 || step == S_N1 || step == S_N2 || dividing);
   assign y_write = running && (step >= S_D0) && (step <= S_D3);
 
@@ -228,8 +330,6 @@ module normalizer (
 
   // Multiply in two stages: four 9x9 partial products, then their sum
   logic [3:0][17:0] partial;
-  logic [35:0]      partial_sum;
-  logic [35:0]      partial_carry;
   logic [35:0]      partial_low;
   logic [35:0]      partial_mid;
   logic [35:0]      partial_high;
@@ -254,7 +354,7 @@ module normalizer (
   assign partial_high  = 36'({partial[2], 9'd0});
   assign partial_sum   = partial_low ^ partial_mid ^ partial_high;
   assign partial_carry = {(partial_low[34:0] & partial_mid[34:0]) | (partial_low[34:0] & partial_high[34:0]) | (partial_mid[34:0] & partial_high[34:0]), 1'b0};
-  assign product_next  = partial_sum + partial_carry;
+  assign product_next  = tree_sum[1][35:0];
 
   always_ff @(posedge op_a_clk or negedge rst_n) begin
     if (!rst_n)
@@ -277,7 +377,7 @@ module normalizer (
     if (!rst_n)
       acc_x <= '0;
     else if (dividing)
-      acc_x <= fit ? divide_difference[68:0] : divide_base[68:0];
+      acc_x <= fit ? add_sum[68:0] : divide_base[68:0];
     else
       acc_x <= add_sum[68:0];
   end
