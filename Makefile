@@ -1,0 +1,73 @@
+# Chautauqua-BPT build
+
+SHELL := /bin/bash
+PROJECT_ROOT := $(CURDIR)
+include flow/settings.mk
+export
+
+RTL_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+SRAM_DIR  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+OPENROAD  := openroad -no_init -exit -threads $(NUM_CORES)
+ORFS      := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+             WORK_HOME=$(PROJECT_ROOT)/build/synth NUM_CORES=$(NUM_CORES)
+
+SDC_FILES  := constraints/bpt_func.sdc constraints/bpt_scan_shift.sdc
+FLOW_TCL   := flow/settings.mk flow/load.tcl
+SYNTH_V    := build/synth/bpt.v
+FLOORPLAN  := build/floorplan/bpt.odb
+SCAN       := build/scan/bpt.odb
+GRID       := build/grid/bpt.odb
+GLOBAL     := build/global_place/bpt.odb
+PLACED     := build/place/bpt.odb
+
+.PHONY: all synth floorplan scan grid global_place place check ci check_floorplan stitch outline clean
+
+all: place
+
+# Synthesis through ORFS
+synth:
+	flow/stage.sh synth $(SYNTH_V) "$(RTL_FILES) flow/config.mk constraints/bpt_func.sdc" \
+	  flow/synth.sh
+
+# Own stages in OpenROAD
+floorplan: synth
+	flow/stage.sh floorplan $(FLOORPLAN) "$(SYNTH_V) $(SDC_FILES) $(FLOW_TCL) flow/floorplan.tcl" \
+	  $(OPENROAD) flow/floorplan.tcl
+
+scan: floorplan
+	flow/stage.sh scan $(SCAN) "$(FLOORPLAN) $(FLOW_TCL) flow/scan_replace.tcl" \
+	  $(OPENROAD) flow/scan_replace.tcl
+
+grid: scan
+	flow/stage.sh grid $(GRID) "$(SCAN) $(FLOW_TCL) flow/grid.tcl" \
+	  $(OPENROAD) flow/grid.tcl
+
+global_place: grid
+	flow/stage.sh global_place $(GLOBAL) "$(GRID) $(SDC_FILES) $(FLOW_TCL) flow/global_place.tcl" \
+	  $(OPENROAD) flow/global_place.tcl
+
+place: global_place
+	flow/stage.sh place $(PLACED) "$(GLOBAL) $(FLOW_TCL) flow/detail_place.tcl" \
+	  $(OPENROAD) flow/detail_place.tcl
+
+# Checks of the placed design
+check: place
+	flow/stage.sh check build/check/passed "$(PLACED) $(SDC_FILES) $(FLOW_TCL) flow/check_design.tcl" \
+	  bash -c "MODE=func $(OPENROAD) flow/check_design.tcl && MODE=scan_shift $(OPENROAD) flow/check_design.tcl && touch build/check/passed"
+
+check_floorplan: place
+	openroad -python -exit scripts/check_floorplan.py $(PLACED)
+
+ci: check check_floorplan
+
+# Later stages
+stitch:
+	@echo "Scan stitching is not done yet"
+	@exit 1
+
+# Outline from the measured cell area
+outline: place
+	openroad -python -exit flow/outline.py $(PLACED)
+
+clean:
+	rm -rf build/synth build/floorplan build/scan build/grid build/global_place build/place build/check

@@ -1,0 +1,24 @@
+# Global placement
+source [file dirname [info script]]/load.tcl
+open_stage grid
+
+# Route on Metal2 to Metal5 only
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Place
+global_placement -density $::env(PLACE_DENSITY)
+
+# Buffer the ports and repair slew, capacitance and fanout
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+estimate_parasitics -placement
+buffer_ports
+repair_design
+connect_supplies
+
+# Report
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_design_area
+
+save_stage global_place

@@ -1,0 +1,53 @@
+# Flow settings by stage
+
+# Run
+NUM_CORES ?= 8
+
+# Outline
+# The core is a 3:2 rectangle sized for the target utilization U of the area left free:
+#   W * H = CELL_AREA / U + SRAM_AREA + HALO_AREA + KEEPOUT_AREA,  W = 1.5 * H
+# make outline applies this formula to the cell area of the placed database.
+TARGET_UTILIZATION    = 0.53
+UTILIZATION_TOLERANCE = 0.03
+CELL_AREA_PLAN        = 800000
+CORE_WIDTH            = 2100
+CORE_HEIGHT           = 1400
+
+# Macros
+MACRO_HALO     = 10
+CHANNEL_HEIGHT = 80
+PAIR_GAP       = 20
+STACK_WEST_X   = 10
+STACK_EAST_X   = 1305.0
+STACK_WEST_TOP = 1390
+STACK_EAST_TOP = 1240
+SOUTH_TABLE_Y  = 10
+OFFSET_TABLE_X = 10
+BEAM_TABLE_X   = 1673.0
+MIN_ROW_WIDTH  = 14
+COLUMN_X1      = 805
+COLUMN_X2      = 1295
+
+# Keep-out at the north-east corner
+KEEPOUT_SIZE = 150
+
+# Pins
+PIN_LAYER_HORIZONTAL = Metal3
+PIN_LAYER_VERTICAL   = Metal2
+
+# Power grid
+TOPMETAL1_WIDTH      = 5.0
+TOPMETAL1_PITCH_PLAN = 35
+COLUMN_TOPMETAL1_WIDTH = 2.2
+METAL5_WIDTH         = 2.0
+METAL5_PITCH         = 37.8
+SRAM_METAL5_PITCH    = 20
+TAP_WIDTH            = 50
+TAP_SPACING          = 10
+TAP_DEPTH            = 12
+
+# Placement
+PLACE_DENSITY     = 0.70
+CHANNEL_BLOCKAGE  = 50
+MIN_ROUTING_LAYER = Metal2
+MAX_ROUTING_LAYER = Metal5
