@@ -460,6 +460,22 @@ module estimator (
   assign sum_low = {1'b0, post_low} + {1'b0, result_late[22:0]} + {23'd0, subtract_late};
   assign sum_high = post_high + result_late[45:23] + {22'd0, carry};
 
+  // Form the figures' dividends a cycle ahead
+  // The terms are last written many cycles before a figure is computed, so the registered sums are
+  // current when they are used, and the 33-bit adds leave the post register's path.
+  logic signed [32:0] term_sum;
+  logic signed [32:0] term_difference;
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      term_sum <= '0;
+      term_difference <= '0;
+    end else begin
+      term_sum <= 33'(t11) + 33'(t22);
+      term_difference <= 33'(t21) - 33'(t12);
+    end
+  end
+
   logic signed [45:0] post_next;
   logic               post_low_load;
   logic               post_high_load;
@@ -471,8 +487,8 @@ module estimator (
       case (op)
         OP_K1: post_next = 46'(g1);
         OP_K2: post_next = 46'(g2);
-        OP_MAG: post_next = 46'(t11) + 46'(t22);
-        default: post_next = 46'(t21) - 46'(t12);
+        OP_MAG: post_next = 46'(term_sum);
+        default: post_next = 46'(term_difference);
       endcase
     end else if (state == POST) begin
       post_next = addend;

@@ -266,6 +266,14 @@ module strip_capture (
   end
 
   assign capture_seek = seek;
-  assign capture_busy = (|half_full) || (fill_slot != 2'd0) || strip || (addr != 8'd0) || write;
+  // Register the busy flag
+  // It feeds only status and the MBIST start check, which can take it a cycle late.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_busy <= 1'b0;
+    end else begin
+      capture_busy <= (|half_full) || (fill_slot != 2'd0) || strip || (addr != 8'd0) || write;
+    end
+  end
 
 endmodule

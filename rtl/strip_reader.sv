@@ -386,7 +386,6 @@ module strip_reader #(
     assign tag_here         = search_tag_valid[1] && (search_tag_row[1] == 2'(j));
     assign window_en        = (window_load && pf_exists[j]) || (stream_cycle && cur_exists[j]);
     assign square_shadow_en = active && prefetch_go && pf_exists[j] && (t >= T_SQUARE) && (t < T_SQUARE + 7'd8);
-    assign shadow_pixel     = shadow[3'(t - T_SQUARE)];
 
     clock_gate u_channel_gate (
       .clk     (reader_clk),
@@ -467,6 +466,14 @@ module strip_reader #(
           square[i] <= load_delay ? square_shadow[i] : square[i + 1];
         square[8] <= window[8] * window[8];
       end
+    end
+
+    // Select the next shadow pixel a cycle ahead of its square
+    always_ff @(posedge reader_clk or negedge rst_n) begin
+      if (!rst_n)
+        shadow_pixel <= '0;
+      else
+        shadow_pixel <= shadow[3'(t - T_SQUARE + 7'd1)];
     end
 
     // Square the first word of the next row, one pixel a cycle
