@@ -20,7 +20,7 @@ GRID       := build/grid/bpt.odb
 GLOBAL     := build/global_place/bpt.odb
 PLACED     := build/place/bpt.odb
 
-.PHONY: all synth floorplan scan grid global_place place check ci check_floorplan stitch outline clean
+.PHONY: all synth floorplan scan grid global_place place check ci check_floorplan stitch outline clean model-test vectors bench early picture
 
 all: place
 
@@ -58,7 +58,27 @@ check: place
 check_floorplan: place
 	openroad -python -exit scripts/check_floorplan.py $(PLACED)
 
-ci: check check_floorplan
+# Reference model and the bench's vectors
+model-test:
+	python3 -m pytest tests/model -q
+
+vectors:
+	python3 tests/cases/gen_cases.py
+
+# Sign-off of the sources and of the placed database
+bench:
+	signoff run signoff/bpt.toml --only lock,design,bench --out build/signoff/bench
+
+early: place
+	signoff run signoff/bpt.toml --early $(PLACED) --out build/signoff/early
+
+# Placement picture for the README
+picture: place
+	echo 'read_db $(PLACED); write_def build/place/bpt.def' > build/place/write_def.tcl
+	openroad -no_init -exit build/place/write_def.tcl
+	$(PYTHON_EXE) flow/picture.py build/place/bpt.def doc/placement.png
+
+ci: model-test bench check check_floorplan early
 
 # Later stages
 stitch:

@@ -178,49 +178,73 @@ module normalizer (
   logic [69:0] divide_base;
 
   assign dividing    = (step >= S_DIVIDE);
-  assign divide_base = (step == S_DIVIDE) ? 70'(acc_x) : {acc_x, 1'b0};
+  assign divide_base = add_divide_first ? 70'(acc_x) : {acc_x, 1'b0};
+
+  // Adder operand selects, decoded a cycle ahead so that the wide muxes start from flops
+  logic add_vr;
+  logic add_vs;
+  logic add_num;
+  logic add_d12;
+  logic add_d3;
+  logic add_n1;
+  logic add_n2;
+  logic add_divide_first;
+  logic add_dividing;
+
+  always_ff @(posedge norm_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      add_vr           <= 1'b0;
+      add_vs           <= 1'b0;
+      add_num          <= 1'b0;
+      add_d12          <= 1'b0;
+      add_d3           <= 1'b0;
+      add_n1           <= 1'b0;
+      add_n2           <= 1'b0;
+      add_divide_first <= 1'b0;
+      add_dividing     <= 1'b0;
+    end else begin
+      add_vr           <= running_next && (step_next == S_VR);
+      add_vs           <= running_next && (step_next == S_VS);
+      add_num          <= running_next && (step_next == S_NUM);
+      add_d12          <= running_next && (step_next == S_D1 || step_next == S_D2);
+      add_d3           <= running_next && (step_next == S_D3);
+      add_n1           <= running_next && (step_next == S_N1);
+      add_n2           <= running_next && (step_next == S_N2);
+      add_divide_first <= running_next && (step_next == S_DIVIDE);
+      add_dividing     <= running_next && (step_next >= S_DIVIDE);
+    end
+  end
 
   always_comb begin
     add_a    = '0;
     add_b    = 70'(product);
     subtract = 1'b0;
-    case (step)
-      S_VR: begin
-        add_a    = 70'({sum_rr, 10'd0});
-        subtract = 1'b1;
-      end
-      S_VS: begin
-        add_a    = 70'({sum_sq, 10'd0});
-        subtract = 1'b1;
-      end
-      S_NUM: begin
-        add_a    = 70'({sum_c, 10'd0});
-        subtract = 1'b1;
-      end
-      S_D1, S_D2: begin
-        add_a = 70'(acc_y);
-        add_b = 70'({product, 17'd0});
-      end
-      S_D3: begin
-        add_a = 70'(acc_y);
-        add_b = {product, 34'd0};
-      end
-      S_N1: begin
-        add_a = 70'(acc_x);
-        add_b = 70'({product, 18'd0});
-      end
-      S_N2: begin
-        add_a = 70'(acc_x);
-        add_b = {product, 34'd0};
-      end
-      default: begin
-        if (dividing) begin
-          add_a    = divide_base;
-          add_b    = 70'(acc_y);
-          subtract = 1'b1;
-        end
-      end
-    endcase
+    if (add_vr) begin
+      add_a    = 70'({sum_rr, 10'd0});
+      subtract = 1'b1;
+    end else if (add_vs) begin
+      add_a    = 70'({sum_sq, 10'd0});
+      subtract = 1'b1;
+    end else if (add_num) begin
+      add_a    = 70'({sum_c, 10'd0});
+      subtract = 1'b1;
+    end else if (add_d12) begin
+      add_a = 70'(acc_y);
+      add_b = 70'({product, 17'd0});
+    end else if (add_d3) begin
+      add_a = 70'(acc_y);
+      add_b = {product, 34'd0};
+    end else if (add_n1) begin
+      add_a = 70'(acc_x);
+      add_b = 70'({product, 18'd0});
+    end else if (add_n2) begin
+      add_a = 70'(acc_x);
+      add_b = {product, 34'd0};
+    end else if (add_dividing) begin
+      add_a    = divide_base;
+      add_b    = 70'(acc_y);
+      subtract = 1'b1;
+    end
   end
 
   // Sklansky carry trees, 0 for the shared adder and 1 for the multiplier's last add
@@ -376,7 +400,7 @@ module normalizer (
   always_ff @(posedge acc_x_clk or negedge rst_n) begin
     if (!rst_n)
       acc_x <= '0;
-    else if (dividing)
+    else if (add_dividing)
       acc_x <= fit ? add_sum[68:0] : divide_base[68:0];
     else
       acc_x <= add_sum[68:0];

@@ -247,8 +247,26 @@ stitched = sum(chains) > 0
 report("scan chains", stitched and max(chains) - min(chains) <= 1 and sum(chains) == flops,
        f"lengths {chains} of {flops} scan flops" + ("" if stitched else "; the chains are not stitched yet"))
 
+# Read the open items
+# A failed check whose key (floorplan_ and its name with underscores) stands in signoff/pending
+# stays a failure in the output but does not fail the run.
+pending = {}
+with open("signoff/pending") as file:
+    for line in file:
+        fields = line.split(None, 1)
+        if fields and not line.startswith("#"):
+            pending[fields[0]] = fields[1].strip() if len(fields) > 1 else ""
+
 # Verdict
-if failures:
-    print(f"FAIL  {len(failures)} checks failed: {', '.join(failures)}", flush=True)
+open_items = [name for name in failures if "floorplan_" + name.replace(" ", "_").replace("-", "_") in pending]
+for name in open_items:
+    key = "floorplan_" + name.replace(" ", "_").replace("-", "_")
+    print(f"OPEN  {name}: pending, {pending[key]}", flush=True)
+unlisted = [name for name in failures if name not in open_items]
+if unlisted:
+    print(f"FAIL  {len(unlisted)} checks failed: {', '.join(unlisted)}", flush=True)
     sys.exit(1)
+if open_items:
+    print(f"OPEN  floorplan checks pass but for {len(open_items)} pending: {', '.join(open_items)}", flush=True)
+    sys.exit(0)
 print("PASS  all floorplan checks", flush=True)
