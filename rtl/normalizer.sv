@@ -215,37 +215,24 @@ module normalizer (
     end
   end
 
-  always_comb begin
-    add_a    = '0;
-    add_b    = 70'(product);
-    subtract = 1'b0;
-    if (add_vr) begin
-      add_a    = 70'({sum_rr, 10'd0});
-      subtract = 1'b1;
-    end else if (add_vs) begin
-      add_a    = 70'({sum_sq, 10'd0});
-      subtract = 1'b1;
-    end else if (add_num) begin
-      add_a    = 70'({sum_c, 10'd0});
-      subtract = 1'b1;
-    end else if (add_d12) begin
-      add_a = 70'(acc_y);
-      add_b = 70'({product, 17'd0});
-    end else if (add_d3) begin
-      add_a = 70'(acc_y);
-      add_b = {product, 34'd0};
-    end else if (add_n1) begin
-      add_a = 70'(acc_x);
-      add_b = 70'({product, 18'd0});
-    end else if (add_n2) begin
-      add_a = 70'(acc_x);
-      add_b = {product, 34'd0};
-    end else if (add_dividing) begin
-      add_a    = divide_base;
-      add_b    = 70'(acc_y);
-      subtract = 1'b1;
-    end
-  end
+  // Select the operands as an AND-OR of one-hot selects, to keep the adder inputs shallow
+  logic add_plain;
+
+  assign add_plain = !(add_d12 | add_d3 | add_n1 | add_n2 | add_dividing);
+  assign subtract  = add_vr | add_vs | add_num | add_dividing;
+
+  assign add_a = ({70{add_vr}} & 70'({sum_rr, 10'd0}))
+               | ({70{add_vs}} & 70'({sum_sq, 10'd0}))
+               | ({70{add_num}} & 70'({sum_c, 10'd0}))
+               | ({70{add_d12 | add_d3}} & 70'(acc_y))
+               | ({70{add_n1 | add_n2}} & 70'(acc_x))
+               | ({70{add_dividing}} & divide_base);
+
+  assign add_b = ({70{add_plain}} & 70'(product))
+               | ({70{add_d12}} & 70'({product, 17'd0}))
+               | ({70{add_d3 | add_n2}} & {product, 34'd0})
+               | ({70{add_n1}} & 70'({product, 18'd0}))
+               | ({70{add_dividing}} & 70'(acc_y));
 
   // Sklansky carry trees, 0 for the shared adder and 1 for the multiplier's last add
   localparam int LEVELS = 7;
