@@ -178,61 +178,50 @@ module normalizer (
   logic [69:0] divide_base;
 
   assign dividing    = (step >= S_DIVIDE);
-  assign divide_base = add_divide_first ? 70'(acc_x) : {acc_x, 1'b0};
+  assign divide_base = (step == S_DIVIDE) ? 70'(acc_x) : {acc_x, 1'b0};
 
-  // Adder operand selects, decoded a cycle ahead so that the wide muxes start from flops
-  logic add_vr;
-  logic add_vs;
-  logic add_num;
-  logic add_d12;
-  logic add_d3;
-  logic add_n1;
-  logic add_n2;
-  logic add_divide_first;
-  logic add_dividing;
-
-  always_ff @(posedge norm_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      add_vr           <= 1'b0;
-      add_vs           <= 1'b0;
-      add_num          <= 1'b0;
-      add_d12          <= 1'b0;
-      add_d3           <= 1'b0;
-      add_n1           <= 1'b0;
-      add_n2           <= 1'b0;
-      add_divide_first <= 1'b0;
-      add_dividing     <= 1'b0;
-    end else begin
-      add_vr           <= running_next && (step_next == S_VR);
-      add_vs           <= running_next && (step_next == S_VS);
-      add_num          <= running_next && (step_next == S_NUM);
-      add_d12          <= running_next && (step_next == S_D1 || step_next == S_D2);
-      add_d3           <= running_next && (step_next == S_D3);
-      add_n1           <= running_next && (step_next == S_N1);
-      add_n2           <= running_next && (step_next == S_N2);
-      add_divide_first <= running_next && (step_next == S_DIVIDE);
-      add_dividing     <= running_next && (step_next >= S_DIVIDE);
-    end
+  always_comb begin
+    add_a    = '0;
+    add_b    = 70'(product);
+    subtract = 1'b0;
+    case (step)
+      S_VR: begin
+        add_a    = 70'({sum_rr, 10'd0});
+        subtract = 1'b1;
+      end
+      S_VS: begin
+        add_a    = 70'({sum_sq, 10'd0});
+        subtract = 1'b1;
+      end
+      S_NUM: begin
+        add_a    = 70'({sum_c, 10'd0});
+        subtract = 1'b1;
+      end
+      S_D1, S_D2: begin
+        add_a = 70'(acc_y);
+        add_b = 70'({product, 17'd0});
+      end
+      S_D3: begin
+        add_a = 70'(acc_y);
+        add_b = {product, 34'd0};
+      end
+      S_N1: begin
+        add_a = 70'(acc_x);
+        add_b = 70'({product, 18'd0});
+      end
+      S_N2: begin
+        add_a = 70'(acc_x);
+        add_b = {product, 34'd0};
+      end
+      default: begin
+        if (dividing) begin
+          add_a    = divide_base;
+          add_b    = 70'(acc_y);
+          subtract = 1'b1;
+        end
+      end
+    endcase
   end
-
-  // Select the operands as an AND-OR of one-hot selects, to keep the adder inputs shallow
-  logic add_plain;
-
-  assign add_plain = !(add_d12 | add_d3 | add_n1 | add_n2 | add_dividing);
-  assign subtract  = add_vr | add_vs | add_num | add_dividing;
-
-  assign add_a = ({70{add_vr}} & 70'({sum_rr, 10'd0}))
-               | ({70{add_vs}} & 70'({sum_sq, 10'd0}))
-               | ({70{add_num}} & 70'({sum_c, 10'd0}))
-               | ({70{add_d12 | add_d3}} & 70'(acc_y))
-               | ({70{add_n1 | add_n2}} & 70'(acc_x))
-               | ({70{add_dividing}} & divide_base);
-
-  assign add_b = ({70{add_plain}} & 70'(product))
-               | ({70{add_d12}} & 70'({product, 17'd0}))
-               | ({70{add_d3 | add_n2}} & {product, 34'd0})
-               | ({70{add_n1}} & 70'({product, 18'd0}))
-               | ({70{add_dividing}} & 70'(acc_y));
 
   // Sklansky carry trees, 0 for the shared adder and 1 for the multiplier's last add
   localparam int LEVELS = 7;
@@ -387,7 +376,7 @@ module normalizer (
   always_ff @(posedge acc_x_clk or negedge rst_n) begin
     if (!rst_n)
       acc_x <= '0;
-    else if (add_dividing)
+    else if (dividing)
       acc_x <= fit ? add_sum[68:0] : divide_base[68:0];
     else
       acc_x <= add_sum[68:0];

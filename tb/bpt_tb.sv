@@ -376,22 +376,26 @@ module bpt_tb;
     end
   endtask
 
-  // AHB protocol monitor, sampled at the falling edge where every signal is settled
+  // AHB protocol monitor, sampled at the rising edge as the slave samples
+  // The bench drives the bus at the falling edge, so a monitor there would race the driver.
   bit monitor_phase = 1'b0;
   bit monitor_real = 1'b0;
   bit monitor_read = 1'b0;
   bit monitor_error_first = 1'b0;
   bit monitor_fab_reset_seen = 1'b0;
 
-  always @(negedge fab_clk) begin
+  bit monitor_started = 1'b0;
+
+  always @(posedge fab_clk) begin
     if (!fab_rst_n) begin
+      monitor_started = 1'b1;
       if (monitor_fab_reset_seen && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
         fail("slave outputs not cleared during the fabric reset");
       end
       monitor_fab_reset_seen = 1'b1;
       monitor_phase = 1'b0;
       monitor_error_first = 1'b0;
-    end else begin
+    end else if (monitor_started) begin
       monitor_fab_reset_seen = 1'b0;
       if (ahb_hresp && !ahb_hreadyout) begin
         if (monitor_error_first) begin
@@ -1612,6 +1616,7 @@ module bpt_tb;
     realtime end_time;
     logic [31:0] threshold;
     logic [31:0] written;
+    logic [31:0] t11_before;
     string what;
     int errors_seen;
     int okay_seen;
@@ -1621,6 +1626,7 @@ module bpt_tb;
       what = $sformatf("resets: %s reset %0.1f ns into a %s", core ? "core" : "fabric", delay, write ? "write" : "read");
       ahb_write(ADDR_PITCH, 32'h1111);
       ahb_read(ADDR_THRESHOLD, threshold);
+      ahb_read(ADDR_T11, t11_before);
       written = 32'h2000 + 32'($urandom_range(4095));
       reset_during_transfer(core, write, delay, write ? ADDR_THRESHOLD : ADDR_PITCH, written, resp, rdata,
                             reset_time, end_time);
@@ -1663,7 +1669,7 @@ module bpt_tb;
           fail($sformatf("%s: THRESHOLD 0x%08h, expected 0x%08h or the written 0x%08h", what, rdata, threshold, written));
         end
         expect_read(ADDR_FORGET, 32'h7EB8, {what, ": FORGET untouched"});
-        expect_read(ADDR_T11, 32'h0, {what, ": T11 untouched"});
+        expect_read(ADDR_T11, t11_before, {what, ": T11 untouched"});
       end
     end
     note($sformatf("resets: %s reset sweep over %s: %0d ERROR, %0d OKAY within the synchronizer latency",
