@@ -86,3 +86,13 @@ Each row is one run of the flow or of sign-off that decided something. Timing is
      - not run
      - 2,059,990
      - r02_placement.rst
+   * - P7, this commit's RTL (that of P4) again
+     - c8c1ff1
+     - detailed placement
+     - -0.37
+     - -19.34
+     - -0.34
+     - not run
+     - not run
+     - 2,060,385
+     - r02_placement.rst, r03_checks.rst

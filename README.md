@@ -10,14 +10,14 @@ The design is not signed off. It is placed, not yet routed: the clock trees, sca
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, slow corner | 137 MHz (7.299 ns), 220 ps setup uncertainty | placed WNS -0.37 ns, TNS -19.34 ns, ideal clocks | P4 |
+| Core clock, slow corner | 137 MHz (7.299 ns), 220 ps setup uncertainty | placed WNS -0.37 ns, TNS -19.34 ns, ideal clocks | P4, repeated as P7 |
 | Placed WNS within 5% of the period | no worse than -0.365 ns (core), -0.667 ns (fabric) | core -0.37 ns, open; fabric met | P4 |
 | Fabric clock | 75 MHz (13.333 ns), 400 ps setup uncertainty | no failing fabric path | P4 |
 | Hold at the fast corner | 50 ps uncertainty | not repaired yet (needs the clock trees) | open |
 | Instances | about 32,000 | 36,923 logic cells at 9 lag units (synthesis) | runs/r01 |
 | Lag units | 9 to 27, nearest 32,000 instances | 9 | runs/r01 |
 | Cycles a pair | 5,400 at 18 units (limits) | 9,363 measured at 9 units, 9,360 by design, open | bench `test=workload` |
-| Outline | 3:2, 53% utilization of the free area | 2,100 x 1,400 um, 52.9% after placement repair | P6 |
+| Outline | 3:2, 53% utilization of the free area | 2,100 x 1,400 um, 52.9% after placement repair | P7 |
 | Keep-out, layers, pins, taps | north-east 150 x 150 um, Metal1 to Metal5 signals, pins by edge, five TopMetal2 taps a rail | held by `scripts/check_floorplan.py` | CI |
 | Scan | eight chains balanced within one flop | flops swapped to scan flops, chains not stitched | open |
 | Static IR drop | 1.6% at the virus power | not run | open |
