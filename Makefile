@@ -49,11 +49,11 @@ grid: scan
 	  $(OPENROAD) flow/grid.tcl
 
 global_place: grid
-	flow/stage.sh global_place $(GLOBAL) "$(GRID) $(SDC_FILES) $(FLOW_TCL) flow/global_place.tcl" \
+	flow/stage.sh global_place $(GLOBAL) "$(GRID) $(SDC_FILES) $(FLOW_TCL) flow/channels.tcl flow/global_place.tcl" \
 	  $(OPENROAD) flow/global_place.tcl
 
 place: global_place
-	flow/stage.sh place $(PLACED) "$(GLOBAL) $(FLOW_TCL) flow/detail_place.tcl" \
+	flow/stage.sh place $(PLACED) "$(GLOBAL) $(FLOW_TCL) flow/repair.tcl flow/detail_place.tcl" \
 	  $(OPENROAD) flow/detail_place.tcl
 
 # Scan chains by location
@@ -88,8 +88,10 @@ check: place
 	flow/stage.sh check build/check/passed "$(PLACED) $(SDC_FILES) $(FLOW_TCL) flow/check_design.tcl" \
 	  bash -c "MODE=func $(OPENROAD) flow/check_design.tcl && MODE=scan_shift $(OPENROAD) flow/check_design.tcl && touch build/check/passed"
 
-check_floorplan: stitch
-	openroad -python -exit scripts/check_floorplan.py $(STITCHED)
+# Utilization is defined on the cells after scan, the clock trees and repair, so the check reads
+# the clock-tree database, which also holds the stitched chains.
+check_floorplan: cts
+	openroad -python -exit scripts/check_floorplan.py $(CTS)
 
 # Reference model and the bench's vectors
 model-test:

@@ -166,7 +166,7 @@ The estimator is sequential, with one multiplier of at most 18 x 18 bits a cycle
 Correction set
 ~~~~~~~~~~~~~~
 
-A correction set starts at the end of each update and on ``COMMAND.SEND_SET``. It first copies the terms into the applied matrix ``S``, so that one set of 91 beams uses one matrix. For beam ``b`` from 0 to 90 it reads beam-table words ``2b`` (nominal position ``nx`` in bits 15:0, ``ny`` in bits 31:16, signed Q4.12 in units of the pitch) and ``2b + 1`` (trim ``tx`` in bits 15:0, ``ty`` in bits 31:16, signed, in 1/256 pixel), and sends
+A correction set starts at the end of each update and on ``COMMAND.SEND_SET``. In the cycle after its start it copies the terms into the applied matrix ``S``, before its first beam is computed, so that one set of 91 beams uses one matrix. For beam ``b`` from 0 to 90 it reads beam-table words ``2b`` (nominal position ``nx`` in bits 15:0, ``ny`` in bits 31:16, signed Q4.12 in units of the pitch) and ``2b + 1`` (trim ``tx`` in bits 15:0, ``ty`` in bits 31:16, signed, in 1/256 pixel), and sends
 
 * ``cx = ((s11 nx + s12 ny) >> 20) + tx``
 * ``cy = ((s21 nx + s22 ny) >> 20) + ty``
@@ -245,29 +245,34 @@ Every flop is a scan flop with reset. There are eight chains of equal length wit
 Floorplan
 ---------
 
-The core is a 3:2 rectangle of 2,100 x 1,400 um, with the die equal to the core. Utilization is the standard-cell area (no fill) over the core area less the SRAMs, a 10 um halo on each SRAM edge without pins and the 150 x 150 um keep-out. The channels between facing SRAMs count as free area. The outline is sized for 53% from the cell area after scan, clock trees and repair:
+The core is a 3:2 rectangle of 2,167.2 x 1,443.96 um (3,129,350 um2), with the die equal to the core. Utilization is the standard-cell area (no fill) over the core area less the SRAMs, a 10 um halo on each SRAM edge without pins and the 150 x 150 um keep-out. The channels between facing SRAMs count as free area. The outline is sized for 53% from the cell area after scan, clock trees and repair:
 
 .. math::
 
    W \cdot H = \frac{A_\text{cells}}{0.53} + A_\text{SRAM} + A_\text{halo} + A_\text{keep-out}, \qquad W = 1.5\,H
 
-``make outline`` applies this to a placed database.
+``make outline`` applies this to a database. The outline comes from the cell area of the first full pass after clock trees and repair (897,927 um2, run C4 in runs/README.rst), with the height rounded up to whole rows of 3.78 um and the width to 2.4 um, so that W / 60, the TopMetal1 pitch, lies on the manufacturing grid. The first plan was 2,100 x 1,400 um for 0.8 mm2 of cells.
 
 .. list-table::
    :header-rows: 1
 
    * - Region (um)
      - Contents
-   * - West stack, x 10 to 795, y 397 to 1,390
+   * - West stack, x 10 to 794.5, y 441.3 to 1,434.0
      - Strip SRAMs of half 0 in three facing pairs (reference R0 above, search MX below), pins facing an 80 um channel, 20 um between pairs
-   * - East stack, x 1,305 to 2,090, y 247 to 1,240
+   * - East stack, x 1,372.3 to 2,156.7, y 291.3 to 1,284.0
      - Half 1, the same, below the keep-out
-   * - Center column, x 805 to 1,295
-     - The lag array, with the strip reader at the channel mouths
+   * - Center column, x 805 to 1,362.2
+     - The lag array, the strip reader and the trunks between the channel mouths
    * - South edge
      - Offset table (west) and beam table (east), both MX with pins facing north
    * - North-east corner, 150 x 150 um
      - Keep-out for the chip's process and temperature monitor: no rows, placement blockage and routing obstruction on Metal1 to Metal5
+
+Channel placement
+~~~~~~~~~~~~~~~~~
+
+Each channel holds only its own pair's logic: the wrapper cells of its two SRAMs (read registers, read clock gate, BIST compare and fail bit, address and enable logic), found by name and by connectivity (combinational cells whose every load is already in the channel). Every net that crosses a channel's boundary gets a buffer just outside the channel's mouth, in the column, so that each net runs either inside one channel or outside all of them. The buffers of one signal sit at the same x at the three mouths of a stack, and the signals spread over a 200 um band of the column, so that each trunk is one straight vertical wire. The drivers of trunks that the global placer puts beside a stack move to the column's edge. ``flow/channels.tcl`` does this before and after global placement, and the global placer sees each channel as a soft blockage. Without it, wires from channel to channel and from the south-west to the channels crossed the SRAMs, where only part of Metal4 is free for vertical routing, and global routing overflowed by 29,000 to 67,000 (runs/r05_routing.rst).
 
 Rows stop 2 um short of each SRAM pin edge, because a rail that touches the macro gets no via stacks from the grid. Pins sit on the edge nearest their logic: pixel inputs west, deflection outputs east, AHB, test, scan, clocks and resets south. Signals route on Metal2 to Metal5.
 
@@ -287,3 +292,15 @@ RTL freeze
 ----------
 
 The RTL is frozen at the state that gave runs P9 and C4: group gates on the free clock, with bench, mutants and coverage passing. From here on an RTL change needs a reason from a report, a review finding or a failing test, and the change and its reason are recorded with it.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+     - Checked by
+   * - The deflection unit copies the terms into ``S`` in the cycle after a set starts, from a register of the start, instead of in the start cycle itself
+     - Timing report of the clock-tree stage (runs/r06_channels.rst): the start decision, which depends on ``dfl_ready`` and on the command path, drove the gates and data selects of all 128 applied registers in the same cycle and was the worst path class (-0.54 ns)
+     - ``signoff run --only lock,design,bench,coverage,mutants``: all runs pass, same three survivors

@@ -282,7 +282,7 @@ report_clock_latency
 set_max_transition 0.6 [current_design]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -skip_pin_swap -repair_tns 100 -max_passes 200
+repair_timing -setup -skip_buffer_removal -setup_margin 0.05 -skip_pin_swap -repair_tns 100 -max_passes 200
 remove_buffer_chains
 
 # Repair hold with scan enable free
@@ -291,9 +291,15 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 set_case_analysis 0 [get_ports scan_en]
 
-# Legalize
+# Legalize, then repair setup again by sizing alone
+# Legalizing the repair and hold buffers can move cells far where the column is dense, which
+# once cost 2.3 ns on a normalizer path, so setup is repaired again and the result legalized.
+# Buffering stays off here, since it left a chain of 30 single-fanout buffers on one path.
 detailed_placement
 optimize_mirroring
+estimate_parasitics -placement
+repair_timing -setup -skip_buffering -skip_buffer_removal -setup_margin 0.05 -skip_pin_swap -repair_tns 100 -max_passes 100
+detailed_placement
 connect_supplies
 check_placement -verbose
 

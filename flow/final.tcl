@@ -10,13 +10,14 @@ check_placement
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# Write the views
+# The database and the DEF go first, since extract_parasitics drops the router's patches.
+save_stage final
+write_def $project_root/build/final/bpt.def
+write_verilog $project_root/build/final/bpt.v
+
 # Report timing on extracted parasitics
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-
-# Write the views
-save_stage final
-write_def $project_root/build/final/bpt.def
-write_verilog $project_root/build/final/bpt.v

@@ -147,27 +147,6 @@ foreach row [$block getRows] {
 }
 puts "Rows after cutting: [llength [$block getRows]]"
 
-# Keep the channel mouths open
-# The global placer would fill the mouth of each channel with logic that its pins' wires must
-# pass. Soft blockages keep global placement out while the legalizer may still use the space.
-set mouth [dbu $::env(CHANNEL_BLOCKAGE)]
-foreach entry $strip_srams {
-  lassign $entry inst half slot side
-  if {$side ne "ref"} continue
-  set box [$inst getBBox]
-  set y2 [$box yMin]
-  set y1 [expr {$y2 - [dbu $channel]}]
-  if {$half == 0} {
-    set x2 [$box xMax]
-    set x1 [expr {$x2 - $mouth}]
-  } else {
-    set x1 [$box xMin]
-    set x2 [expr {$x1 + $mouth}]
-  }
-  set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
-  $blockage setSoft
-}
-
 # Pins by edge
 # Pixel pins face the capture unit between the offset table and the west stack, deflection pins
 # the deflection unit between the beam table and the east stack, and the AHB, test, clock and

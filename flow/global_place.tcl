@@ -1,12 +1,18 @@
 # Global placement
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/channels.tcl
 open_stage grid
+
+# Place each channel's own cells and the mouth buffers by script (flow/channels.tcl)
+place_channels
 
 # Route on Metal2 to Metal5 only
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Place
 global_placement -density $::env(PLACE_DENSITY)
+release_channels
+pull_trunk_drivers
 
 # Buffer the ports and repair slew, capacitance and fanout
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}

@@ -38,15 +38,15 @@ detailed_placement
 connect_supplies
 
 # Route
-# Metal2 carries the cell pins and is reserved most. The stacks overflow at any setting tried
-# (runs/r05_routing.rst) and rip-up did not converge, so congestion is allowed and left to the
-# detailed router.
+# Metal2 carries the cell pins and is reserved most. With the channel placement
+# (flow/channels.tcl) the router's rip-up removes most overflow within 30 iterations. What is
+# left is reported and left to the detailed router rather than stopping the flow.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
-global_route -congestion_iterations 0 -allow_congestion -verbose \
+global_route -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS) -allow_congestion -verbose \
   -congestion_report_file $project_root/build/global_route/congestion.rpt
 
 # Check antennas

@@ -33,11 +33,12 @@ for inst in block.getInsts():
 # The core keeps a 3:2 shape and gives TARGET_UTILIZATION of the area left by the SRAMs, their
 # halos on the edges without pins and the keep-out:
 #   W * H = CELL_AREA / U + SRAM_AREA + HALO_AREA + KEEPOUT_AREA,  W = 1.5 * H
-# H is rounded up to whole rows of 3.78 um and W to whole sites of 0.48 um.
+# H is rounded up to whole rows of 3.78 um, and W to 2.4 um, which is a whole number of 0.48 um
+# sites and puts W / 60, the TopMetal1 pitch of the power grid, on the 0.005 um grid.
 target = settings["TARGET_UTILIZATION"]
 core_area = cell_area / target + blocked_area
 height = math.ceil(math.sqrt(core_area / 1.5) / 3.78) * 3.78
-width = math.ceil(1.5 * height / 0.48) * 0.48
+width = math.ceil(1.5 * height / 2.4) * 2.4
 print(f"cell area {cell_area:.0f} um2, SRAMs with halos and keep-out {blocked_area:.0f} um2")
 print(f"CORE_WIDTH  = {width:.2f}")
 print(f"CORE_HEIGHT = {height:.2f}")

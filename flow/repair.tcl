@@ -19,6 +19,6 @@ proc remove_buffer_chains {} {
   if {[llength $chain] > 0} {
     remove_buffers {*}$chain
     estimate_parasitics -placement
-    repair_timing -setup -skip_pin_swap -skip_buffering -repair_tns 50 -max_passes 100
+    repair_timing -setup -skip_buffer_removal -skip_pin_swap -skip_buffering -repair_tns 50 -max_passes 100
   }
 }

@@ -64,14 +64,23 @@ module deflection_out (
     end
   end
 
-  // Applied matrix, copied from the terms at the start of each set
+  // Applied matrix, copied from the terms in the cycle after the start of each set
+  // The copy waits one cycle so that the port and command paths into start do not also drive
+  // the 128 applied registers and their gates. The first multiply of a set comes at least five
+  // cycles after its start, and register writes are refused while the set is active.
   logic [31:0] s11, s12, s21, s22;
   logic [3:0] applied_load;
   logic [3:0] applied_clk;
+  logic copy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) copy <= 1'b0;
+    else copy <= start;
+  end
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      applied_load[i] = start | (wr_en & (wr_sel == 2'(i)));
+      applied_load[i] = copy | (wr_en & (wr_sel == 2'(i)));
     end
   end
 
@@ -82,22 +91,22 @@ module deflection_out (
 
   always_ff @(posedge applied_clk[0] or negedge rst_n) begin
     if (!rst_n) s11 <= '0;
-    else s11 <= start ? terms[31:0] : wr_data;
+    else s11 <= copy ? terms[31:0] : wr_data;
   end
 
   always_ff @(posedge applied_clk[1] or negedge rst_n) begin
     if (!rst_n) s12 <= '0;
-    else s12 <= start ? terms[63:32] : wr_data;
+    else s12 <= copy ? terms[63:32] : wr_data;
   end
 
   always_ff @(posedge applied_clk[2] or negedge rst_n) begin
     if (!rst_n) s21 <= '0;
-    else s21 <= start ? terms[95:64] : wr_data;
+    else s21 <= copy ? terms[95:64] : wr_data;
   end
 
   always_ff @(posedge applied_clk[3] or negedge rst_n) begin
     if (!rst_n) s22 <= '0;
-    else s22 <= start ? terms[127:96] : wr_data;
+    else s22 <= copy ? terms[127:96] : wr_data;
   end
 
   assign applied = {s22, s21, s12, s11};

@@ -97,12 +97,19 @@ report("utilization", abs(utilization - target) <= tolerance,
        f"target {100 * target:.0f}% within {100 * tolerance:.0f} points")
 
 # Report the density of each region
+# The stacks reach down to their lowest strip SRAM and its halo.
+stack_bottom = {}
+for inst in macros:
+    found = re.search(r"g_half\[(\d)\]", inst.getName().replace("\\", ""))
+    if found:
+        bottom = microns(inst.getBBox().yMin()) - halo
+        stack_bottom[found.group(1)] = min(stack_bottom.get(found.group(1), height), bottom)
 regions = {
     "lag array column": (float(settings["COLUMN_X1"]), 0, float(settings["COLUMN_X2"]), height),
-    "west stack": (0, 387, float(settings["COLUMN_X1"]), height),
-    "east stack": (float(settings["COLUMN_X2"]), 237, width, height),
-    "south-west": (0, 0, float(settings["COLUMN_X1"]), 387),
-    "south-east": (float(settings["COLUMN_X2"]), 0, width, 237),
+    "west stack": (0, stack_bottom["0"], float(settings["COLUMN_X1"]), height),
+    "east stack": (float(settings["COLUMN_X2"]), stack_bottom["1"], width, height),
+    "south-west": (0, 0, float(settings["COLUMN_X1"]), stack_bottom["0"]),
+    "south-east": (float(settings["COLUMN_X2"]), 0, width, stack_bottom["1"]),
 }
 rows = [box_microns(row.getBBox()) for row in block.getRows()]
 for name, region in regions.items():
