@@ -26,7 +26,7 @@ DETAIL_ROUTE := build/detail_route/bpt.odb
 FINAL      := build/final/bpt.odb
 GDS        := build/final/bpt.gds
 
-.PHONY: all synth floorplan scan grid global_place place stitch cts global_route detail_route final gds check xcheck scan-sim gated-share throughput ir-drop signoff ci check_floorplan stitch outline clean model-test vectors bench early picture
+.PHONY: all synth floorplan scan grid global_place place stitch cts global_route detail_route final gds check xcheck scan-sim gated-share throughput ir-drop signoff ci check_floorplan stitch outline clean layout-picture model-test vectors bench early picture
 
 all: place
 
@@ -142,6 +142,10 @@ picture: place
 	echo 'read_db $(PLACED); write_def build/place/bpt.def' > build/place/write_def.tcl
 	openroad -no_init -exit build/place/write_def.tcl
 	$(PYTHON_EXE) flow/picture.py build/place/bpt.def doc/placement.png
+
+# Routed layout picture for the README
+layout-picture: final
+	$(PYTHON_EXE) flow/picture.py build/final/bpt.def doc/layout.png
 
 ci: model-test bench check check_floorplan early
 

@@ -37,6 +37,19 @@ puts "Added $diodes antenna diodes at SRAM pins"
 detailed_placement
 connect_supplies
 
+# Take the non-default rules off the clock nets
+# The tree builder gives its upper clock nets wider spacing. Where overflow remains after the
+# rip-up iterations, the router then drops those rules one net at a time and starts its
+# iterations again, which did not end in 40 minutes, so the clock nets route at normal spacing.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "Took the non-default rule off $ndr_nets clock nets"
+
 # Route
 # Metal2 carries the cell pins and is reserved most. With the channel placement
 # (flow/channels.tcl) the router's rip-up removes most overflow within 30 iterations. What is

@@ -48,7 +48,9 @@ TAP_SPACING          = 10
 TAP_DEPTH            = 12
 
 # Placement
-PLACE_DENSITY     = 0.70
+# 0.65 leaves room in the column for the buffers of repair: at 0.70 legalizing them moved cells
+# by up to 130 um and global routing overflowed by 3,846 (runs/r06_channels.rst)
+PLACE_DENSITY     = 0.65
 # Width of the column band that holds each stack's mouth buffers
 MOUTH_BAND        = 200
 # Routing
