@@ -6,10 +6,17 @@ output=$2
 inputs=$3
 shift 3
 
-# Hash the inputs, the environment of the flow and the command
+# Hash the inputs' contents and paths relative to the checkout, the environment of the flow and
+# the command, so that a checkout in another folder finds its stages up to date
 stamp=build/$name/inputs.sha256
 mkdir -p "build/$name"
-current=$( { sha256sum $inputs; env | grep -E '^(RTL_FILES|NUM_CORES|FLOW_HOME|PDK_ROOT)=' | sort; echo "$@"; } | sha256sum | cut -d' ' -f1)
+current=$( {
+  for input in $inputs; do
+    echo "$(sha256sum <"$input" | cut -d' ' -f1) $(realpath --relative-to=. "$input")"
+  done
+  env | grep -E '^(NUM_CORES|FLOW_HOME|PDK_ROOT)=' | sort
+  echo "$@"
+} | sha256sum | cut -d' ' -f1)
 
 # Skip a stage whose inputs are unchanged and whose output exists
 if [ -f "$output" ] && [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$current" ]; then

@@ -166,3 +166,33 @@ Each row is one run of the flow or of sign-off that decided something. Timing is
      - 147,255 at 80%
      - 
      - r05_routing.rst
+   * - a1 to b1, channel placement and the outline
+     - scratch
+     - global routing
+     - 
+     - 
+     - 
+     - 27,264 down to 54
+     - not run
+     - 
+     - r06_channels.rst
+   * - R1, channel placement at density 0.70, deflection copy registered
+     - 8bbcd31 with density 0.70
+     - global routing
+     - -1.25 after the trees; -5.13 at global route
+     - -73.58; -675.64
+     - -0.00; -1.24
+     - 3,846
+     - not run
+     - 2,169,574
+     - r06_channels.rst
+   * - D2, the same at density 0.65 (6 threads)
+     - this commit's flow
+     - global routing
+     - -0.34 placed; -0.87 after the trees; -1.75 at global route
+     - -9.17; -28.49; -393.44
+     - -0.39 placed; -0.10; -0.79
+     - 648
+     - see D2 routing
+     - 2,169,694
+     - r06_channels.rst
