@@ -4,15 +4,20 @@ open_stage global_route
 set block [ord::get_db_block]
 
 # Route
+# DETAIL_ROUTE_ITERATIONS caps the router's iterations; 64 is the router's own default.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route -output_drc $project_root/build/detail_route/drc.rpt -verbose 1 -or_seed 1
+set iterations $::env(DETAIL_ROUTE_ITERATIONS)
+detailed_route -output_drc $project_root/build/detail_route/drc.rpt -verbose 1 -or_seed 1 -droute_end_iter $iterations
 
 # Repair antennas with diodes and route the repaired nets again
-# The diodes need free sites, so fill comes after the repair.
+# The diodes need free sites, so fill comes after the repair. DETAIL_ROUTE_ANTENNA_REPAIR=0
+# leaves the repair out, for a first pass that has to end in time.
 check_antennas -report_file $project_root/build/detail_route/antenna_before.rpt
-repair_antennas sg13g2_antennanp -iterations 3
-detailed_route -output_drc $project_root/build/detail_route/drc.rpt -verbose 1 -or_seed 1
-check_antennas -report_file $project_root/build/detail_route/antenna.rpt
+if {$::env(DETAIL_ROUTE_ANTENNA_REPAIR)} {
+  repair_antennas sg13g2_antennanp -iterations 3
+  detailed_route -output_drc $project_root/build/detail_route/drc.rpt -verbose 1 -or_seed 1 -droute_end_iter $iterations
+  check_antennas -report_file $project_root/build/detail_route/antenna.rpt
+}
 
 # Fill the rows
 # Only plain fill cells are used, since the kit's decap cells break rule M1.b.

@@ -66,17 +66,15 @@ global_route -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS) -allow_conge
 # The routes' detours and the clock nets' real lengths cost over a nanosecond of setup and
 # 0.8 ns of hold against the placement estimate (run D2), so setup and then hold are repaired
 # with global-route parasitics, the changes legalized, and only the changed nets routed again.
-source [file dirname [info script]]/repair.tcl
-global_route -start_incremental
 estimate_parasitics -global_routing
 set_max_transition 0.6 [current_design]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_buffer_removal -setup_margin 0.05 -skip_pin_swap -repair_tns 100 -max_passes 100
-remove_buffer_chains
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
 detailed_placement
 connect_supplies
 global_route -end_incremental -allow_congestion -verbose \
