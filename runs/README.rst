@@ -196,3 +196,33 @@ Each row is one run of the flow or of sign-off that decided something. Timing is
      - see D2 routing
      - 2,169,694
      - r06_channels.rst
+   * - D2 routing, the router's 64 iterations and antenna repair (6 threads)
+     - this commit's flow
+     - detailed routing; the second routing after antenna repair did not end in the session
+     - 
+     - 
+     - 
+     - 648
+     - 6 after iteration 59 (router's count)
+     - 
+     - r06_channels.rst
+   * - F1, four detailed-routing iterations of D2's global routes, no antenna repair (8 threads), final, GDS and sign-off
+     - this commit's flow with DETAIL_ROUTE_ITERATIONS=4 DETAIL_ROUTE_ANTENNA_REPAIR=0
+     - GDS and sign-off
+     - -3.67 (sign-off, extracted)
+     - -958.1 (sign-off, 1,150 endpoints)
+     - -0.50 at the fast corner, -0.75 at the slow (sign-off)
+     - 648
+     - 1,861 (router); 146 shorts and 429 rule markers (sign-off's routing check); 102 DRC markers in 6 rules
+     - 
+     - r07_first_signoff.rst
+   * - P12, this commit's flow at the committed 8 threads
+     - this commit
+     - clock trees; design, floorplan and early checks passed
+     - -0.43 placed; -0.74 after the trees
+     - -10.44; -20.03
+     - -0.42 placed; +0.02
+     - not run
+     - not run
+     - 2,074,329
+     - r07_first_signoff.rst

@@ -53,3 +53,33 @@ Keeping other logic out of the channels helped (a4 against a5), but the overflow
 What remained (p10) lay over the lowest west pair: the capture unit's write register sits by the pixel pins under the west stack, so the 64 write-data trunks and their repair buffers climbed over the lowest SRAMs to reach the mouths. Moving each trunk's driver sideways to the column's edge, where the trunk rises between the stacks, left 54 (b1).
 
 These steps are in ``flow/channels.tcl`` and ``flow/global_place.tcl``. The outline is set in ``flow/settings.mk``.
+
+The flow with the channel placement
+-----------------------------------
+
+Runs R1 and D2 ran the whole flow of this change, with the deflection unit's copy registered (see the specification's RTL freeze section). R1 placed at density 0.70 (8 threads) and D2 at 0.65 (6 threads). Before them, the same flow on the RTL without that change reached -0.97 ns at detailed placement, where the start decision of the deflection unit was the worst path class. Figures are at the slow corner in mode ``func``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - R1 (density 0.70)
+     - D2 (density 0.65)
+   * - Detailed placement, WNS / TNS
+     - -0.38 / -7.59 ns
+     - -0.34 / -9.17 ns
+   * - Clock trees and repair, WNS / TNS / hold
+     - -1.25 / -73.58 / -0.00 ns
+     - -0.87 / -28.49 / -0.10 ns
+   * - Global routing overflow
+     - 3,846
+     - 648
+   * - Global route parasitics, WNS / TNS / hold
+     - -5.13 / -675.64 / -1.24 ns
+     - -1.75 / -393.44 / -0.79 ns
+
+At the clock-tree stage, repair reached -0.33 ns (R1) and -0.40 ns (D2) before the last legalization. Legalizing the repair and hold buffers then moved cells by up to 113 um (R1) and 86 um (D2) where the column is dense (74% after the trees, against 18 to 58% in the stacks and south regions), and the worst paths (the estimator's divider step and the normalizer's partial products) lost up to 0.9 ns. A repair by sizing after legalization, added to the stage, recovers little. A first try of that repair with buffering left a chain of 30 single-fanout buffers on one estimator path (-2.09 ns), so it repairs by sizing alone.
+
+Global routing first restarted its 30 rip-up iterations once for each clock net whose spacing rule it dropped, and had not ended after 40 minutes; with the tree builder's non-default rules taken off the clock nets it ends in 12 to 14 minutes.
+
+Detailed routing of D2 (6 threads) went from 44,777 violations after iteration 0 (14 minutes) to 15,094, 14,485, 1,861, 445, 160 and 103 after iteration 6, 59 after iteration 11, 14 after iteration 13 and 6 from iteration 16 on. The last six did not move in iterations 16 to 59, each stubborn-tile iteration taking about five minutes.

@@ -538,11 +538,16 @@ module bpt_tb;
 
   // Stream rules and reset behaviour
   // A beat withdrawn after a core reset is exempt up to the rising edge that follows the withdrawal.
-  assert property (@(posedge core_clk) disable iff (!core_rst_n || source_abandon || source_withdrawn)
+  // Before the first core reset the block's state is undefined (a netlist may start from any
+  // value), so the rules hold from the first reset on.
+  bit first_core_reset = 1'b0;
+  always @(negedge core_rst_n) first_core_reset = 1'b1;
+
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !first_core_reset || source_abandon || source_withdrawn)
                    pix_valid && !pix_ready |=> pix_valid && $stable(pix_data) && $stable(pix_tag))
     else fail("pixel beat changed while stalled");
 
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !first_core_reset)
                    dfl_valid && !dfl_ready |=> dfl_valid && $stable(dfl_data))
     else fail("dfl_valid fell or dfl_data changed while stalled");
 

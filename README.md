@@ -2,34 +2,38 @@
 
 Chautauqua-BPT is the beam pitch and rotation tracker of a 91-beam scanning electron microscope. It matches the overlap strips of all 240 neighbor pairs of the beam array, finds each pair's offset to 1/256 pixel, fits the 2x2 placement matrix of the array by recursive least squares, and sends a correction for every beam to the deflection sequencer. It is one flat IHP SG13G2 block, top module `bpt`, with 14 SRAMs, a 137 MHz core clock and a 75 MHz AHB-Lite fabric clock.
 
-The design is not signed off. The RTL is frozen (see the specification) and passes its bench, mutants and coverage. The placed design has its scan chains and balanced clock trees, and timing after the trees is within 0.4 ns of closing. Routing is blocked by congestion over the SRAM stacks (runs/r05_routing.rst). The first pass was routed with congestion allowed, to reach a GDS and a whole sign-off run however dirty, but its first detailed-routing iteration had not ended (147,255 violations at 80%) when the session stopped, so there is no GDS and no full sign-off run yet. The figures below come from the runs named in each row, recorded in runs/. The flow and RTL of this commit are those of runs P9 and C4 (commit 1e83432), unless a row says otherwise.
+The design is not signed off. The RTL is frozen (see the specification; one change since, with its reason) and passes its bench, mutants and coverage. The floorplan holds each SRAM pair's logic in its channel and runs every bus between the channels in the center column, which took global routing from 29,000 to 67,000 overflow down to 648 (runs/r06_channels.rst). The outline is now fixed from the formula at 2,167.2 x 1,443.96 um. Timing does not close: legalizing the repair in the dense column and the routed clock nets cost about a nanosecond between placement and global routing. Figures come from the runs named in each row, recorded in runs/. Runs D2 and F1 used this commit's flow except for two later changes: the timing repair at global route, and the settings that cap detailed routing (F1 ran with `DETAIL_ROUTE_ITERATIONS=4 DETAIL_ROUTE_ANTENNA_REPAIR=0`). A whole sign-off ran on F1 in four partial runs; none of the design is signed off.
 
 ![Placement](doc/placement.png)
+
+The routed layout of run F1 is in `doc/layout.png`, and the drop maps of both rails at 1.25 times the virus power, before any hot-spot fix, in `doc/ir_VDD.png` and `doc/ir_VSS.png`.
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, slow corner | 137 MHz (7.299 ns), 220 ps setup uncertainty | WNS -0.40 ns, TNS -4.00 ns after the clock trees and repair, placement parasitics | C4 |
-| Placed WNS within 5% of the period | no worse than -0.365 ns (core), -0.667 ns (fabric) | core -0.57 ns (P9; best -0.37 ns in P4), open; fabric met | P9 |
-| Fabric clock | 75 MHz (13.333 ns), 400 ps setup uncertainty | no failing fabric path | C4 |
-| Hold at the fast corner | 50 ps uncertainty | +0.04 ns after repair with scan_en free, placement parasitics | C4 |
+| Core clock, slow corner | 137 MHz (7.299 ns), 220 ps setup uncertainty | WNS -0.87 ns, TNS -28.49 ns after the clock trees (placement parasitics); -1.75 ns, TNS -393.44 ns at global route; open | D2 |
+| Placed WNS within 5% of the period | no worse than -0.365 ns (core), -0.667 ns (fabric) | core -0.43 ns at the committed 8 threads (P12), open; -0.34 ns at 6 threads (D2); fabric met | P12, D2 |
+| Fabric clock | 75 MHz (13.333 ns), 400 ps setup uncertainty | no failing fabric path at placement | D2 |
+| Hold at the fast corner | 50 ps uncertainty | -0.10 ns after the clock trees, -0.79 ns at global route; open | D2 |
 | Instances | about 32,000 | 36,923 logic cells at 9 lag units (synthesis) | runs/r01 |
 | Lag units | 9 to 27, nearest 32,000 instances | 9 | runs/r01 |
 | Cycles a pair | 5,400 at 18 units (limits) | 9,363 measured at 9 units, 9,360 by design, open | bench `test=workload` |
 | Full update | 240 pairs | 2,248,967 cycles, 9,371 a pair | `make throughput` |
-| Outline | 3:2, 53% utilization of the free area | 2,100 x 1,400 um, 53.7% | P9 |
-| Keep-out, layers, pins, taps | north-east 150 x 150 um, Metal1 to Metal5 signals, pins by edge, five TopMetal2 taps a rail | held by `scripts/check_floorplan.py` | CI |
-| Scan | eight chains balanced within one flop, lock-up latch, no chain ending on a first stage | 851 x 7 and 850, one latch, shift simulation passes | P9, `make scan-sim` |
-| Clock skew | registers of one clock within 50 ps of the latest leaf | 6,677 core registers within 3.3 to 3.5 ns at the slow corner | runs/r04 |
-| Clock-gated flops | (reported) | 95.4% of 6,807 flops | `make gated-share` |
+| Outline | 3:2, 53% utilization of the free area | 2,167.2 x 1,443.96 um (3,129,350 um2), 53.3% after the clock trees | D2 |
+| Keep-out, layers, pins, taps | north-east 150 x 150 um, Metal1 to Metal5 signals, pins by edge, five TopMetal2 taps a rail | held by `scripts/check_floorplan.py` | CI, D2 |
+| Scan | eight chains balanced within one flop, lock-up latch, no chain ending on a first stage | 851 x 8, one latch | D2 |
+| Clock-gated flops | (reported) | 95.4% of 6,808 flops (6,494 gated) | `make gated-share` |
 | No unknown control output after reset | four-state simulation | 0 unknowns in 929 samples, RTL and netlist | `make xcheck` |
-| Bench, mutants, coverage | every run passes, 26 of 30 and 14 of 20 caught, 90% of lines and branches | 10 of 10 runs, 27 of 30 and 19 of 20, 98.7% lines, 97.1% branches | CI |
-| Global routing | no overflow | 29,000 to 67,000 overflow, open | runs/r05 |
-| Detailed routing | no violation | 147,255 violations at 80% of the first iteration, open | D1 |
-| Static IR drop | 1.6% at the virus power | not run on a routed database yet | open |
-| DRC, LVS | clean | not run yet | open |
-
+| Bench, mutants, coverage | every run passes, 26 of 30 and 14 of 20 caught, 90% of lines and branches | 10 of 10 runs, 27 of 30 and 19 of 20 | CI |
+| Global routing | no overflow | 648 | D2 |
+| Detailed routing | no violation | 6 violations after the router's 64 iterations (D2, 1 h 30 min at 6 threads; its second routing after antenna repair did not end in the session); 1,861 after the 4 iterations of the signed-off pass | D2, F1 |
+| Sign-off in both modes | SIGNOFF PASS | not signed off: every group ran on F1 in four partial runs; failed: slack, clocks, electrical, constrained, routing, antenna, drc, lvs, gatesim, record; passed: equiv, rtl, structure, crossings, bench, coverage, mutants, placement, grid, macros, power, ir, corners, parasitics, sdc, exceptions | runs/r07 |
+| Setup at sign-off | WNS 0 at every corner | func: -3.67 ns slow (1,150 endpoints), +0.79 ns typical, +1.71 ns fast; scan_shift met | F1 |
+| Hold at sign-off | 0 | func: -0.75 ns slow, -0.61 ns typical, -0.50 ns fast; scan_shift: -2.54 ns slow; open | F1 |
+| Virus power | (reported) | 71.0 mW (sign-off's power table) | F1 |
+| Static IR drop | 1.6% at the virus power (2% at 1.25 times) | sign-off: VDD 0.48%, VSS 0.52%; own script at 1.25 times (88.8 mW): VDD 0.59% (7.1 mV), VSS 0.75% (9.0 mV), against 2% | F1, `make ir-drop` |
+| DRC, LVS | clean | DRC: 102 markers in 6 rules (Metal2 to Metal5 spacing, Metal2 width, Via2 width; density not checked); LVS: 27 shorts, opens, ports and devices pass | F1 |
 ## Building and testing
 
 You need the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout with its Python module in `$PYTHON_EXE`, Python 3 with pytest, and the `signoff` command, which is the project's sign-off and is installed on the machine, not in this repository.
@@ -46,18 +50,22 @@ You need the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME
 | `make ir-drop` | Static IR drop per rail at 1.25 times the virus power, with a drop map of each rail, from sign-off's power table |
 | `make vectors` | Regenerates the bench's vectors in `tests/cases` from the reference model |
 | `make picture` | Draws `doc/placement.png` from the placed database |
+| `make layout-picture` | Draws `doc/layout.png` from the final DEF |
 
-Stages rerun only when the content of their inputs changes. The thread count is fixed at 8 (`NUM_CORES`). Keep `build/` as a link to a folder outside the checkout if you want results to survive a fresh checkout.
+Stages rerun only when the content of their inputs changes; the stamps hold paths relative to the checkout. The thread count is fixed at 8 (`NUM_CORES`); runs D2 and F1 ran their stages through global routing at 6 threads and F1's detailed routing at 8, and detailed routing gave the same counts at 6 and 8 threads. Keep `build/` as a link to a folder outside the checkout if you want results to survive a fresh checkout.
 
 ## Open items
 
 The open items with their figures are in `signoff/pending`. In short:
 
-- Routing: the SRAM stacks overflow in global routing, mostly vertically over the SRAMs, because logic placed in the channels draws buses and read data across the stacks. The fix is to fence the channels for their own wrappers, which the global placer refused in its first form (runs/r05_routing.rst).
+- Timing: setup fails at the slow corner by 3.67 ns (estimator divider step, normalizer partial products, deflection and register-file control), and hold by 0.75 ns in mode func and 2.54 ns in mode scan_shift. Placement is near the -0.365 ns bound (-0.34 ns at 6 threads, -0.43 ns at the committed 8), but legalizing the repair buffers in the column, which is 74% dense after the clock trees, and the routed clock nets cost the rest. The repair at global route (in the flow since run D2, not yet in a routed run) and a less dense column (moving whole lag units into the channels near their mouths, as the architecture foresees when the array's region is too dense) are the next steps.
+- Electrical: the SRAMs' tied A_DLY pins share one tie net across the die (11.5 ns slew), 22 nets over 300 fF, and three clock root buffers drive 16 sinks against the kit's 8. Clock-pin slew is 658 ps at the typical corner against 150 ps on 64 pins.
+- Constraints: the scan ports have no port delays in mode func.
+- Routing: the signed-off pass stopped after four detailed-routing iterations with 1,861 violations and 160 antenna nets; the full routing (D2) reached 6 violations, and its antenna repair and second routing have to be given the time to end.
+- Gate-level simulation: from the all-ones start the netlists send correction words before the restoring set, and from seed 1 the final netlist does too; the RTL bench passes and both netlists are proved equal to the RTL. Not explained yet (runs/r07_first_signoff.rst).
 - The throughput goal of 5,400 cycles a pair is stated for 18 lag units. The sizing rule selects 9 units, which take 9,360 cycles a pair, so the goal stands open until it is stated for 9 units.
-- Placed core WNS is -0.57 ns (best -0.37 ns) against the -0.365 ns bound. After the clock trees and repair it is -0.40 ns.
 - Three mutants survive without a proof that they are equivalent (a gate clock inverted where its registers are not read, a lost reset of an overwritten register, and one read-slot enable stuck at 1).
-- The outline has not been recomputed from a routed run.
+- `runs/signoff.csv` does not exist yet: a whole run with `--record` on a closed design will write it.
 
 ## Documents
 
