@@ -12,10 +12,10 @@ The routed layout of run F1 is in `doc/layout.png`, and the drop maps of both ra
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, slow corner | 137 MHz (7.299 ns), 220 ps setup uncertainty | WNS -0.87 ns, TNS -28.49 ns after the clock trees (placement parasitics); -1.75 ns, TNS -393.44 ns at global route; open | D2 |
+| Core clock, slow corner | 137 MHz (7.299 ns), 220 ps setup uncertainty | after the clock trees (placement parasitics) WNS -0.74 ns, TNS -20.03 ns at 8 threads (P12), -0.87 ns at 6 (D2); -1.75 ns at global route (D2); -3.67 ns at sign-off (F1); open | P12, D2, F1 |
 | Placed WNS within 5% of the period | no worse than -0.365 ns (core), -0.667 ns (fabric) | core -0.43 ns at the committed 8 threads (P12), open; -0.34 ns at 6 threads (D2); fabric met | P12, D2 |
 | Fabric clock | 75 MHz (13.333 ns), 400 ps setup uncertainty | no failing fabric path at placement | D2 |
-| Hold at the fast corner | 50 ps uncertainty | -0.10 ns after the clock trees, -0.79 ns at global route; open | D2 |
+| Hold at the fast corner | 50 ps uncertainty | +0.02 ns after the clock trees (P12), -0.10 ns (D2), -0.79 ns at global route (D2); open | P12, D2 |
 | Instances | about 32,000 | 36,923 logic cells at 9 lag units (synthesis) | runs/r01 |
 | Lag units | 9 to 27, nearest 32,000 instances | 9 | runs/r01 |
 | Cycles a pair | 5,400 at 18 units (limits) | 9,363 measured at 9 units, 9,360 by design, open | bench `test=workload` |
@@ -34,6 +34,7 @@ The routed layout of run F1 is in `doc/layout.png`, and the drop maps of both ra
 | Virus power | (reported) | 71.0 mW (sign-off's power table) | F1 |
 | Static IR drop | 1.6% at the virus power (2% at 1.25 times) | sign-off: VDD 0.48%, VSS 0.52%; own script at 1.25 times (88.8 mW): VDD 0.59% (7.1 mV), VSS 0.75% (9.0 mV), against 2% | F1, `make ir-drop` |
 | DRC, LVS | clean | DRC: 102 markers in 6 rules (Metal2 to Metal5 spacing, Metal2 width, Via2 width; density not checked); LVS: 27 shorts, opens, ports and devices pass | F1 |
+
 ## Building and testing
 
 You need the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout with its Python module in `$PYTHON_EXE`, Python 3 with pytest, and the `signoff` command, which is the project's sign-off and is installed on the machine, not in this repository.
