@@ -524,8 +524,13 @@ module bpt_tb;
   int unsigned sink_stall_percent = 50;
   bit sink_valid_seen = 1'b0;
 
+  // Words are collected only from the first core reset on: before it the block's state is
+  // undefined, and a netlist started from any value may present words.
+  bit first_core_reset = 1'b0;
+  always @(negedge core_rst_n) first_core_reset = 1'b1;
+
   always @(negedge core_clk) begin
-    if (sink_valid_seen && dfl_ready && core_rst_n) begin
+    if (first_core_reset && sink_valid_seen && dfl_ready && core_rst_n) begin
       dfl_queue.push_back(dfl_data);
     end
     sink_valid_seen = dfl_valid;
@@ -539,9 +544,7 @@ module bpt_tb;
   // Stream rules and reset behaviour
   // A beat withdrawn after a core reset is exempt up to the rising edge that follows the withdrawal.
   // Before the first core reset the block's state is undefined (a netlist may start from any
-  // value), so the rules hold from the first reset on.
-  bit first_core_reset = 1'b0;
-  always @(negedge core_rst_n) first_core_reset = 1'b1;
+  // value), so the rules hold from the first reset on (first_core_reset, declared with the sink).
 
   assert property (@(posedge core_clk) disable iff (!core_rst_n || !first_core_reset || source_abandon || source_withdrawn)
                    pix_valid && !pix_ready |=> pix_valid && $stable(pix_data) && $stable(pix_tag))
