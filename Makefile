@@ -23,10 +23,11 @@ STITCHED   := build/stitch/bpt.odb
 CTS        := build/cts/bpt.odb
 GLOBAL_ROUTE := build/global_route/bpt.odb
 DETAIL_ROUTE := build/detail_route/bpt.odb
+ECO        := build/eco/bpt.odb
 FINAL      := build/final/bpt.odb
 GDS        := build/final/bpt.gds
 
-.PHONY: all synth floorplan scan grid global_place place stitch cts global_route detail_route final gds check xcheck scan-sim gated-share throughput ir-drop signoff ci check_floorplan stitch outline clean layout-picture model-test vectors bench early picture
+.PHONY: all synth floorplan scan grid global_place place stitch cts global_route detail_route eco final gds check xcheck scan-sim gated-share throughput ir-drop signoff ci check_floorplan stitch outline clean layout-picture model-test vectors bench early picture
 
 all: place
 
@@ -68,12 +69,19 @@ cts: stitch
 
 # Routing
 global_route: cts
-	flow/stage.sh global_route $(GLOBAL_ROUTE) "$(CTS) $(SDC_FILES) $(FLOW_TCL) flow/global_route.tcl" \
+	flow/stage.sh global_route $(GLOBAL_ROUTE) "$(CTS) $(SDC_FILES) $(FLOW_TCL) flow/repair.tcl flow/global_route.tcl" \
 	  $(OPENROAD) flow/global_route.tcl
 
 detail_route: global_route
 	flow/stage.sh detail_route $(DETAIL_ROUTE) "$(GLOBAL_ROUTE) $(FLOW_TCL) flow/detail_route.tcl" \
 	  $(OPENROAD) flow/detail_route.tcl
+
+# Timing ECO on the routed database
+# Not yet in the chain to the GDS: its first trial left the router far from clean
+# (runs/r08_hold_and_eco.rst).
+eco: detail_route
+	flow/stage.sh eco $(ECO) "$(DETAIL_ROUTE) $(SDC_FILES) $(FLOW_TCL) flow/repair.tcl flow/eco.tcl" \
+	  $(OPENROAD) flow/eco.tcl
 
 # Final database, netlist and GDS
 final: detail_route

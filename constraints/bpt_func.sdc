@@ -47,6 +47,14 @@ set_input_delay {*}$core_arrival -min 0.0 $pixel_inputs
 set_output_delay {*}$core_arrival -max 2.9 [get_ports pix_ready]
 set_output_delay {*}$core_arrival -min 0.0 [get_ports pix_ready]
 
+# Scan ports
+# The chains do not shift in this mode, but scan_in still reaches the chain heads and the chain
+# tails still drive scan_out, so the ports get the pixel ports' budget of 40% of the period.
+set_input_delay {*}$core_arrival -max 2.9 [get_ports scan_in[*]]
+set_input_delay {*}$core_arrival -min 0.0 [get_ports scan_in[*]]
+set_output_delay {*}$core_arrival -max 2.9 [get_ports scan_out[*]]
+set_output_delay {*}$core_arrival -min 0.0 [get_ports scan_out[*]]
+
 # Deflection output
 set_input_delay {*}$core_arrival -max 3.65 [get_ports dfl_ready]
 set_input_delay {*}$core_arrival -min 0.0 [get_ports dfl_ready]

@@ -116,6 +116,94 @@ foreach {inst root} $sram_clocks {
 detailed_placement
 connect_supplies
 
+# Middle of a list of pins, as an instance location
+proc sink_centroid {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $iterms]
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# Cut a list of pins in halves across its longer side until each part has at most 8 pins
+# and spans at most the given extent
+proc split_groups {iterms extent} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $iterms] < 2 || ([llength $iterms] <= 8 && max($width, $height) <= $extent)} {
+    return [list $iterms]
+  }
+  set keyed {}
+  foreach iterm $iterms x $xs y $ys {
+    lappend keyed [list [expr {$width >= $height ? $x : $y}] $iterm]
+  }
+  set sorted {}
+  foreach item [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $item 1]
+  }
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $extent] \
+    [split_groups [lrange $sorted $half end] $extent]]
+}
+
+# Split clock nets that break the fanout limit or spread too far for one driver
+# The tree builder can leave a root driving 16 leaf buffers where the sinks lie close together,
+# and legalization can leave a leaf net's sinks hundreds of microns apart, whose clock pins then
+# see slow edges. Each part gets a buffer of its own at its middle; the balancing below makes
+# up the added level.
+proc split_clock_nets {extent} {
+  global block db
+  set index 0
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] < 2} continue
+    # Trunk nets between tree buffers span the die by design: only their fanout counts
+    set limit 1e12
+    foreach iterm $loads {
+      if {![is_tree_buffer [$iterm getInst]] && ![string match clkload* [[$iterm getInst] getName]]} {
+        set limit $extent
+        break
+      }
+    }
+    set groups [split_groups $loads $limit]
+    if {[llength $groups] < 2} continue
+    foreach group $groups {
+      set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] "clkbuf_split_$index"]
+      $buffer setLocation {*}[sink_centroid $group]
+      $buffer setPlacementStatus PLACED
+      set part [odb::dbNet_create $block "clknet_split_$index"]
+      $part setSigType CLOCK
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $part
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $part
+      incr index
+    }
+    lappend nets [$net getName]
+  }
+  puts "Split [llength $nets] clock nets into $index parts: [lrange $nets 0 9]"
+}
+
 # Balance the clock tree leaves
 # The tree builder leaves free and gated branches up to a nanosecond or more apart, so each
 # early leaf net gets delay cells in front of its sinks until it reaches the latest leaves.
@@ -163,7 +251,7 @@ proc add_delay {net sinks delay index} {
   if {[llength $steps] == 0} {
     return 0
   }
-  set location [[[lindex $sinks 0] getInst] getLocation]
+  set location [sink_centroid $sinks]
   set previous $net
   set count 0
   foreach master $steps {
@@ -263,10 +351,46 @@ proc balance_leaves {rounds tolerance} {
   }
 }
 
+split_clock_nets [dbu 150]
+detailed_placement
 set ::clock_tree_built 1
 read_sdc $project_root/constraints/bpt_func.sdc
 balance_gates 50e-12
 balance_leaves 4 50e-12
+
+# Bring the fabric tree to the core tree's latency
+# In scan shift one tester clock drives both clock pins, and the core tree, whose gated
+# branches are deeper, arrives about 3 ns later at the slow corner (run F1), which breaks hold
+# on every path from the fabric into the core. A delay chain at the fabric root closes the gap.
+proc mean_latency {clock} {
+  set sum 0.0
+  set count 0
+  dict for {net items} [dict get [leaf_latencies] $clock] {
+    foreach item $items {
+      set sum [expr {$sum + [lindex $item 1]}]
+      incr count
+    }
+  }
+  return [expr {$sum / $count}]
+}
+set core_latency [mean_latency core_clk]
+set fab_latency [mean_latency fab_clk]
+puts [format "Mean latency: core_clk %.3f ns, fab_clk %.3f ns" [expr {$core_latency * 1e9}] [expr {$fab_latency * 1e9}]]
+# The chain's delay is an estimate, so it is measured and extended up to four times.
+for {set round 0} {$round < 4 && $fab_latency < $core_latency - 50e-12} {incr round} {
+  set root_net [[$block findBTerm fab_clk] getNet]
+  set root_loads {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend root_loads $iterm
+    }
+  }
+  set cells [add_delay $root_net $root_loads [expr {$core_latency - $fab_latency}] fab_root_$round]
+  set core_latency [mean_latency core_clk]
+  set fab_latency [mean_latency fab_clk]
+  puts [format "Delayed the fabric root by %d cells: core_clk %.3f ns, fab_clk %.3f ns" $cells \
+    [expr {$core_latency * 1e9}] [expr {$fab_latency * 1e9}]]
+}
 detailed_placement
 connect_supplies
 
@@ -285,11 +409,8 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_buffer_removal -setup_margin 0.05 -skip_pin_swap -repair_tns 100 -max_passes 200
 remove_buffer_chains
 
-# Repair hold with scan enable free
-# Shift paths from each Q to the next SCD exist only with scan_en high, so they get hold repair too.
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
-set_case_analysis 0 [get_ports scan_en]
+# Repair hold in both modes (flow/repair.tcl)
+repair_hold_both_modes
 
 # Legalize, then repair setup again by sizing alone
 # Legalizing the repair and hold buffers can move cells far where the column is dense, which

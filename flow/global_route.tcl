@@ -1,5 +1,6 @@
 # Global routing
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/repair.tcl
 open_stage cts
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -71,9 +72,7 @@ set_max_transition 0.6 [current_design]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_buffer_removal -setup_margin 0.05 -skip_pin_swap -repair_tns 100 -max_passes 100
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
-set_case_analysis 0 [get_ports scan_en]
+repair_hold_both_modes
 global_route -start_incremental
 detailed_placement
 connect_supplies
@@ -81,8 +80,8 @@ global_route -end_incremental -allow_congestion -verbose \
   -congestion_report_file $project_root/build/global_route/congestion_repaired.rpt
 
 # Check antennas
-# Repair waits for detailed routing, because rerouting the repaired nets through the overflow
-# took longer than the first routing itself.
+# Repair waits for detailed routing: repair on the global routes put 124 diodes and 61 jumpers on
+# 1,108 nets and had not finished rerouting them after three hours (runs/r08_hold_and_eco.rst).
 check_antennas
 
 # Report

@@ -55,7 +55,9 @@ PLACE_DENSITY     = 0.65
 MOUTH_BAND        = 200
 # Routing
 GLOBAL_ROUTE_ITERATIONS = 30
-DETAIL_ROUTE_ITERATIONS ?= 64
+# Run D2 reached its last 6 router markers by iteration 16 and kept them through iteration 59,
+# at about five minutes an iteration, so the router stops at 20 and the rest is left to repair.
+DETAIL_ROUTE_ITERATIONS ?= 20
 DETAIL_ROUTE_ANTENNA_REPAIR ?= 1
 MIN_ROUTING_LAYER = Metal2
 MAX_ROUTING_LAYER = Metal5

@@ -171,8 +171,19 @@ for {set i 0} {$i < $chain_count} {incr i} {
   if {$input_net eq "NULL"} {
     error "scan_in\[$i\] has no net"
   }
-  set previous $input_net
   set members {}
+
+  # Drive the chain from scan_in through a buffer beside its first flop
+  # A port that meets a flop pin directly leaves its slew and load to the wire between them.
+  if {$i == $fabric_chain} {
+    set first_flop [lindex $fabric_order 0]
+  } else {
+    set first_flop [lindex $chains $i 0]
+  }
+  set buffer [add_cell "scan_in_buffer_$i" sg13g2_buf_2 $first_flop]
+  [$buffer findITerm A] connect $input_net
+  set previous [odb::dbNet_create $block "scan_in_buffered_$i"]
+  [$buffer findITerm X] connect $previous
 
   # Lead with the fabric segment and its lock-up latch
   # The latch opens while the fabric clock is low, so the core's first flop sees the fabric

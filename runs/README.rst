@@ -226,3 +226,13 @@ Each row is one run of the flow or of sign-off that decided something. Timing is
      - not run
      - 2,074,329
      - r07_first_signoff.rst
+   * - G1, tie cells, clock splits, fabric-root delay, hold in both modes
+     - this commit's flow plus antenna repair at global route
+     - global route (stopped)
+     - -0.65 (repaired at global route)
+     - -40.9
+     - -0.56
+     - 979
+     - not run
+     - 2,193,355 after the trees
+     - r08_hold_and_eco.rst

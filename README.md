@@ -2,7 +2,7 @@
 
 Chautauqua-BPT is the beam pitch and rotation tracker of a 91-beam scanning electron microscope. It matches the overlap strips of all 240 neighbor pairs of the beam array, finds each pair's offset to 1/256 pixel, fits the 2x2 placement matrix of the array by recursive least squares, and sends a correction for every beam to the deflection sequencer. It is one flat IHP SG13G2 block, top module `bpt`, with 14 SRAMs, a 137 MHz core clock and a 75 MHz AHB-Lite fabric clock.
 
-The design is not signed off. The RTL is frozen (see the specification; one change since, with its reason) and passes its bench, mutants and coverage. The floorplan holds each SRAM pair's logic in its channel and runs every bus between the channels in the center column, which took global routing from 29,000 to 67,000 overflow down to 648 (runs/r06_channels.rst). The outline is now fixed from the formula at 2,167.2 x 1,443.96 um. Timing does not close: legalizing the repair in the dense column and the routed clock nets cost about a nanosecond between placement and global routing. Figures come from the runs named in each row, recorded in runs/. Runs D2 and F1 used this commit's flow except the timing repair at global route, which came later; D2's detailed routing ran with the defaults, F1's with `DETAIL_ROUTE_ITERATIONS=4 DETAIL_ROUTE_ANTENNA_REPAIR=0`. A whole sign-off ran on F1 in four partial runs; none of the design is signed off.
+The design is not signed off. The RTL is frozen (see the specification; one change since, with its reason) and passes its bench, mutants and coverage. The floorplan holds each SRAM pair's logic in its channel and runs every bus between the channels in the center column, which took global routing from 29,000 to 67,000 overflow down to 648 (runs/r06_channels.rst). The outline is now fixed from the formula at 2,167.2 x 1,443.96 um. Timing does not close: legalizing the repair in the dense column and the routed clock nets cost about a nanosecond between placement and global routing. Figures come from the runs named in each row, recorded in runs/. Runs D2 and F1 used this commit's flow except the timing repair at global route, which came later; D2's detailed routing ran with the defaults, F1's with `DETAIL_ROUTE_ITERATIONS=4 DETAIL_ROUTE_ANTENNA_REPAIR=0`. A whole sign-off ran on F1 in four partial runs; none of the design is signed off. Since then (run G1, runs/r08_hold_and_eco.rst, stopped in global routing): one tie cell per constant pin, split clock nets, the fabric clock delayed to the core tree's latency, hold repaired in both modes; setup after repair at global routing -0.65 ns, hold -0.56 ns. The ECO stage flow/eco.tcl is committed but not yet in the chain to the GDS.
 
 ![Placement](doc/placement.png)
 
