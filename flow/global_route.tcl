@@ -1,6 +1,5 @@
 # Global routing
 source [file dirname [info script]]/load.tcl
-source [file dirname [info script]]/repair.tcl
 open_stage cts
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -63,21 +62,11 @@ set_global_routing_layer_adjustment Metal5 0.15
 global_route -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS) -allow_congestion -verbose \
   -congestion_report_file $project_root/build/global_route/congestion.rpt
 
-# Repair timing on the global routes
-# The routes' detours and the clock nets' real lengths cost over a nanosecond of setup and
-# 0.8 ns of hold against the placement estimate (run D2), so setup and then hold are repaired
-# with global-route parasitics, the changes legalized, and only the changed nets routed again.
-estimate_parasitics -global_routing
-set_max_transition 0.6 [current_design]
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -skip_buffer_removal -setup_margin 0.05 -skip_pin_swap -repair_tns 100 -max_passes 100
-repair_hold_both_modes
-global_route -start_incremental
-detailed_placement
-connect_supplies
-global_route -end_incremental -allow_congestion -verbose \
-  -congestion_report_file $project_root/build/global_route/congestion_repaired.rpt
+# Leave timing repair to the routed database
+# Repair on the global routes inserted 2,069 buffers and resized 827 cells in run G2. Legalizing
+# them in the dense column and routing again took the overflow from 979 to 4,260, and the detours
+# put up to 0.7 pF on single nets and 8.1 ns of latency on lag-array clock pins, so setup went
+# from -1.94 ns to -5.03 ns. Timing is repaired on the routed database instead (flow/eco.tcl).
 
 # Check antennas
 # Repair waits for detailed routing: repair on the global routes put 124 diodes and 61 jumpers on
