@@ -16,6 +16,7 @@
     "rtl/correlator.sv",
     "rtl/offset_table.sv",
     "rtl/beam_table.sv",
+    "rtl/prefix_adder.sv",
     "rtl/pipelined_multiplier.sv",
     "rtl/estimator.sv",
     "rtl/deflection_out.sv",

@@ -304,3 +304,6 @@ Changes after the freeze:
    * - The deflection unit copies the terms into ``S`` in the cycle after a set starts, from a register of the start, instead of in the start cycle itself
      - Timing report of the clock-tree stage (runs/r06_channels.rst): the start decision, which depends on ``dfl_ready`` and on the command path, drove the gates and data selects of all 128 applied registers in the same cycle and was the worst path class (-0.54 ns)
      - ``signoff run --only lock,design,bench,coverage,mutants``: all runs pass, same three survivors
+   * - The estimator's four adds of the figures (term sum and difference, the magnitude of the dividend and the signed quotient) and the divider's trial subtraction use a parallel-prefix adder, and the magnitude's clamp is decided from the post register
+     - Timing report of the placed database (run G1, runs/r10_placed_timing.rst): synthesis maps these adds as ripple carries of 33 to 57 bits, which were the worst placed paths (-0.57 ns on the term sum, -0.50 ns on the term difference, -0.44 ns on the dividend, and the quotient's negation once those were fixed)
+     - ``signoff run --only lock,design,bench,coverage,mutants``: all runs pass, same three survivors

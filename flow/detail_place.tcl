@@ -23,6 +23,14 @@ remove_buffer_chains
 # Legalize the repaired cells
 detailed_placement
 connect_supplies
+
+# Resize what legalization cost and legalize again
+# Legalizing the repair in the dense column moved cells far enough to lose up to 0.8 ns, and a
+# repair by sizing alone moves few cells the second time.
+estimate_parasitics -placement
+repair_timing -setup -skip_buffering -skip_buffer_removal -skip_pin_swap -repair_tns 50 -max_passes 100
+detailed_placement
+connect_supplies
 check_placement -verbose
 
 # Report

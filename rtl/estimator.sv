@@ -463,16 +463,36 @@ module estimator (
   // Form the figures' dividends a cycle ahead
   // The terms are last written many cycles before a figure is computed, so the registered sums are
   // current when they are used, and the 33-bit adds leave the post register's path.
+  // Each add is a prefix adder, since the ripple carry that synthesis builds for a 33-bit add
+  // takes most of the period at the slow corner.
   logic signed [32:0] term_sum;
   logic signed [32:0] term_difference;
+  logic [32:0]        term_sum_next;
+  logic [32:0]        term_difference_next;
+
+  prefix_adder #(.WIDTH(33)) u_term_sum_adder (
+    .a         (33'(t11)),
+    .b         (33'(t22)),
+    .carry_in  (1'b0),
+    .sum       (term_sum_next),
+    .carry_out ()
+  );
+
+  prefix_adder #(.WIDTH(33)) u_term_difference_adder (
+    .a         (33'(t21)),
+    .b         (~33'(t12)),
+    .carry_in  (1'b1),
+    .sum       (term_difference_next),
+    .carry_out ()
+  );
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       term_sum <= '0;
       term_difference <= '0;
     end else begin
-      term_sum <= 33'(t11) + 33'(t22);
-      term_difference <= 33'(t21) - 33'(t12);
+      term_sum <= term_sum_next;
+      term_difference <= term_difference_next;
     end
   end
 
@@ -587,12 +607,24 @@ module estimator (
   end
 
   // Take the magnitude of the dividend and scale it
-  logic [45:0] magnitude;
+  // Negate only the low 33 bits and decide the clamp from the post register itself, so that no
+  // carry runs through all 46 bits.
+  logic [32:0] negated_low;
+  logic        clamp;
   logic [32:0] magnitude_clamped;
   logic [55:0] dividend_scaled;
 
-  assign magnitude = post[45] ? 46'(-post) : 46'(post);
-  assign magnitude_clamped = (magnitude[45:33] != 13'd0) ? {33{1'b1}} : magnitude[32:0];
+  prefix_adder #(.WIDTH(33)) u_negate_adder (
+    .a         (~post[32:0]),
+    .b         (33'd0),
+    .carry_in  (1'b1),
+    .sum       (negated_low),
+    .carry_out ()
+  );
+
+  assign clamp = post[45] ? ((post[45:33] != 13'h1fff) | (post[32:0] == 33'd0))
+                          : (post[45:33] != 13'd0);
+  assign magnitude_clamped = clamp ? {33{1'b1}} : (post[45] ? negated_low : post[32:0]);
 
   always_comb begin
     if (op_k) dividend_scaled = {magnitude_clamped[31:0], 24'd0};
@@ -602,12 +634,17 @@ module estimator (
 
   // Restoring division, one quotient bit a cycle
   logic [32:0] partial;
-  logic [33:0] difference;
+  logic [32:0] difference;
   logic        quotient_bit;
 
   assign partial = {remainder, dividend[55]};
-  assign difference = {1'b0, partial} - {2'b00, divisor};
-  assign quotient_bit = !difference[33];
+  prefix_adder #(.WIDTH(33)) u_divide_adder (
+    .a         (partial),
+    .b         (~{1'b0, divisor}),
+    .carry_in  (1'b1),
+    .sum       (difference),
+    .carry_out (quotient_bit)
+  );
 
   logic divide_load;
   logic divide_step;
@@ -663,7 +700,16 @@ module estimator (
   logic               quotient_over;
   logic signed [31:0] quotient_saturated;
 
-  assign quotient_signed = quotient_negative ? -{1'b0, dividend} : {1'b0, dividend};
+  // Negate by inverting and adding the sign, in a prefix adder so that the carry into the top bits
+  // does not ripple through the whole quotient.
+  prefix_adder #(.WIDTH(57)) u_quotient_adder (
+    .a         ({1'b0, dividend} ^ {57{quotient_negative}}),
+    .b         (57'd0),
+    .carry_in  (quotient_negative),
+    .sum       (quotient_signed),
+    .carry_out ()
+  );
+
   assign quotient_over = quotient_negative
                        ? ((dividend[55:32] != 24'd0) | (dividend[31] & (dividend[30:0] != 31'd0)))
                        : (dividend[55:31] != 25'd0);

@@ -236,3 +236,23 @@ Each row is one run of the flow or of sign-off that decided something. Timing is
      - not run
      - 2,193,355 after the trees
      - r08_hold_and_eco.rst
+   * - G2, G1's flow without antenna repair at global route
+     - 91acc50
+     - global route, repaired and routed again
+     - -0.65 repaired; -10.83 after the incremental route; -5.03 after a full route
+     - -40.9; -692.2; -1,315.9
+     - -0.56; -0.88; -2.41
+     - 979 before repair; 5,215 incremental; 4,260 full
+     - not run
+     - 2,272,073
+     - r09_global_route_repair.rst
+   * - T1 to T4, P13, P14, prefix adders and a second sizing pass
+     - b036603 with the changes of each row; P14 is this commit
+     - detailed placement
+     - -0.24 (P14); -0.45 (P13)
+     - -6.29 (P14); -3.07 (P13)
+     - -0.25 (P14), before hold repair
+     - not run
+     - not run
+     - 2,087,902 (P14)
+     - r10_placed_timing.rst
