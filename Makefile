@@ -77,10 +77,14 @@ detail_route: global_route
 	  $(OPENROAD) flow/detail_route.tcl
 
 # Timing ECO on the routed database
-# Not yet in the chain to the GDS: its first trial left the router far from clean
-# (runs/r08_hold_and_eco.rst).
+# Not yet in the chain to the GDS: it repairs on sign-off's parasitics of the routed database, and
+# its one trial has not ended (runs/r09_global_route_repair.rst).
+ECO_PARASITICS ?= build/signoff/bpt/parasitics
+ECO_INPUT = build/eco_input/slow_1p08V_125C.spef build/eco_input/fast_1p32V_m40C.spef
 eco: detail_route
-	flow/stage.sh eco $(ECO) "$(DETAIL_ROUTE) $(SDC_FILES) $(FLOW_TCL) flow/repair.tcl flow/eco.tcl" \
+	mkdir -p build/eco_input
+	cp $(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_PARASITICS)/fast_1p32V_m40C.spef build/eco_input/
+	flow/stage.sh eco $(ECO) "$(DETAIL_ROUTE) $(ECO_INPUT) $(SDC_FILES) $(FLOW_TCL) flow/repair.tcl flow/eco.tcl" \
 	  $(OPENROAD) flow/eco.tcl
 
 # Final database, netlist and GDS

@@ -1,7 +1,4 @@
 # Timing ECO on the routed database
-# Timing is repaired on extracted parasitics, only new, resized and moved cells are legalized,
-# the wires of the nets they touch are destroyed and those nets routed again. The other cells keep
-# their places and the other nets their wires, apart from what the detailed router moves.
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/repair.tcl
 open_stage detail_route
@@ -11,12 +8,29 @@ set ::clock_tree_built 1
 read_sdc $project_root/constraints/bpt_func.sdc
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Timing before the ECO, on extracted parasitics
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+# Report the worst slack of each corner
+proc report_corners {} {
+  foreach corner {slow fast} {
+    puts "Corner $corner:"
+    report_checks -path_delay max -scenes $corner -format slack_only
+    report_checks -path_delay min -scenes $corner -format slack_only
+  }
+  report_tns
+}
+
+# Take out the fillers
+remove_fillers
+
+# Read the sign-off parasitics
+# Never run extract_parasitics before routing here: it rewrites every stored wire without the
+# router's patches, and its result does not reach the timer. The placement estimate gives the
+# repairer a model for the nets that it changes, and the SPEF then replaces it on every routed net.
+set parasitics_dir $project_root/build/eco_input
+estimate_parasitics -placement
+read_spef -corner slow $parasitics_dir/slow_1p08V_125C.spef
+read_spef -corner fast $parasitics_dir/fast_1p32V_m40C.spef
 puts "Before the ECO:"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+report_corners
 
 # Remember every cell's master, place and status
 set before {}
@@ -42,9 +56,7 @@ foreach net [$block getNets] {
   }
 }
 
-# Repair on the extracted parasitics
-remove_fillers
-global_route -start_incremental
+# Repair
 set_max_transition 0.6 [current_design]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 repair_design -slew_margin 10 -cap_margin 10
@@ -53,9 +65,15 @@ repair_hold_both_modes
 
 # Legalize only what repair added or resized
 set locked 0
+set added 0
+set resized 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+  if {![dict exists $before $name]} {
+    incr added
+  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    incr resized
+  } else {
     $inst setPlacementStatus LOCKED
     incr locked
   }
@@ -67,12 +85,12 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus [lindex [dict get $before $name] 2]
   }
 }
-puts "Kept $locked cells in place"
+puts "Added $added cells, resized $resized and kept $locked in place"
 
 # Destroy the wires of every net whose pins changed, and of every net on a new, resized or
 # moved cell
 # Buffering moves pins from one net to another, which leaves the old wire on pins it no longer
-# serves, and the router stops on such wires (DRT-1010).
+# serves.
 set touched {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
@@ -94,24 +112,6 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# The router's own wires into the SRAM pins and the ports, which lie off the routing grid, come
-# back from the database as diagonal segments that the router refuses on reading (DRT-1010), so
-# the nets on SRAM pins and ports are routed again as well.
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-    dict set touched [$net getName] $net
-  }
-}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
 set destroyed 0
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -122,15 +122,23 @@ dict for {name net} $touched {
 }
 puts "Destroyed the wires of $destroyed of [dict size $touched] touched nets"
 connect_supplies
-global_route -end_incremental -allow_congestion -verbose
+
+# Route the touched nets globally
+# The global router takes every stored wire as a blockage when it starts, and it keeps the
+# destroyed wires as blockages when it is started incrementally before the repair, which sent
+# the new routes round them. Started only now, it routes just the nets without wires and leaves
+# the guides of the others as they are.
+global_route -allow_congestion -verbose
 
 # Route the touched nets, repair antennas again where the new wires break them, and fill
+# The router keeps every net that still has its wires through its first three iterations and
+# only then reroutes around markers.
 set iterations $::env(DETAIL_ROUTE_ITERATIONS)
 detailed_route -output_drc $project_root/build/eco/drc.rpt -verbose 1 -or_seed 1 -droute_end_iter $iterations
 set antenna_nets [check_antennas -report_file $project_root/build/eco/antenna_before.rpt]
 puts "Antenna violations after the ECO routing: $antenna_nets nets"
 if {$antenna_nets > 0} {
-  repair_antennas sg13g2_antennanp -iterations 3
+  repair_antennas sg13g2_antennanp -iterations 1
   detailed_route -output_drc $project_root/build/eco/drc.rpt -verbose 1 -or_seed 1 -droute_end_iter $iterations
   check_antennas -report_file $project_root/build/eco/antenna.rpt
 }
@@ -139,3 +147,13 @@ connect_supplies
 check_placement
 
 save_stage eco
+
+# Report timing on the new routes
+# The database is written first, since extraction rewrites the wires. The SPEF has the
+# extractor's nominal capacitance at both corners, where sign-off scales it per corner.
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $project_root/build/eco/bpt.spef
+read_spef -corner slow $project_root/build/eco/bpt.spef
+read_spef -corner fast $project_root/build/eco/bpt.spef
+puts "After the ECO:"
+report_corners

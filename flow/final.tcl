@@ -17,7 +17,12 @@ write_def $project_root/build/final/bpt.def
 write_verilog $project_root/build/final/bpt.v
 
 # Report timing on extracted parasitics
+# The extraction reaches the timer only through a SPEF. The one file holds nominal capacitance
+# for both corners, where sign-off scales it for each.
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $project_root/build/final/bpt.spef
+read_spef -corner slow $project_root/build/final/bpt.spef
+read_spef -corner fast $project_root/build/final/bpt.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -35,3 +35,42 @@ its neighbour, which gives -2.41 ns of hold.
 
 Fix: the global-route stage now routes once and repairs nothing (commit b036603). Setup and hold
 are left to the scripted repair on the routed database (``flow/eco.tcl``).
+
+ECO on the routed database
+--------------------------
+
+``flow/eco.tcl`` ran once more on F1's routed database (scratch, 3 threads,
+``DETAIL_ROUTE_ITERATIONS=6``), now on sign-off's parasitics of that database. Three faults of the
+first trial were found:
+
+- ``extract_parasitics`` rewrites every stored wire of the database (1,581,639 points and 97,632
+  router patches before, 646,515 points and no patch after), and its result does not reach the
+  timer: with no parasitics at all the slack is the same (setup +0.51 ns, hold -0.63 ns). The
+  router then read the rewritten wires back, which gave the 1,072,531 markers of the trial's first
+  iteration. The script now reads sign-off's SPEF for each corner and extracts nothing before
+  routing. ``flow/final.tcl`` reported the same unextracted figures; it now writes the SPEF and
+  reads it back.
+- Started before the repair, the incremental global route kept the wires that the script later
+  destroyed as blockages (overflow 21,373). Started once those wires are gone, it routes only the
+  nets without wires (overflow 6,624).
+- With the stored wires intact, the DRT-1010 refusals on SRAM and port nets do not occur, so those
+  nets are no longer rerouted.
+
+Figures of that run, mode func:
+
+.. code-block:: text
+
+   before   setup -3.67 ns slow, hold -0.75 ns slow, -0.50 ns fast (sign-off's own figures)
+   repair_design          984 buffers in 1,389 nets, 684 resized (1,372 slew, 332 fanout, 23 cap)
+   repair_timing -setup   539 buffers, 217 resized: -1.933 to -1.235 ns, 834 to 452 endpoints
+   hold, func             1,044 buffers: -0.840 to +0.05 ns
+   hold, scan_shift       235 buffers: -2.544 to +0.05 ns
+   touched nets 7,066, wires destroyed on 4,128, global route 9 min 49 s
+   router markers   59,478  12,093  10,955  4,129  2,784  2,411  2,202  (iterations 0 to 6, 1 h 34 min)
+   antennas         143 nets, 222 diodes inserted
+
+The run was stopped in the second routing after antenna repair, so it wrote no database and its
+timing after routing is not measured. Of the 2,202 markers left, 1,551 are signal wires against the
+SRAMs' Metal4 supply pins over the west stack; their cause is not found. The repair's own estimate
+leaves setup at -1.2 ns, so an ECO cannot close the setup that routing loses; the placement and the
+congestion of the column have to.
