@@ -256,3 +256,23 @@ Each row is one run of the flow or of sign-off that decided something. Timing is
      - not run
      - 2,087,902 (P14)
      - r10_placed_timing.rst
+   * - G3, one global route without repair
+     - b036603
+     - detailed routing, stopped in the second routing after antenna repair
+     - -2.08 (global route)
+     - -405.74 (global route)
+     - -0.85 (global route)
+     - 979
+     - 138 (router, after 21 iterations)
+     - 2,214,148
+     - r09_global_route_repair.rst
+   * - P14 routed globally
+     - efb05a5
+     - global route
+     - -0.60 after the trees; -3.90 at global route
+     - -30.21; -1,195.72
+     - -0.02; -1.06
+     - 1,818
+     - not run
+     - 2,198,896 after the trees
+     - r09_global_route_repair.rst

@@ -74,3 +74,41 @@ timing after routing is not measured. Of the 2,202 markers left, 1,551 are signa
 SRAMs' Metal4 supply pins over the west stack; their cause is not found. The repair's own estimate
 leaves setup at -1.2 ns, so an ECO cannot close the setup that routing loses; the placement and the
 congestion of the column have to.
+
+Run G3: one global route, no repair
+-----------------------------------
+
+Run G3 is the flow of commit b036603 (``make gds``, 8 threads) from the same clock-tree database.
+
+.. code-block:: text
+
+   Total          1309071        689985           52.71%             5 /  5 / 979
+   [INFO ANT-0002] Found 150 net violations.
+   worst slack max -2.08
+   worst slack min -0.85
+   tns max -405.74
+   Design area 2214148 um^2 71% utilization.
+
+Detailed routing, 21 iterations (0 to 20), 2 h 29 min:
+
+.. code-block:: text
+
+   47395 15672 15420 2036 806 445 324 279 228 197 167 165 164 147 136 122 121 180 175 168 138
+   [INFO ANT-0002] Found 146 net violations.
+   [INFO GRT-0015] Inserted 241 diodes.
+   [INFO GRT-0302] Inserted 3 jumpers for 3 nets.
+
+The 138 markers left are 94 shorts, 41 metal spacing and 3 cut spacing markers, 115 of them
+against VDD or VSS, almost all on Metal4 over the west SRAM stack (x 300 to 600 um, y 400 to
+1,000 um). A few signal nets (``net6108``, ``channel_net_295``, ``channel_net_312``, ``_32722_``,
+``_32750_``) hold most of them: their global routes cross the SRAMs' Metal4 supply pins, and the
+router cannot move them off. The ECO trial on F1 left markers of the same kind in the same place.
+
+The second routing after antenna repair went from 10,500 to 1,765 markers in its first two
+iterations. It had to run up to 20 iterations again, which would not have ended in the session,
+so the run was stopped there: G3 has no final database, GDS or sign-off.
+
+Global routing of the placement P14 (commit efb05a5, scratch) gave an overflow of 1,818 and
+setup of -3.90 ns (TNS -1,195.7 ns), again through detoured nets such as a 0.386 pF net from
+``u_correlator.u_normalizer.score_valid`` to ``u_reg_file.pending``. The placed timing does not
+survive global routing until the congestion in and beside the column is removed.

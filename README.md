@@ -2,7 +2,9 @@
 
 Chautauqua-BPT is the beam pitch and rotation tracker of a 91-beam scanning electron microscope. It matches the overlap strips of all 240 neighbor pairs of the beam array, finds each pair's offset to 1/256 pixel, fits the 2x2 placement matrix of the array by recursive least squares, and sends a correction for every beam to the deflection sequencer. It is one flat IHP SG13G2 block, top module `bpt`, with 14 SRAMs, a 137 MHz core clock and a 75 MHz AHB-Lite fabric clock.
 
-The design is not signed off. The RTL is frozen (see the specification; one change since, with its reason) and passes its bench, mutants and coverage. The floorplan holds each SRAM pair's logic in its channel and runs every bus between the channels in the center column, which took global routing from 29,000 to 67,000 overflow down to 648 (runs/r06_channels.rst). The outline is now fixed from the formula at 2,167.2 x 1,443.96 um. Timing does not close: legalizing the repair in the dense column and the routed clock nets cost about a nanosecond between placement and global routing. Figures come from the runs named in each row, recorded in runs/. Runs D2 and F1 used this commit's flow except the timing repair at global route, which came later; D2's detailed routing ran with the defaults, F1's with `DETAIL_ROUTE_ITERATIONS=4 DETAIL_ROUTE_ANTENNA_REPAIR=0`. A whole sign-off ran on F1 in four partial runs; none of the design is signed off. Since then (run G1, runs/r08_hold_and_eco.rst, stopped in global routing): one tie cell per constant pin, split clock nets, the fabric clock delayed to the core tree's latency, hold repaired in both modes; setup after repair at global routing -0.65 ns, hold -0.56 ns. The ECO stage flow/eco.tcl is committed but not yet in the chain to the GDS.
+The design is not signed off. The RTL is frozen (see the specification; two changes since, each with its reason) and passes its bench, mutants and coverage. The floorplan holds each SRAM pair's logic in its channel and runs every bus between the channels in the center column (runs/r06_channels.rst), and the outline is fixed from the formula at 2,167.2 x 1,443.96 um. Placement now meets its timing bound (core -0.24 ns, run P14, runs/r10_placed_timing.rst). Timing does not close after routing: global routing leaves an overflow of 979 in and beside the column, and the detours cost about 1.5 ns of setup between the clock trees and global routing. Repairing on the global routes made it worse (run G2, runs/r09_global_route_repair.rst) and is out of the flow. The scripted ECO on the routed database, flow/eco.tcl, repairs on sign-off's parasitics; it is not yet in the chain to the GDS, since its one trial did not end.
+
+The latest routed database and whole sign-off are run G3, from commit b036603: the flow and RTL of that commit, before the estimator's prefix adders and the second sizing pass of placement (commit efb05a5), which are shown only to placement (P14) and global routing. Figures come from the runs named in each row, recorded in runs/.
 
 ![Placement](doc/placement.png)
 
@@ -12,11 +14,11 @@ The routed layout of run F1 is in `doc/layout.png`, and the drop maps of both ra
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, slow corner | 137 MHz (7.299 ns), 220 ps setup uncertainty | after the clock trees (placement parasitics) WNS -0.74 ns, TNS -20.03 ns at 8 threads (P12), -0.87 ns at 6 (D2); -1.75 ns at global route (D2); -3.67 ns at sign-off (F1); open | P12, D2, F1 |
-| Placed WNS within 5% of the period | no worse than -0.365 ns (core), -0.667 ns (fabric) | core -0.43 ns at the committed 8 threads (P12), open; -0.34 ns at 6 threads (D2); fabric met | P12, D2 |
+| Core clock, slow corner | 137 MHz (7.299 ns), 220 ps setup uncertainty | after the clock trees (placement parasitics) WNS -0.57 ns, TNS -9.75 ns (G1); -2.08 ns, TNS -405.7 ns at global route (G3); -3.67 ns at sign-off (F1); open | G1, G3, F1 |
+| Placed WNS within 5% of the period | no worse than -0.365 ns (core), -0.667 ns (fabric) | core -0.24 ns, TNS -6.29 ns; fabric +3.94 ns; met at commit efb05a5 | P14 |
 | Fabric clock | 75 MHz (13.333 ns), 400 ps setup uncertainty | no failing fabric path at placement | D2 |
-| Hold at the fast corner | 50 ps uncertainty | +0.02 ns after the clock trees (P12), -0.10 ns (D2), -0.79 ns at global route (D2); open | P12, D2 |
-| Instances | about 32,000 | 36,923 logic cells at 9 lag units (synthesis) | runs/r01 |
+| Hold at the fast corner | 50 ps uncertainty | +0.04 ns after the clock trees (G1), -0.85 ns at global route (G3); open | G1, G3 |
+| Instances | about 32,000 | 38,377 logic cells at 9 lag units (sign-off's size, commit efb05a5); 36,923 before the prefix adders | runs/r01, runs/r10 |
 | Lag units | 9 to 27, nearest 32,000 instances | 9 | runs/r01 |
 | Cycles a pair | 5,400 at 18 units (limits) | 9,363 measured at 9 units, 9,360 by design, open | bench `test=workload` |
 | Full update | 240 pairs | 2,248,967 cycles, 9,371 a pair | `make throughput` |
@@ -25,10 +27,10 @@ The routed layout of run F1 is in `doc/layout.png`, and the drop maps of both ra
 | Scan | eight chains balanced within one flop, lock-up latch, no chain ending on a first stage | 851 x 8, one latch | D2 |
 | Clock-gated flops | (reported) | 95.4% of 6,808 flops (6,494 gated) | `make gated-share` |
 | No unknown control output after reset | four-state simulation | 0 unknowns in 929 samples, RTL and netlist | `make xcheck` |
-| Bench, mutants, coverage | every run passes, 26 of 30 and 14 of 20 caught, 90% of lines and branches | 10 of 10 runs, 27 of 30 and 19 of 20 | CI |
-| Global routing | no overflow | 648 | D2 |
-| Detailed routing | no violation | 6 violations after the router's 64 iterations (D2, 1 h 30 min at 6 threads; its second routing after antenna repair did not end in the session); 1,861 after the 4 iterations of the signed-off pass | D2, F1 |
-| Sign-off in both modes | SIGNOFF PASS | not signed off: every group ran on F1 in four partial runs; failed: slack, clocks, electrical, constrained, routing, antenna, drc, lvs, gatesim, record; passed: equiv, rtl, structure, crossings, bench, coverage, mutants, placement, grid, macros, power, ir, corners, parasitics, sdc, exceptions | runs/r07 |
+| Bench, mutants, coverage | every run passes, 26 of 30 and 14 of 20 caught, 90% of lines and branches | 10 of 10 runs, 28 of 30 and 19 of 20 (commit efb05a5) | CI, runs/r10 |
+| Global routing | no overflow | 979 (G3); 1,818 with the placement of commit efb05a5 (P14); open | G3, P14 |
+| Detailed routing | no violation | 138 router markers after 21 iterations, mostly signal wires against SRAM Metal4 supply pins (G3, stopped in the routing after antenna repair); 1,861 after the 4 iterations of the signed-off pass (F1) | G3, F1 |
+| Sign-off in both modes | SIGNOFF PASS | not signed off: every group ran on F1 in four partial runs; failed: slack, clocks, electrical, constrained, routing, antenna, drc, lvs, record, and gatesim, which passes since the bench fix of runs/r08 (21 of 21 items); passed: equiv, rtl, structure, crossings, bench, coverage, mutants, placement, grid, macros, power, ir, corners, parasitics, sdc, exceptions | runs/r07 |
 | Setup at sign-off | WNS 0 at every corner | func: -3.67 ns slow (1,150 endpoints), +0.79 ns typical, +1.71 ns fast; scan_shift met | F1 |
 | Hold at sign-off | 0 | func: -0.75 ns slow, -0.61 ns typical, -0.50 ns fast; scan_shift: -2.54 ns slow; open | F1 |
 | Virus power | (reported) | 71.0 mW (sign-off's power table) | F1 |
@@ -59,14 +61,13 @@ Stages rerun only when the content of their inputs changes; the stamps hold path
 
 The open items with their figures are in `signoff/pending`. In short:
 
-- Timing: setup fails at the slow corner by 3.67 ns (estimator divider step, normalizer partial products, deflection and register-file control), and hold by 0.75 ns in mode func and 2.54 ns in mode scan_shift. Placement is near the -0.365 ns bound (-0.34 ns at 6 threads, -0.43 ns at the committed 8), but legalizing the repair buffers in the column, which is 74% dense after the clock trees, and the routed clock nets cost the rest. The repair at global route (in the flow since run D2, not yet in a routed run) and a less dense column (moving whole lag units into the channels near their mouths, as the architecture foresees when the array's region is too dense) are the next steps.
-- Electrical: the SRAMs' tied A_DLY pins share one tie net across the die (11.5 ns slew), 22 nets over 300 fF, and three clock root buffers drive 16 sinks against the kit's 8. Clock-pin slew is 658 ps at the typical corner against 150 ps on 64 pins.
-- Constraints: the scan ports have no port delays in mode func.
-- Routing: the signed-off pass stopped after four detailed-routing iterations with 1,861 violations and 160 antenna nets; the full routing (D2) reached 6 violations, and its antenna repair and second routing have to be given the time to end.
-- Gate-level simulation: from the all-ones start the netlists send correction words before the restoring set, and from seed 1 the final netlist does too; the RTL bench passes and both netlists are proved equal to the RTL. Not explained yet (runs/r07_first_signoff.rst).
+- Routing congestion: global routing leaves an overflow of 979 (G3) in and beside the center column and over the west stack, and its detours cost about 1.5 ns of setup and 0.9 ns of hold between the clock trees and global routing. The placement that meets its bound (P14) overflows by 1,818 and reads -3.90 ns at global routing. This is the first thing to fix, ahead of any timing repair.
+- Detailed routing: 138 markers stay after 21 iterations, 115 of them signal wires against the SRAMs' Metal4 supply pins over the west stack. A routing blockage or guide rule over the stacks is the next step. The stage caps the router at 20 iterations, and the routing after antenna repair runs to that cap again, so G3 could not reach a GDS in its session.
+- Timing at sign-off: the last signed-off pass (F1) fails setup by 3.67 ns and hold by 0.75 ns (func) and 2.54 ns (scan_shift). The ECO stage (`make eco`, flow/eco.tcl) repairs on sign-off's parasitics and took F1's hold to +0.05 ns and setup to -1.2 ns by its own estimate, but its routing did not end; it is not in the chain to the GDS.
+- Electrical and clocks: the F1 misses (shared tie net, slew, three clock roots at fanout 16, 658 ps clock-pin slew) have fixes in the flow since G1 that no routed database has been signed off with yet.
 - The throughput goal of 5,400 cycles a pair is stated for 18 lag units. The sizing rule selects 9 units, which take 9,360 cycles a pair, so the goal stands open until it is stated for 9 units.
 - Three mutants survive without a proof that they are equivalent (a gate clock inverted where its registers are not read, a lost reset of an overwritten register, and one read-slot enable stuck at 1).
-- `runs/signoff.csv` does not exist yet: a whole run with `--record` on a closed design will write it.
+- `runs/signoff.csv` does not exist yet: a whole run with `--record` on a routed database of the current flow will write it.
 
 ## Documents
 
