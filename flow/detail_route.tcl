@@ -10,7 +10,6 @@ set iterations $::env(DETAIL_ROUTE_ITERATIONS)
 detailed_route -output_drc $project_root/build/detail_route/drc.rpt -verbose 1 -or_seed 1 -droute_end_iter $iterations
 
 # Repair the antennas left by detailed routing and route the repaired nets again
-# Most are repaired at global routing; this pass catches the detours of detailed routing.
 # The diodes need free sites, so fill comes after the repair. DETAIL_ROUTE_ANTENNA_REPAIR=0
 # leaves the repair out, for a pass that has to end in time.
 set antenna_nets [check_antennas -report_file $project_root/build/detail_route/antenna_before.rpt]

@@ -258,14 +258,14 @@ Each row is one run of the flow or of sign-off that decided something. Timing is
      - r10_placed_timing.rst
    * - G3, one global route without repair
      - b036603
-     - detailed routing, stopped in the second routing after antenna repair
-     - -2.08 (global route)
-     - -405.74 (global route)
-     - -0.85 (global route)
+     - GDS and sign-off
+     - -2.08 (global route); -5.09 (sign-off)
+     - -405.74 (global route); -731.4 (sign-off)
+     - -0.85 (global route); -0.70 (sign-off, both modes)
      - 979
-     - 138 (router, after 21 iterations)
+     - 268 (router, after antenna repair); 146 rule markers, 35 shorts (sign-off's routing check)
      - 2,214,148
-     - r09_global_route_repair.rst
+     - r09_global_route_repair.rst, r11_g3_signoff.rst
    * - P14 routed globally
      - efb05a5
      - global route

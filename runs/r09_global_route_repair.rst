@@ -89,7 +89,7 @@ Run G3 is the flow of commit b036603 (``make gds``, 8 threads) from the same clo
    tns max -405.74
    Design area 2214148 um^2 71% utilization.
 
-Detailed routing, 21 iterations (0 to 20), 2 h 29 min:
+Detailed routing, 21 iterations (0 to 20), 2 h 29 min, then antenna repair:
 
 .. code-block:: text
 
@@ -105,8 +105,9 @@ against VDD or VSS, almost all on Metal4 over the west SRAM stack (x 300 to 600 
 router cannot move them off. The ECO trial on F1 left markers of the same kind in the same place.
 
 The second routing after antenna repair went from 10,500 to 1,765 markers in its first two
-iterations. It had to run up to 20 iterations again, which would not have ended in the session,
-so the run was stopped there: G3 has no final database, GDS or sign-off.
+iterations and then ran its 20 iterations at about a minute each, ending at 268 markers with 14
+antenna nets. G3 then reached the final database and the GDS; its sign-off is in
+runs/r11_g3_signoff.rst.
 
 Global routing of the placement P14 (commit efb05a5, scratch) gave an overflow of 1,818 and
 setup of -3.90 ns (TNS -1,195.7 ns), again through detoured nets such as a 0.386 pF net from

@@ -34,6 +34,17 @@ modes = ["scan_shift"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 
+# Scan ports in mode func, 40% of the 7.299 ns period outside the block as in shift
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 2.9]
+
 # Scan chains are stitched after placement
 [[inserted]]
 hold = { scan_en = 0 }

@@ -4,11 +4,11 @@ Chautauqua-BPT is the beam pitch and rotation tracker of a 91-beam scanning elec
 
 The design is not signed off. The RTL is frozen (see the specification; two changes since, each with its reason) and passes its bench, mutants and coverage. The floorplan holds each SRAM pair's logic in its channel and runs every bus between the channels in the center column (runs/r06_channels.rst), and the outline is fixed from the formula at 2,167.2 x 1,443.96 um. Placement now meets its timing bound (core -0.24 ns, run P14, runs/r10_placed_timing.rst). Timing does not close after routing: global routing leaves an overflow of 979 in and beside the column, and the detours cost about 1.5 ns of setup between the clock trees and global routing. Repairing on the global routes made it worse (run G2, runs/r09_global_route_repair.rst) and is out of the flow. The scripted ECO on the routed database, flow/eco.tcl, repairs on sign-off's parasitics; it is not yet in the chain to the GDS, since its one trial did not end.
 
-The latest routed database and whole sign-off are run G3, from commit b036603: the flow and RTL of that commit, before the estimator's prefix adders and the second sizing pass of placement (commit efb05a5), which are shown only to placement (P14) and global routing. Figures come from the runs named in each row, recorded in runs/.
+The latest routed database, GDS and sign-off are run G3, from commit b036603 (runs/r11_g3_signoff.rst): the flow and RTL of that commit, before the estimator's prefix adders and the second sizing pass of placement (commit efb05a5), which are shown only to placement (P14) and global routing. Figures come from the runs named in each row, recorded in runs/.
 
 ![Placement](doc/placement.png)
 
-The routed layout of run F1 is in `doc/layout.png`, and the drop maps of both rails at 1.25 times the virus power, before any hot-spot fix, in `doc/ir_VDD.png` and `doc/ir_VSS.png`.
+The routed layout of run G3 is in `doc/layout.png`, and the drop maps of both rails at 1.25 times the virus power, before any hot-spot fix, in `doc/ir_VDD.png` and `doc/ir_VSS.png`.
 
 ## Targets and results
 
@@ -29,12 +29,12 @@ The routed layout of run F1 is in `doc/layout.png`, and the drop maps of both ra
 | No unknown control output after reset | four-state simulation | 0 unknowns in 929 samples, RTL and netlist | `make xcheck` |
 | Bench, mutants, coverage | every run passes, 26 of 30 and 14 of 20 caught, 90% of lines and branches | 10 of 10 runs, 28 of 30 and 19 of 20 (commit efb05a5) | CI, runs/r10 |
 | Global routing | no overflow | 979 (G3); 1,818 with the placement of commit efb05a5 (P14); open | G3, P14 |
-| Detailed routing | no violation | 138 router markers after 21 iterations, mostly signal wires against SRAM Metal4 supply pins (G3, stopped in the routing after antenna repair); 1,861 after the 4 iterations of the signed-off pass (F1) | G3, F1 |
-| Sign-off in both modes | SIGNOFF PASS | not signed off: every group ran on F1 in four partial runs; failed: slack, clocks, electrical, constrained, routing, antenna, drc, lvs, record, and gatesim, which passes since the bench fix of runs/r08 (21 of 21 items); passed: equiv, rtl, structure, crossings, bench, coverage, mutants, placement, grid, macros, power, ir, corners, parasitics, sdc, exceptions | runs/r07 |
-| Setup at sign-off | WNS 0 at every corner | func: -3.67 ns slow (1,150 endpoints), +0.79 ns typical, +1.71 ns fast; scan_shift met | F1 |
-| Hold at sign-off | 0 | func: -0.75 ns slow, -0.61 ns typical, -0.50 ns fast; scan_shift: -2.54 ns slow; open | F1 |
-| Virus power | (reported) | 71.0 mW (sign-off's power table) | F1 |
-| Static IR drop | 1.6% at the virus power (2% at 1.25 times) | sign-off: VDD 0.48%, VSS 0.52%; own script at 1.25 times (88.8 mW): VDD 0.59% (7.1 mV), VSS 0.75% (9.0 mV), against 2% | F1, `make ir-drop` |
+| Detailed routing | no violation | 138 router markers after 21 iterations and 268 after the routing that follows antenna repair, mostly signal wires against SRAM Metal4 supply pins over the west stack; sign-off: 146 rule markers and 35 shorts | G3 |
+| Sign-off in both modes | SIGNOFF PASS | not signed off: every group ran on G3 in partial runs; open: slack, clocks, electrical, routing, antenna, lvs, goals, record; passed: design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, grid, macros, power, ir, corners, parasitics, constrained, exceptions, and sdc with this commit's scan port entries; DRC: see its row | runs/r11 |
+| Setup at sign-off | WNS 0 at every corner | func: -5.09 ns slow (965 endpoints), +0.06 ns typical, +1.52 ns fast; recovery -3.89 ns slow (reset tree); scan_shift met | G3 |
+| Hold at sign-off | 0 | func and scan_shift: -0.70 ns slow, -0.47 ns typical, -0.49 ns fast (SRAM BIST address and read-register SCD pins); scan_shift was -2.54 ns in F1; open | G3 |
+| Virus power | (reported) | 76.3 mW (sign-off's power table) | G3 |
+| Static IR drop | 1.6% at the virus power (2% at 1.25 times) | sign-off: VDD 0.52%, VSS 0.56%; own script at 1.25 times (95.4 mW): VDD 0.66% (7.97 mV), VSS 0.72% (8.69 mV), against 2%; the maps in `doc/` are F1's | G3, `make ir-drop` |
 | DRC, LVS | clean | DRC: 102 markers in 6 rules (Metal2 to Metal5 spacing, Metal2 width, Via2 width; density not checked); LVS: 27 shorts, opens, ports and devices pass | F1 |
 
 ## Building and testing
@@ -62,9 +62,9 @@ Stages rerun only when the content of their inputs changes; the stamps hold path
 The open items with their figures are in `signoff/pending`. In short:
 
 - Routing congestion: global routing leaves an overflow of 979 (G3) in and beside the center column and over the west stack, and its detours cost about 1.5 ns of setup and 0.9 ns of hold between the clock trees and global routing. The placement that meets its bound (P14) overflows by 1,818 and reads -3.90 ns at global routing. This is the first thing to fix, ahead of any timing repair.
-- Detailed routing: 138 markers stay after 21 iterations, 115 of them signal wires against the SRAMs' Metal4 supply pins over the west stack. A routing blockage or guide rule over the stacks is the next step. The stage caps the router at 20 iterations, and the routing after antenna repair runs to that cap again, so G3 could not reach a GDS in its session.
-- Timing at sign-off: the last signed-off pass (F1) fails setup by 3.67 ns and hold by 0.75 ns (func) and 2.54 ns (scan_shift). The ECO stage (`make eco`, flow/eco.tcl) repairs on sign-off's parasitics and took F1's hold to +0.05 ns and setup to -1.2 ns by its own estimate, but its routing did not end; it is not in the chain to the GDS.
-- Electrical and clocks: the F1 misses (shared tie net, slew, three clock roots at fanout 16, 658 ps clock-pin slew) have fixes in the flow since G1 that no routed database has been signed off with yet.
+- Routing: 268 router markers stay after the routing that follows antenna repair (G3), and sign-off finds 146 spacing and short markers of signal wires against the SRAMs' Metal4 and Metal5 supplies over the west stack, 34 shorts of south-edge ports to VSS at the die edge, one LVS short at a lag-unit clock buffer and 14 antenna nets. A routing blockage or guide rule over the stacks, and the port shapes at the south edge, are the next steps.
+- Timing at sign-off: G3 fails setup by 5.09 ns at the slow corner, recovery by 3.89 ns on the reset tree and hold by 0.70 ns in both modes (scan_shift was -2.54 ns in F1). The ECO stage (`make eco`, flow/eco.tcl) repairs on sign-off's parasitics and took F1's hold to +0.05 ns and setup to -1.2 ns by its own estimate, but its routing did not end; it is not in the chain to the GDS.
+- Electrical and clocks: G3 has 1,484 pins over slew and 9 SRAM outputs over their load at the slow corner, since nothing repairs the routed database yet; clock-pin slew is down to one pin at 171 ps (658 ps on 64 pins in F1), and two core port registers are 60 ps over the port-skew bound.
 - The throughput goal of 5,400 cycles a pair is stated for 18 lag units. The sizing rule selects 9 units, which take 9,360 cycles a pair, so the goal stands open until it is stated for 9 units.
 - Three mutants survive without a proof that they are equivalent (a gate clock inverted where its registers are not read, a lost reset of an overwritten register, and one read-slot enable stuck at 1).
 - `runs/signoff.csv` does not exist yet: a whole run with `--record` on a routed database of the current flow will write it.
