@@ -51,4 +51,15 @@ Layout:
    fail lvs: 1 short, VDD with VSS and core_clk at clkbuf_3_4_0_..._g_unit[5]...acc_clk
 
 The south-edge port shorts are new against F1 and point at the pins' shapes at the die edge and
-the VSS rail; their cause is not found. DRC is reported below when its run ended.
+the VSS rail; their cause is not found.
+
+DRC (the kit's deck, 23 minutes; the SRAMs are black boxes and density is not checked):
+
+.. code-block:: text
+
+   fail rule/M2.a: 4 at (1055.13, 0.07) and near, the south-edge port pins
+   fail rule/M4.b: 6 at (365.59, 1038.24) and near       fail rule/M4.e: 2
+   fail rule/M5.b: 5 at (313.89, 998.53) and near        fail rule/M5.e: 1
+
+Every DRC marker lies where the routing check found its markers: the south-edge ports and the
+signal wires over the west stack (102 markers in 6 rules in F1).

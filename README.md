@@ -30,12 +30,12 @@ The routed layout of run G3 is in `doc/layout.png`, and the drop maps of both ra
 | Bench, mutants, coverage | every run passes, 26 of 30 and 14 of 20 caught, 90% of lines and branches | 10 of 10 runs, 28 of 30 and 19 of 20 (commit efb05a5) | CI, runs/r10 |
 | Global routing | no overflow | 979 (G3); 1,818 with the placement of commit efb05a5 (P14); open | G3, P14 |
 | Detailed routing | no violation | 138 router markers after 21 iterations and 268 after the routing that follows antenna repair, mostly signal wires against SRAM Metal4 supply pins over the west stack; sign-off: 146 rule markers and 35 shorts | G3 |
-| Sign-off in both modes | SIGNOFF PASS | not signed off: every group ran on G3 in partial runs; open: slack, clocks, electrical, routing, antenna, lvs, goals, record; passed: design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, grid, macros, power, ir, corners, parasitics, constrained, exceptions, and sdc with this commit's scan port entries; DRC: see its row | runs/r11 |
+| Sign-off in both modes | SIGNOFF PASS | not signed off: every group ran on G3 in partial runs; open: slack, clocks, electrical, routing, antenna, lvs, goals, record; passed: design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, placement, grid, macros, power, ir, corners, parasitics, constrained, exceptions, and sdc with this commit's scan port entries; DRC open | runs/r11 |
 | Setup at sign-off | WNS 0 at every corner | func: -5.09 ns slow (965 endpoints), +0.06 ns typical, +1.52 ns fast; recovery -3.89 ns slow (reset tree); scan_shift met | G3 |
 | Hold at sign-off | 0 | func and scan_shift: -0.70 ns slow, -0.47 ns typical, -0.49 ns fast (SRAM BIST address and read-register SCD pins); scan_shift was -2.54 ns in F1; open | G3 |
 | Virus power | (reported) | 76.3 mW (sign-off's power table) | G3 |
 | Static IR drop | 1.6% at the virus power (2% at 1.25 times) | sign-off: VDD 0.52%, VSS 0.56%; own script at 1.25 times (95.4 mW): VDD 0.66% (7.97 mV), VSS 0.72% (8.69 mV), against 2%; the maps in `doc/` are F1's | G3, `make ir-drop` |
-| DRC, LVS | clean | DRC: 102 markers in 6 rules (Metal2 to Metal5 spacing, Metal2 width, Via2 width; density not checked); LVS: 27 shorts, opens, ports and devices pass | F1 |
+| DRC, LVS | clean | DRC: 18 markers in 5 rules (Metal2 width at the south-edge ports, Metal4 and Metal5 spacing over the west stack; density not checked); LVS: 1 short at a lag-unit clock buffer, opens, ports and devices pass | G3 |
 
 ## Building and testing
 
