@@ -161,7 +161,17 @@ set_io_pin_constraint -pin_names {pix_valid pix_ready pix_data[*] pix_tag[*]} -r
 set_io_pin_constraint -pin_names {dfl_valid dfl_ready dfl_data[*]} -region right:$west_low-$east_high
 set_io_pin_constraint -pin_names {ahb_* test_mode scan_en scan_in[*] scan_out[*] core_clk core_rst_n fab_clk fab_rst_n} \
   -region bottom:$south_low-$south_high
-place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) -min_distance 2 -min_distance_in_tracks
+# Keep the south pins clear of the TopMetal1 stripes: each reaches the Metal1 rail at the die edge
+# through a via stack, whose Metal2 pad shorted 34 pins in run G3 (runs/r11_g3_signoff.rst).
+set exclude {}
+foreach span [topmetal1_spans 1.0] {
+  lassign $span x1 x2
+  if {$x2 < $south_low || $x1 > $south_high} continue
+  lappend exclude -exclude bottom:[expr {int(floor($x1))}]-[expr {int(ceil($x2))}]
+}
+puts "South pins keep clear of [expr {[llength $exclude] / 2}] stripe spans"
+place_pins -hor_layers $::env(PIN_LAYER_HORIZONTAL) -ver_layers $::env(PIN_LAYER_VERTICAL) -min_distance 2 -min_distance_in_tracks \
+  {*}$exclude
 
 # Report
 puts "Core [expr {$width}] x [expr {$height}] um, [llength [$block getRows]] rows"

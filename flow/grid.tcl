@@ -10,26 +10,10 @@ set height $::env(CORE_HEIGHT)
 connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Choose the TopMetal1 pitch and offsets from the tap sites
-# The five sites lie on multiples of W/12, so a pitch that divides W/12 repeats the same pattern
-# under every tap. Each 50 um tap then covers two whole stripes of its own net.
-set site_step [expr {$width / 12.0}]
-set stripe_width $::env(TOPMETAL1_WIDTH)
-set pitch [expr {$site_step / round($site_step / $::env(TOPMETAL1_PITCH_PLAN))}]
-set tap_half_gap [expr {$::env(TAP_SPACING) / 2.0}]
-set first_site [expr {$width / 6.0}]
-set vdd_offset [expr {fmod($first_site - $tap_half_gap - $::env(TAP_WIDTH) + $stripe_width, $pitch)}]
-set vss_offset [expr {fmod($first_site + $tap_half_gap + $stripe_width, $pitch)}]
+# Choose the TopMetal1 pitch and offsets from the tap sites (topmetal1_plan in load.tcl)
+set plan [topmetal1_plan]
+dict with plan {}
 puts [format "TopMetal1 pitch %.3f um, VDD at %.3f, VSS at %.3f" $pitch $vdd_offset $vss_offset]
-if {$vss_offset < $vdd_offset} {
-  set first_net GROUND
-  set first_offset $vss_offset
-  set spacing [expr {$vdd_offset - $vss_offset - $stripe_width}]
-} else {
-  set first_net POWER
-  set first_offset $vdd_offset
-  set spacing [expr {$vss_offset - $vdd_offset - $stripe_width}]
-}
 
 # Build the core grid
 define_pdn_grid -name core -voltage_domains CORE
@@ -38,11 +22,7 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $stripe_width -spacing $spacin
   -offset $first_offset -starts_with $first_net -extend_to_boundary
 
 # Double the TopMetal1 stripes over the lag array
-# The extra stripes are narrower, since pdngen drops 5 um stripes this close to the others.
-set column_offset [expr {$first_offset + $pitch / 2.0 + ceil(($::env(COLUMN_X1) - $first_offset - $pitch / 2.0) / $pitch) * $pitch}]
-set column_stripes [expr {int(($::env(COLUMN_X2) - $column_offset) / $pitch)}]
-add_pdn_stripe -grid core -layer TopMetal1 -width $::env(COLUMN_TOPMETAL1_WIDTH) \
-  -spacing [expr {$spacing + $stripe_width - $::env(COLUMN_TOPMETAL1_WIDTH)}] -pitch $pitch \
+add_pdn_stripe -grid core -layer TopMetal1 -width $column_width -spacing $column_spacing -pitch $pitch \
   -offset $column_offset -starts_with $first_net -number_of_straps $column_stripes -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
@@ -90,6 +70,23 @@ foreach name {VDD VSS} {
     }
   }
 }
+
+# The floorplan placed the south-edge pins clear of the planned stripes: stop if pdngen drew one
+# elsewhere
+set planned [topmetal1_spans 0.01]
+foreach name {VDD VSS} {
+  foreach stripe $stripes($name) {
+    lassign $stripe x1 x2
+    set found 0
+    foreach span $planned {
+      if {$x1 >= [lindex $span 0] && $x2 <= [lindex $span 1]} { set found 1; break }
+    }
+    if {!$found} {
+      error "TopMetal1 stripe of $name at $x1 to $x2 um lies outside the plan of topmetal1_spans"
+    }
+  }
+}
+puts "[llength $stripes(VDD)] VDD and [llength $stripes(VSS)] VSS TopMetal1 stripes lie in the plan"
 
 # Draw a Metal5 strap and tie it to the TopMetal1 stripes of its net
 # pdngen cannot give Metal5 in the same grid as the followpins without trying to reach every rail

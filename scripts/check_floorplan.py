@@ -174,6 +174,49 @@ for bterm in block.getBTerms():
 report("pin sides", not wrong and all(sides.values()),
        f"{len(sides['west'])} west, {len(sides['east'])} east, {len(sides['south'])} south; misplaced: {wrong[:5]}")
 
+# Check that no signal pin touches a supply shape on its layer
+# The supply's via stacks reach the Metal1 rails along the die edge, and their pads on Metal2 to
+# Metal5 lie where the edge pins are.
+def supply_shapes_near_edges(margin):
+    shapes = []
+    for net in block.getNets():
+        if net.getSigType() not in ("POWER", "GROUND"):
+            continue
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                pieces = []
+                if box.isVia():
+                    via = box.getTechVia() or box.getBlockVia()
+                    x, y = box.getViaXY()
+                    for cut in via.getBoxes():
+                        pieces.append((cut.getTechLayer(), (microns(cut.xMin() + x), microns(cut.yMin() + y),
+                                                            microns(cut.xMax() + x), microns(cut.yMax() + y))))
+                else:
+                    pieces.append((box.getTechLayer(), box_microns(box)))
+                for layer, area in pieces:
+                    if layer is None:
+                        continue
+                    if area[0] < margin or area[1] < margin or area[2] > width - margin or area[3] > height - margin:
+                        shapes.append((layer.getName(), net.getName(), area))
+    return shapes
+
+
+edge_supply = supply_shapes_near_edges(2.0)
+touching = []
+for bterm in block.getBTerms():
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        continue
+    for pin in bterm.getBPins():
+        for box in pin.getBoxes():
+            area = box_microns(box)
+            for layer, net, shape in edge_supply:
+                if layer == box.getTechLayer().getName() and overlaps(area, shape):
+                    entry = f"{bterm.getName()} with {net} on {layer} at ({area[0]}, {area[1]})"
+                    if entry not in touching:
+                        touching.append(entry)
+report("pins clear of supply", not touching,
+       f"{len(touching)} signal pins touch a supply shape on their layer: {touching[:5]}")
+
 # Check the macro orientations
 wrong = []
 for inst in macros:
