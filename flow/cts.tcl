@@ -351,7 +351,104 @@ proc balance_leaves {rounds tolerance} {
   }
 }
 
+# Repeat long clock wires
+# The tree builder puts the root buffer at the middle of its sinks and leaves the wire from the
+# pin to it unbuffered, and splitting a trunk net (split_clock_nets) puts each part's buffer at
+# its sinks' middle, far from the trunk's driver. At global routing such wires read far slower
+# than the placement estimate that balanced the tree: in run G4 the core_clk pin drove 0.45 pF
+# over about 1 mm, 0.72 ns later at the root than at the pin's other load, and one trunk buffer
+# drove 0.70 pF, 1.6 ns to its farthest load, so registers balanced within 50 ps at placement
+# read 1.4 ns or more of skew. Each load farther from its driver than the spacing gets a chain
+# of repeaters along the wire, first upright from the driver, then across.
+proc repeat_clock_loads {net x y spacing prefix} {
+  global block db repeater_index
+  set master [$db findMaster sg13g2_buf_8]
+  set added 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    set length [expr {abs($load_x - $x) + abs($load_y - $y)}]
+    if {$length <= $spacing} continue
+    $iterm disconnect
+    set previous $net
+    set rise [expr {abs($load_y - $y)}]
+    for {set step $spacing} {$step < $length} {incr step $spacing} {
+      if {$step <= $rise} {
+        set rx $x
+        set ry [expr {$y + ($load_y > $y ? $step : -$step)}]
+      } else {
+        set rx [expr {$x + ($load_x > $x ? 1 : -1) * ($step - $rise)}]
+        set ry $load_y
+      }
+      set repeater [odb::dbInst_create $block $master "clkbuf_${prefix}_$repeater_index"]
+      $repeater setLocation $rx $ry
+      $repeater setPlacementStatus PLACED
+      set next [odb::dbNet_create $block "clknet_${prefix}_$repeater_index"]
+      $next setSigType CLOCK
+      [$repeater findITerm A] connect $previous
+      [$repeater findITerm X] connect $next
+      set previous $next
+      incr repeater_index
+      incr added
+    }
+    $iterm connect $previous
+  }
+  return $added
+}
+
+# A buffer at the clock pin drives every load, and the wires beyond it are repeated
+proc buffer_clock_root {port spacing} {
+  global block db repeater_index
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {max([$box yMin], [dbu 4])}]
+  set first [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] "clkbuf_root_${port}"]
+  $first setLocation $x $y
+  $first setPlacementStatus PLACED
+  set driven [odb::dbNet_create $block "clknet_root_${port}"]
+  $driven setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $driven
+    }
+  }
+  [$first findITerm A] connect $net
+  [$first findITerm X] connect $driven
+  set added [repeat_clock_loads $driven $x $y $spacing repeat]
+  puts "Buffered the $port pin with 1 cell and its wire with $added repeaters"
+}
+
+proc repeat_clock_wires {spacing} {
+  global block
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lappend nets $net
+  }
+  set added 0
+  set repeated 0
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    lassign [[$driver getInst] getLocation] x y
+    set count [repeat_clock_loads $net $x $y $spacing repeat]
+    if {$count > 0} {
+      incr added $count
+      incr repeated
+    }
+  }
+  puts "Repeated $repeated clock nets with $added cells"
+}
+
+set repeater_index 0
+buffer_clock_root core_clk [dbu 200]
+buffer_clock_root fab_clk [dbu 200]
 split_clock_nets [dbu 150]
+repeat_clock_wires [dbu 200]
 detailed_placement
 set ::clock_tree_built 1
 read_sdc $project_root/constraints/bpt_func.sdc
