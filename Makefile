@@ -120,7 +120,7 @@ early: place
 	signoff run signoff/bpt.toml --early $(PLACED) --out build/signoff/early
 
 # Own checks
-VIRUS_POWER ?= build/signoff/full/power/instances.tsv
+VIRUS_POWER ?= build/signoff/bpt/power/instances.tsv
 
 xcheck: synth
 	python3 scripts/xcheck.py rtl netlist
@@ -141,7 +141,7 @@ ir-drop:
 # Every check runs, and the target fails if any of them failed.
 signoff: gds
 	status=0; \
-	signoff run signoff/bpt.toml --out build/signoff/full || status=1; \
+	signoff run signoff/bpt.toml --out build/signoff/bpt || status=1; \
 	$(MAKE) --no-print-directory xcheck || status=1; \
 	$(MAKE) --no-print-directory scan-sim || status=1; \
 	$(MAKE) --no-print-directory gated-share || status=1; \

@@ -12,7 +12,7 @@ stamp=build/$name/inputs.sha256
 mkdir -p "build/$name"
 current=$( {
   for input in $inputs; do
-    echo "$(sha256sum <"$input" | cut -d' ' -f1) $(realpath --relative-to=. "$input")"
+    echo "$(sha256sum <"$input" | cut -d' ' -f1) $(realpath -s --relative-to=. "$input")"
   done
   env | grep -E '^(NUM_CORES|FLOW_HOME|PDK_ROOT)=' | sort
   echo "$@"

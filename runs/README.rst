@@ -276,3 +276,23 @@ Each row is one run of the flow or of sign-off that decided something. Timing is
      - not run
      - 2,198,896 after the trees
      - r09_global_route_repair.rst
+   * - G4, south pins clear of the grid's via stacks; whole sign-off with --record
+     - d7d027c (signed off at 1b56bdb, same flow)
+     - GDS and sign-off
+     - +0.002 placed; -0.65 after the trees; -2.05 at global route; -2.86 final; -3.63 (sign-off)
+     - 0.00; -16.48; -277.98; -398.75; -688 (sign-off)
+     - -0.29 after the trees; -1.53 at global route; -0.48 (sign-off, both modes)
+     - 679
+     - 113 (router, after antenna repair); 41 rule markers and 11 shorts (sign-off's routing check); 6 (DRC)
+     - 2,213,638 at global route
+     - r12_g4_full_pass.rst
+   * - X, Y1 to Y3, G5: taller channels and clock-wire repeaters, judged at global route
+     - d7d027c with the change of each row; G5 is 9647003, reverted by 1b56bdb
+     - global route
+     - -7.83 (X); -1.94 (Y2); -1.37 (Y3); -2.57 (G5)
+     - -727.44; -198.16; -225.19; -880.88
+     - -2.74; -1.00; -0.84; -1.07
+     - 2,594; 696; 1,186; 1,011
+     - not run
+     - not read
+     - r12_g4_full_pass.rst

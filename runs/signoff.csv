@@ -1,0 +1,17 @@
+name,figure,value
+bpt,bench_pair_cycles,9363
+bpt,bench_virus_end_ns,276517
+bpt,bench_virus_start_ns,274464
+bpt,cell_area_um2,954039
+bpt,core_area_um2,3.12935e+06
+bpt,die_area_um2,3.12935e+06
+bpt,excepted_endpoints,178
+bpt,exceptions,14
+bpt,hold_slack_ns,-0.478557
+bpt,max_delays_ns,20.632
+bpt,period_ns,7.299
+bpt,power_mw,74.4487
+bpt,setup_slack_ns,-3.62514
+bpt,synth_cells,52329
+bpt,timed_endpoints,41916
+bpt,wire_length_um,4.95997e+06
