@@ -286,13 +286,13 @@ Each row is one run of the flow or of sign-off that decided something. Timing is
      - 113 (router, after antenna repair); 41 rule markers and 11 shorts (sign-off's routing check); 6 (DRC)
      - 2,213,638 at global route
      - r12_g4_full_pass.rst
-   * - X, Y1 to Y3, G5: taller channels and clock-wire repeaters, judged at global route
+   * - X, Y1 to Y4, G5: taller channels and clock-wire repeaters, judged at global route
      - d7d027c with the change of each row; G5 is 9647003, reverted by 1b56bdb
      - global route
-     - -7.83 (X); -1.94 (Y2); -1.37 (Y3); -2.57 (G5)
-     - -727.44; -198.16; -225.19; -880.88
-     - -2.74; -1.00; -0.84; -1.07
-     - 2,594; 696; 1,186; 1,011
+     - -7.83 (X); -1.94 (Y2); -1.37 (Y3); -2.57 (G5); -1.70 (Y4)
+     - -727.44; -198.16; -225.19; -880.88; -234.86
+     - -2.74; -1.00; -0.84; -1.07; -1.26
+     - 2,594; 696; 1,186; 1,011; 1,764
      - not run
      - not read
      - r12_g4_full_pass.rst

@@ -144,6 +144,14 @@ Each trial starts from G4's stitched database, except X, which starts from the f
      - -880.88
      - -1.07
      - 1,011
+   * - Y4
+     - G5, with each repeater chain taking an L that keeps off the SRAMs and their halos, or else
+       the column's nearer edge (310 cells on 72 nets, 4 at the core_clk pin)
+     - 8
+     - -1.70
+     - -234.86
+     - -1.26
+     - 1,764
 
 X moves the overflow from the stacks to the south regions (west below y 450 um: 901, column: 782,
 east: 598), which the taller stacks crowd. Y1 added nothing: the option does not buffer a wire
@@ -154,6 +162,12 @@ where only gaps in Metal4 cross the SRAMs; that wire took 1.1 ns, the normalizer
 late, and its 67-bit accumulator's endpoints made most of the TNS. G5 was stopped at the start of
 detailed routing and the change reverted (commit 1b56bdb). Repeaters have to follow paths that
 keep off the stacks (up the column's edge, then across into a channel) before they go back in.
+
+Y4 tried that: repeater chains follow an L that misses every SRAM and its halo, or else run up the
+column's nearer edge. Setup (-1.70 ns), TNS (-234.9 ns) and hold (-1.26 ns) at global routing
+are better than G4's, but the overflow rose to 1,764, and the change was not committed, since
+the overflow decides the detailed routing. Y4 is the starting point for the next attempt, with
+the repeaters' area made up in the column's placement.
 
 Sign-off of G4
 --------------
