@@ -166,7 +166,9 @@ keep off the stacks (up the column's edge, then across into a channel) before th
 Y4 tried that: repeater chains follow an L that misses every SRAM and its halo, or else run up the
 column's nearer edge. Setup (-1.70 ns), TNS (-234.9 ns) and hold (-1.26 ns) at global routing
 are better than G4's, but the overflow rose to 1,764, and the change was not committed, since
-the overflow decides the detailed routing. Y4 is the starting point for the next attempt, with
+the overflow decides the detailed routing. The added overflow lies at the west stack's mouths and
+in its channels (x 600 to 800 um, y 400 to 1,400 um: 600 against 204 in G4) and at the east
+stack's mouths, where the chains enter the channels beside the mouth buffers. Y4 is the starting point for the next attempt, with
 the repeaters' area made up in the column's placement.
 
 Sign-off of G4
