@@ -238,3 +238,24 @@ Own checks on G4's databases:
 The drop maps in ``doc/`` stay those of run F1, the first maps, from before any hot-spot fix. G4's
 worst VSS point lies at the column's east edge beside the east stack's lowest SRAM; it was not
 looked into further.
+
+ECO trial on G4
+---------------
+
+``flow/eco.tcl`` on G4's routed database with sign-off's SPEF for the slow and fast corners, at
+6 threads, in a scratch checkout of commit 6534097 (the stage run by ``flow/stage.sh`` directly):
+
+.. code-block:: text
+
+   repair_design: 1532 slew, 345 fanout and 31 capacitance violations; 771 cells resized, 1054 buffers
+   repair_timing -setup: WNS -1.495 ns, 640 endpoints (after repair_design) -> -0.780 ns, 82 endpoints
+   hold, both modes: -0.884 ns, 837 endpoints -> +0.050 ns (43 buffers)
+   legalization: 2,021 cells added, 1,062 resized, max displacement 130.3 um
+   global route of the 6,088 touched nets (4,067 had their wires destroyed): overflow 5,027
+   detailed route, markers by iteration: 41,336 (first pass), 9,433, 8,586, 2,251, 1,739, 1,523,
+   1,485, 1,391, 1,327, 1,277
+
+The run was stopped in its tenth iteration, 68 minutes into detailed routing, to land the session.
+The repair's own figures come from its estimate on the SPEF of the unrepaired wires. The stage stays
+out of the chain to the GDS. The markers fall too slowly, because the repaired nets' new routes
+have to find room where global routing already overflows.
