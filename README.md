@@ -65,7 +65,7 @@ The open items with their figures are in `signoff/pending`. In short:
 - Routing congestion: global routing leaves an overflow of 679 (G4) in the stacks' channels and beside the column. The overflow moves by a factor of two with small changes of the placement (1,818 in P14 against 679 in G4, whose only change was the south pins), so fixes are judged on large differences. Taller channels (100 um) moved the congestion to the south regions and overflowed by 2,594 (trial X).
 - Clock skew after routing: registers balanced within 50 ps at placement spread from 3.31 to 4.76 ns at global routing, through the unbuffered wire from the core_clk pin to the tree's root and trunk wires of up to 0.70 pF. A buffer at the pin and repeaters every 200 um improved setup by 0.7 ns in one trial (Y3, 4 threads), but at 8 threads one repeater crossed the west stack and made it worse (G5), so the change was reverted. A version whose repeaters keep off the stacks (Y4, 8 threads) read -1.70 ns and hold -1.26 ns at global routing, against G4's -2.05 and -1.53 ns, but overflowed by 1,764, so it is not in the flow either.
 - Routing: 113 router markers stay after the routing that follows antenna repair (G4); sign-off finds 41 rule markers and 11 shorts, 6 DRC markers, 2 LVS shorts and 8 antenna nets. The south-edge port shorts of G3 are fixed.
-- Timing at sign-off: G4 fails setup by 3.63 ns at the slow corner, recovery by 2.18 ns on the reset tree and hold by 0.48 ns in both modes. The ECO stage (`make eco`, flow/eco.tcl) repairs on sign-off's parasitics and took F1's hold to +0.05 ns and setup to -1.2 ns by its own estimate, but its routing did not end; it is not in the chain to the GDS.
+- Timing at sign-off: G4 fails setup by 3.63 ns at the slow corner, recovery by 2.18 ns on the reset tree and hold by 0.48 ns in both modes. The ECO stage (`make eco`, flow/eco.tcl) repairs on sign-off's parasitics. On G4 it took hold to +0.05 ns and setup to -0.78 ns by its own estimate, but its global routing overflowed by 5,027 and its detailed routing still had 1,277 markers when it was stopped in the tenth iteration (runs/r12); it is not in the chain to the GDS.
 - Electrical and clocks: G4 has 1,274 pins over slew and 20 over capacitance at the slow corner, and one SRAM output 4 fF over its load at the fast corner, since nothing repairs the routed database yet; clock-pin slew is 156 ps on one pin.
 - The throughput goal of 5,400 cycles a pair is stated for 18 lag units. The sizing rule selects 9 units, which take 9,360 cycles a pair, so the goal stands open until it is stated for 9 units.
 - Three mutants survive without a proof that they are equivalent (a gate clock inverted where its registers are not read, a lost reset of an overwritten register, and one read-slot enable stuck at 1).
