@@ -286,7 +286,7 @@ Inside the strip channels the grid is thinned to give the buses their tracks. Th
 Clock trees
 -----------
 
-The core clock enters on the south edge on the column's center line (x 1,083.8 um), where a root buffer (``sg13g2_buf_16``) drives a trunk of three spine buffers in the column, south, low and high. The spines drive a tap buffer at each of the six channel mouths, 60 um inside the column, and at the north part of the column and the three south regions; each register goes to its nearest tap, and each tap sits at the centroid of its registers (``flow/trees.tcl``). Below the taps the tool builds its trees with the kit's fanout limit of 8 on every net (clusters of 8 within 80 um, ``sg13g2_buf_4`` and ``sg13g2_buf_8``). The fabric clock is one tree from its pin. Clock gates are moved to the middle of their registers before the trees are built, and the SRAM clock pins hang on the free core tree through a buffer each. The synchronized core reset is distributed the same way, as a buffered tree of clusters (``sg13g2_buf_2`` leaves of about 60 um, ``sg13g2_buf_8`` above, each level doubling the extent) with the synchronizer at the centroid of its top. After the tree is built, delay cells in front of early gates and early leaves bring every register to within 50 ps of the latest leaf at the slow corner, so the registers of one clock see the same latency whether they are gated or not. The constraints are read again with propagated clocks before timing repair, so that the port budgets count from the mean arrival at the registers.
+The core clock enters on the south edge on the column's center line (x 1,083.8 um), where a root buffer (``sg13g2_buf_16``) drives a trunk of three spine buffers in the column, south, low and high. The spines drive a tap buffer at each of the six channel mouths, 60 um inside the column, and at the north part of the column and the three south regions; each register goes to its nearest tap, and each tap sits at the centroid of its registers (``flow/trees.tcl``). Every branch of the root and the spines that is longer than ``CLOCK_REPEATER_PITCH`` (300 um) gets a chain of ``sg13g2_buf_16`` repeaters at even steps along an L-shaped path to its load, on the side of the L that keeps more of them out of the SRAMs: 16 repeaters in all, three of them between the root and the high spine. Without them the router took the root net round the dense column (3,270 um of wire for 1,123 um of distance in run J1), and each spine buffer saw 1.28 to 1.35 ns at the slow corner against a placement estimate about a nanosecond shorter, by which the branches had been balanced. Below the taps the tool builds its trees with the kit's fanout limit of 8 on every net (clusters of 8 within 80 um, ``sg13g2_buf_4`` and ``sg13g2_buf_8``). The fabric clock is one tree from its pin. Clock gates are moved to the middle of their registers before the trees are built, and the SRAM clock pins hang on the free core tree through a buffer each, beside the clock pins, driven from the nearest net of the tool's trees (never from the trunk or from another SRAM's buffer). The synchronized core reset is distributed the same way, as a buffered tree of clusters (``sg13g2_buf_2`` leaves of about 60 um, ``sg13g2_buf_8`` above, each level doubling the extent) with the synchronizer at the centroid of its top. After the tree is built, delay cells in front of early gates and early leaves bring every register to within 50 ps of the latest leaf at the slow corner, so the registers of one clock see the same latency whether they are gated or not. The SRAM clock pins stay out of this balancing and keep the earlier latency of their tap's tree: an SRAM input needs 1.1 to 1.3 ns of hold at the slow corner and its read data arrives last at the read registers, while its address and write data have nanoseconds of setup to spare, so an early SRAM clock serves both. The constraints are read again with propagated clocks before timing repair, so that the port budgets count from the mean arrival at the registers.
 
 The block is flat. There is no hierarchy of hardened partitions, so no timing across a hierarchy is checked beyond the flat sign-off timing of the whole block.
 

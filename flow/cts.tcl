@@ -53,8 +53,10 @@ puts "Took [expr {[llength $sram_clocks] / 2}] SRAMs off the clock net"
 # Build the core clock trunk (flow/trees.tcl)
 set tap_nets [build_clock_trunk]
 detailed_placement
-foreach name {clkbuf_root clkbuf_spine_low clkbuf_spine_high clkbuf_spine_south} {
-  [$block findInst $name] setPlacementStatus FIRM
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_(root|spine|repeat)} [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
 }
 
 # Build the local trees below the taps, the gated branches and the fabric tree
@@ -101,8 +103,8 @@ proc tree_nets {net} {
 }
 
 # Hang each SRAM on the nearest tree net with room for one more load
-# A buffer of its own beside the pins drives both clock pins, and the balancing below
-# brings it to the registers' latency.
+# A buffer of its own beside the pins drives both clock pins. The balancing below leaves it
+# at its tree's latency.
 set index 0
 foreach {inst root} $sram_clocks {
   lassign [[$inst findITerm A_CLK] getAvgXY] found pin_x pin_y
@@ -111,7 +113,9 @@ foreach {inst root} $sram_clocks {
   foreach net [tree_nets $root] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} continue
-    if {[llength [$net getITerms]] > 8 || [regexp {^clkbuf_(root|spine|tap)} [[$driver getInst] getName]]} continue
+    # Only the tool's tree buffers qualify: the trunk's nets are balanced as a whole, and another
+    # SRAM's buffer would put one SRAM behind the other (run J3 had two SRAMs so).
+    if {[llength [$net getITerms]] > 8 || [regexp {^clkbuf_(root|spine|repeat|tap|sram)} [[$driver getInst] getName]]} continue
     lassign [$driver getAvgXY] found x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < $best_distance} {
@@ -194,21 +198,16 @@ proc leaf_latencies {} {
     set nets {}
     dict for {pin corners} $pins {
       set iterm [sta::sta_to_db_pin $pin]
+      # The SRAM clock pins stay out of the balancing
+      # An SRAM input needs 1.1 to 1.3 ns of hold at the slow corner, and its read data is the
+      # latest arrival at the read registers, while its address and write data have nanoseconds
+      # to spare. So the SRAM clocks stay at the earlier latency of their tap's tree: balanced to
+      # the latest leaf, they arrived 1.2 ns after the MBIST's registers and missed hold by
+      # 1.32 ns at run J4's global route. The timer counts A_CLK among the register clock pins.
+      if {[[[$iterm getInst] getMaster] isBlock]} continue
       dict lappend nets [$iterm getNet] [list $iterm [dict get $corners slow]]
     }
     dict set leaves $clock $nets
-  }
-
-  # Add the SRAM clock pins, which are no registers to the timer
-  foreach pin [get_pins */A_CLK] {
-    set iterm [sta::sta_to_db_pin $pin]
-    set inst [$iterm getInst]
-    dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
-      set latency [dict get $corners slow]
-      set nets [dict get $leaves $clock]
-      dict lappend nets [$iterm getNet] [list $iterm $latency] [list [$inst findITerm A_BIST_CLK] $latency]
-      dict set leaves $clock $nets
-    }
   }
   return $leaves
 }

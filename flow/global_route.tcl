@@ -34,6 +34,30 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Added $diodes antenna diodes at SRAM pins"
+
+# Size up the weakest drivers of the SRAM inputs
+# The repair's fanout trees drive eight SRAM pins from a buffer of the smallest size, since the
+# placement estimate saw short wires. The diodes double those nets' loads and the routes in the
+# channels run longer: at run J3's global route 1,779 of the 1,976 SRAM pins over their 0.595 ns
+# slew limit hung on such a buffer, and with each as sg13g2_buf_2 197 were left.
+set sized 0
+set strong [$db findMaster sg13g2_buf_4]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set cell [$driver getInst]
+    if {[[$cell getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+      $cell swapMaster $strong
+      incr sized
+    }
+  }
+}
+puts "Sized up $sized drivers of SRAM inputs to sg13g2_buf_4"
 detailed_placement
 connect_supplies
 

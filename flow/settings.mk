@@ -53,6 +53,8 @@ TAP_DEPTH            = 12
 
 # Clock trunk: distance of each mouth tap from the column's edge
 CLOCK_TAP_INSET = 60
+# Longest branch of the clock trunk without a repeater (um)
+CLOCK_REPEATER_PITCH = 300
 
 # Placement
 # 0.65 leaves room in the column for the buffers of repair: at 0.70 legalizing them moved cells

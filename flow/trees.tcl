@@ -1,11 +1,26 @@
 # Clock trunk and reset tree
 
+# Location of a pin: its own for a macro, its cell's for a standard cell
+# A macro's origin lies hundreds of microns from its pins: run J4 placed an SRAM's clock
+# balancing chain at the SRAM's corner, 400 um from the clock pins, and the split of clock nets
+# by extent cut the SRAM's own clock net apart.
+proc pin_location {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      return [list $x $y]
+    }
+  }
+  return [$inst getLocation]
+}
+
 # Middle of a list of pins, as an instance location
 proc sink_centroid {iterms} {
   set sum_x 0
   set sum_y 0
   foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] x y
+    lassign [pin_location $iterm] x y
     incr sum_x $x
     incr sum_y $y
   }
@@ -19,7 +34,7 @@ proc split_groups {iterms extent} {
   set xs {}
   set ys {}
   foreach iterm $iterms {
-    lassign [[$iterm getInst] getLocation] x y
+    lassign [pin_location $iterm] x y
     lappend xs $x
     lappend ys $y
   }
@@ -217,10 +232,112 @@ proc build_clock_trunk {} {
   set root [tree_buffer sg13g2_buf_16 clkbuf_root [list $pin_x [dbu 4]] $port_net \
     [lmap spine $spines {$spine findITerm A}] CLOCK]
 
+  # Repeat the long branches of the trunk
+  set trunk_buffers [concat [list $root] $spines]
+  set repeaters {}
+  foreach buffer $trunk_buffers {
+    lappend repeaters {*}[repeat_branches $buffer [dbu $::env(CLOCK_REPEATER_PITCH)]]
+  }
+  puts "Put [llength $repeaters] repeaters on the trunk"
+
   # Give the trunk nets their rule
   create_ndr -name clock_trunk -spacing {Metal4:Metal5 *2} -width {Metal4:Metal5 *2}
-  foreach buffer [concat [list $root] $spines] {
+  foreach buffer [concat $trunk_buffers $repeaters] {
     assign_ndr -ndr clock_trunk -net [[[$buffer findITerm X] getNet] getName]
   }
   return $tap_nets
+}
+
+# Points at even steps along one L-shaped path between two locations
+# The path runs vertically first, or horizontally first where vertical_first is 0. There are
+# count points, with count + 1 equal steps between the ends.
+proc path_points {from to count vertical_first} {
+  lassign $from x1 y1
+  lassign $to x2 y2
+  set dx [expr {abs($x2 - $x1)}]
+  set dy [expr {abs($y2 - $y1)}]
+  set sx [expr {$x2 >= $x1 ? 1 : -1}]
+  set sy [expr {$y2 >= $y1 ? 1 : -1}]
+  set points {}
+  for {set k 1} {$k <= $count} {incr k} {
+    set d [expr {($dx + $dy) * $k / ($count + 1)}]
+    if {$vertical_first} {
+      if {$d <= $dy} {
+        lappend points [list $x1 [expr {$y1 + $sy * $d}]]
+      } else {
+        lappend points [list [expr {$x1 + $sx * ($d - $dy)}] $y2]
+      }
+    } else {
+      if {$d <= $dx} {
+        lappend points [list [expr {$x1 + $sx * $d}] $y1]
+      } else {
+        lappend points [list $x2 [expr {$y1 + $sy * ($d - $dx)}]]
+      }
+    }
+  }
+  return $points
+}
+
+# Count the points that lie inside a macro with its halo, where no repeater can stand
+proc points_in_macros {points} {
+  set halo [dbu $::env(MACRO_HALO)]
+  set count 0
+  foreach point $points {
+    lassign $point x y
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      if {$x > [$box xMin] - $halo && $x < [$box xMax] + $halo &&
+          $y > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
+        incr count
+        break
+      }
+    }
+  }
+  return $count
+}
+
+# Repeat each long branch of a trunk buffer
+# A branch longer than the pitch gets a chain of repeaters at even steps along an L-shaped path
+# to its load, on whichever of the two paths keeps more of them out of the macros. Without
+# repeaters the router took the trunk's nets around the dense column: in run J1 the root net had
+# 3,270 um of wire for 1,123 um of distance and gave the spine buffers 1.28 to 1.35 ns, against a
+# placement estimate a nanosecond shorter, by which the branches had been balanced.
+proc repeat_branches {buffer pitch} {
+  set net [[$buffer findITerm X] getNet]
+  set from [$buffer getLocation]
+  set repeaters {}
+  set branch 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set to [[$iterm getInst] getLocation]
+    set length [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
+    set count [expr {int(ceil(double($length) / $pitch)) - 1}]
+    if {$count < 1} continue
+    set vertical [path_points $from $to $count 1]
+    set horizontal [path_points $from $to $count 0]
+    set points [expr {[points_in_macros $horizontal] < [points_in_macros $vertical] ? $horizontal : $vertical}]
+    set driver_net $net
+    set step 0
+    set chain {}
+    foreach point $points {
+      set name "clkbuf_repeat_[$buffer getName]_${branch}_$step"
+      set repeater [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_buf_16] $name]
+      $repeater setLocation {*}$point
+      $repeater setPlacementStatus PLACED
+      [$repeater findITerm A] connect $driver_net
+      set driver_net [odb::dbNet_create [ord::get_db_block] "${name}_net"]
+      $driver_net setSigType CLOCK
+      [$repeater findITerm X] connect $driver_net
+      lappend chain $repeater
+      incr step
+    }
+    $iterm disconnect
+    $iterm connect $driver_net
+    lappend repeaters {*}$chain
+    puts [format "Branch %s to %s: %.0f um, %d repeaters" [$buffer getName] [[$iterm getInst] getName] \
+      [microns $length] [llength $chain]]
+    incr branch
+  }
+  return $repeaters
 }
