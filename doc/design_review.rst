@@ -128,7 +128,7 @@ The plan was reviewed against the requirements by reviewers who had no part in i
      - While MBIST runs ``pix_ready`` is low, and table accesses, capture enable and the commands end with ERROR.
      - ``test=mbist``.
 
-.. list-table:: Review of the first full pass (run G4), with the state after run J1
+.. list-table:: Review of the first full pass (run G4), with the state after run J7
    :header-rows: 1
    :widths: 5 30 32 33
 
@@ -143,11 +143,11 @@ The plan was reviewed against the requirements by reviewers who had no part in i
    * - G2
      - The clock tree is not designed: the pin sits at the column's corner, the root is driven unbuffered, insertion reaches 4.8 ns and balancing uses delay cells.
      - Pin on the column's centre line, root buffer at the pin, spine buffers, a tap at each mouth and unit region, the tool's trees below the taps (flow/trees.tcl). ``scripts/clock_budget.tcl`` measures insertion and skew for each clock and mode, and fails on G4.
-     - ``make clock-budget`` (fails on G4: 4.71 ns, 1,292 ps; on J1: 4.48 ns, 1,258 ps), runs H2 to H4 and J1. Still open: the spine buffers take 1.28 to 1.35 ns over long wires, the trunk's non-default rule comes off before global routing, and balancing adds up to 1.3 ns.
+     - ``make clock-budget`` (fails on G4: 4.71 ns, 1,292 ps; on J1: 4.48 ns, 1,258 ps; on J7: 3.83 ns, 1,578 ps), runs H2 to H4, J1 and J4 to J7. Repeaters on every trunk branch over 300 um (J4) took the root-to-spine delay from 1.6 to 1.95 ns to 0.84 ns at global route. Still open: insertion 3.83 ns, since balancing brings every leaf to the deepest gated leaf; the skew figure of J7 is an SRAM clock kept early on purpose (G6), and J6, with the SRAM clocks balanced, gave 929 ps; the trunk's non-default rule comes off before global routing.
    * - G3
      - Recovery fails by 2.18 ns on the core reset tree.
      - A buffered tree of clusters with the synchronizer at its middle (flow/trees.tcl), without an RTL change.
-     - Fixed: recovery +1.68 ns at sign-off in run J1. The resets runs are unchanged and pass, on RTL and on J1's netlists.
+     - Fixed: recovery +1.68 ns at sign-off in run J1, +2.16 ns in run J7. The resets runs are unchanged and pass, on RTL and on J1's netlists.
    * - G4
      - Nothing repairs timing or electrical rules after the clock trees.
      - Repair after the trees on placement parasitics. Repair on the global routes was tried incrementally (H3, H4) and with a whole second routing (H5), and lost to the routing both times, so it is off. The ECO repairs on sign-off's extraction of the routed database (``make eco``).
@@ -155,19 +155,19 @@ The plan was reviewed against the requirements by reviewers who had no part in i
    * - G5
      - Global routing overflows by 679 and runs with ``-allow_congestion``.
      - Routing budget of each channel and the column (``make routing-budget``). The channels' supply stacks and the SRAM grid's Metal5 straps came off the channels.
-     - Runs H3, H4 and J1 (overflow 365). Still open. ``make routing-overflow`` fails the sign-off target on any overflow; the chain goes on to the GDS so that the other checks are judged.
+     - Runs H3, H4, J1 (overflow 365) and J7 (318). Region adjustments over the channels, CUGR and critical nets were tried at global route (J5b to J5d) and lost. Still open. ``make routing-overflow`` fails the sign-off target on any overflow; the chain goes on to the GDS so that the other checks are judged.
    * - G6
      - Hold fails by 0.48 ns at SRAM mask and address pins.
-     - Hold repair after the trees in both modes, and in the ECO.
-     - Run J1: -0.76 ns slow, -0.62 ns fast, at the SRAM BIST address pins (the SRAM clock pins arrive latest, 4.48 ns) and between scan neighbours on clock branches 1.26 ns apart. The ECO's repair reaches +0.05 ns but is not routed. Still open.
+     - Hold repair after the trees in both modes, and in the ECO; the SRAM clock pins are left out of the balancing (flow/cts.tcl).
+     - Both: the pins need 1.1 to 1.3 ns of hold at the slow corner, and the SRAM clocks arrived up to 1.2 ns after the launching registers, since they were balanced to the latest leaf (in J4 by a chain that stood 400 um from the pins). Instead of hold buffers, the SRAM clocks now keep their tap tree's earlier latency. In J7 no SRAM pin is among the hold misses. Run J7: -0.69 ns slow, -0.53 ns fast, on scan paths between the lag array and the strip reader (J6, SRAM clocks balanced beside their pins: -0.54 ns at an SRAM write-data pin). Still open.
    * - G7
      - 1,274 pins over slew, 20 over capacitance (``u_reg_file.forget[9]``), one SRAM output at 68 fF.
      - Slew and capacitance repair after the trees, and in the ECO.
-     - Run J1: 1,006 pins over slew, 23 over capacitance, among them SRAM ``A_DOUT`` pins at up to 81 fF against 64 fF (``forget[9]`` is not among them). Still open until the ECO routes.
+     - The SRAM inputs' fanout buffers are sized up before global routing (1,779 of 1,976 SRAM pins over slew at J3's global route hung on an ``sg13g2_buf_1``). Run J7: 219 pins over slew (J1: 1,006), 20 over capacitance, one SRAM ``A_DOUT`` at 68.9 fF at the fast corner; the worst slews are on the scan enable's fanout tree, which mode func does not repair. Still open until a repair runs on the routed database.
    * - G8
      - Routing, DRC, LVS and antenna markers at the channels and in the column.
      - The channel's supply stacks and Metal5 straps came off (G5).
-     - Run J1: 15 rule markers with 7 shorts (from 41 and 11), DRC 2 (from 6), LVS 4 shorts at the router's shorts, 10 antenna nets. Still open.
+     - Run J7: DRC clean (J1: 2), 6 rule markers, all shorts of signal wires with the supplies (J1: 15 with 7 shorts), LVS 2 shorts at those shorts, 11 antenna nets. DRC fixed; the rest still open.
    * - G9
      - Three mutants survive.
      - Each is argued equivalent below; no test can kill them.

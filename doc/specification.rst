@@ -274,6 +274,8 @@ Channel placement
 
 Each channel holds only its own pair's logic: the wrapper cells of its two SRAMs (read registers, read clock gate, BIST compare and fail bit, address and enable logic), found by name and by connectivity (combinational cells whose every load is already in the channel). Every net that crosses a channel's boundary gets a buffer just outside the channel's mouth, in the column, so that each net runs either inside one channel or outside all of them. The buffers of one signal sit at the same x at the three mouths of a stack, and the signals spread over a 200 um band of the column, so that each trunk is one straight vertical wire. The drivers of trunks that the global placer puts beside a stack move to the column's edge. ``flow/channels.tcl`` does this before and after global placement, and the global placer sees each channel as a soft blockage. Without it, wires from channel to channel and from the south-west to the channels crossed the SRAMs, where only part of Metal4 is free for vertical routing, and global routing overflowed by 29,000 to 67,000 (runs/r05_routing.rst).
 
+Before global routing, every SRAM input gets an antenna diode (``sg13g2_antennanp``) 12 um into the channel at the pin's x, since the SRAM abstract gives the router's checker no gate area behind its inputs, and every ``sg13g2_buf_1`` or ``sg13g2_buf_2`` that drives an SRAM input is sized to ``sg13g2_buf_4``. The repair's fanout trees drive eight SRAM pins from the smallest buffer, which the placement estimate allows, but the diodes double those nets' loads and the channel routes run longer than estimated: at run J3's global route 1,779 of the 1,976 SRAM inputs over their 0.595 ns slew limit hung on such a buffer, and 197 were left with them sized (``flow/global_route.tcl``).
+
 Rows stop 2 um short of each SRAM pin edge, because a rail that touches the macro gets no via stacks from the grid. Pins sit on the edge nearest their logic: pixel inputs west, deflection outputs east, AHB, test, scan, clocks and resets south. The south pins keep 1 um clear of each TopMetal1 stripe, since the stripe's via stack reaches the Metal1 rail at the die edge and its Metal2 pad would short a pin there. Signals route on Metal2 to Metal5.
 
 Power grid
@@ -281,7 +283,7 @@ Power grid
 
 VDD and VSS have Metal1 followpin rails, vertical TopMetal1 stripes of 5 um at a 35 um pitch over the whole core (doubled over the lag array with 2.2 um stripes), horizontal Metal5 straps of 2 um at a 37.8 um pitch between the rows (halved over the lag array), and Metal5 straps at a 20 um pitch across the SRAMs' Metal4 supply pins (VDD! and VDDARRAY! to VDD, VSS! to VSS). The supply pins are TopMetal2 taps, five per rail: three on the north edge centered at W/6, W/2 and 5W/6, and two on the south edge at W/4 and 3W/4, VDD west of VSS, each 50 um along the edge with 10 um between them. The TopMetal1 pitch divides W/12, so each tap covers two whole stripes of its own net. The static drop must stay within 2% per rail at 1.25 times the power-virus power, which is 1.6% at the virus power.
 
-Inside the strip channels the grid is thinned to give the buses their tracks. The SRAM grid's Metal5 straps stop at the channels, since they need only cross the SRAMs' supply pins. Each TopMetal1 stripe reaches the channel's Metal1 rails through a via stack only within 60 um of the channel's far end and at every eighth stripe of its net, about 280 um apart. Fed from the far end alone, a channel rail of about 780 um dropped 71 mV at 1.25 times the virus power (run J1). The drop along a rail fed at both ends of a span grows with the square of the span, so spans of 280 um should keep it near 3 mV (an estimate from the measured drop, not yet measured on a routed run). Every fourth stripe cost more overflow and setup at global route (runs J2 and J3).
+Inside the strip channels the grid is thinned to give the buses their tracks. The SRAM grid's Metal5 straps stop at the channels, since they need only cross the SRAMs' supply pins. Each TopMetal1 stripe reaches the channel's Metal1 rails through a via stack only within 60 um of the channel's far end and at every eighth stripe of its net, about 280 um apart. Fed from the far end alone, a channel rail of about 780 um dropped 71 mV at 1.25 times the virus power (run J1). The drop along a rail fed at both ends of a span grows with the square of the span, so spans of 280 um were expected to keep it near 3 mV. On the routed run J7 the whole block's worst drop at 1.25 times the virus power is 17.81 mV on VDD and 19.30 mV on VSS, against the 24 mV limit, with the worst cells on the channels' read-register rows. Every fourth stripe cost more overflow and setup at global route (runs J2 and J3).
 
 Clock trees
 -----------

@@ -386,3 +386,53 @@ Each row is one run of the flow or of sign-off that decided something. Timing is
      - not run
      - 
      - r14_j1_routed.rst
+   * - J3 detailed routing (8 threads), stopped in its first iteration once J4 showed the trunk's wire delay
+     - 48b8070
+     - detailed routing, stopped
+     - 
+     - 
+     - 
+     - 425
+     - not run
+     - 
+     - r15_trunk_repeaters.rst
+   * - J4, J3's placement with repeaters on the clock trunk (6 threads)
+     - 6f93321 without the sized SRAM drivers, the pin locations and the balancing skip
+     - global route; detailed routing stopped for J7
+     - -0.52 after the trees; -1.33 at global route
+     - -2.87; -193.40
+     - +0.05 after the trees; -1.32 at global route
+     - 365
+     - not run
+     - 
+     - r15_trunk_repeaters.rst
+   * - J5b to J5d, global-route trials on J4's trees (4 threads): region adjustment over the channels, CUGR, critical nets
+     - scratch
+     - global route
+     - -2.07; -1.87; -2.10
+     - -198.09; -101.06; -190.61
+     - -1.69; -0.10; -1.56
+     - 6,627; 19,064; 411
+     - not run
+     - 
+     - r15_trunk_repeaters.rst
+   * - J6, J4 with the sized SRAM drivers and the SRAM clock buffers beside their pins (8 threads)
+     - 6f93321 without the balancing skip
+     - GDS and sign-off
+     - -0.52 after the trees; -1.59 at global route; -1.81 final; -2.39 (sign-off)
+     - -2.87; -170.30; -208.40; -443.0 (sign-off)
+     - +0.03 after the trees; -0.75 at global route; -0.54 slow, -0.45 fast (sign-off)
+     - 344
+     - 15 (router, after antenna repair); 7 rule markers, all shorts, 6 of them distinct (routing check); 0 (DRC)
+     - cell area 971,862 at sign-off
+     - r15_trunk_repeaters.rst
+   * - J7, J6 with the SRAM clock pins out of the balancing (6 threads); release 1.0
+     - 6f93321
+     - GDS and sign-off
+     - -0.52 after the trees; -1.40 at global route; -1.58 final; -2.06 (sign-off)
+     - -2.87; -211.62; -251.17; -523.9 (sign-off)
+     - +0.05 after the trees; -0.45 at global route; -0.69 slow, -0.53 fast (sign-off)
+     - 318
+     - 12 (router, after antenna repair); 6 rule markers, all shorts, 4 of them distinct (routing check); 0 (DRC)
+     - cell area 967,184 at sign-off
+     - r15_trunk_repeaters.rst

@@ -129,3 +129,200 @@ Run J7: SRAM clock pins out of the balancing (6 threads)
 
 The balancing skips every pin of a macro, so both SRAM clock pins keep the latency of their tap's
 tree.
+Its trees gave the same figures as J4's (-0.52, -2.87, +0.05). At global route::
+
+    Metal2          192307        113463           59.00%             0 /  2 / 61
+    Metal3          423903        279890           66.03%             2 /  1 / 107
+    Metal4          336635        118254           35.13%             0 /  2 / 46
+    Metal5          387079        168634           43.57%             3 /  0 / 104
+    Total          1339924        680241           50.77%             5 /  5 / 318
+    worst slack max -1.40
+    worst slack min -0.45
+    tns max -211.62
+
+This is the lowest overflow and the best hold of the runs so far at global route. Setup stays
+1.1 ns short of the issue's bar of about -0.3 ns for starting detailed routing, and overflow is not
+zero; J6 and J7 were routed anyway, since each routed run so far has left only tens of markers
+after the router's iterations, and the remaining time of the session allowed one routed run of
+each.
+
+Detailed routing
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Router markers after 20 iterations
+     - Antenna nets, diodes and jumpers
+     - Markers and antenna nets after the second pass
+     - Time
+     - Final stage (flow's extraction): setup, TNS, hold (ns)
+   * - J6 (8 threads)
+     - 8
+     - 169; 240 diodes, 3 jumpers
+     - 15; 9
+     - 7,048 s
+     - -1.81, -208.40, -0.56
+   * - J7 (6 threads)
+     - 6
+     - 139; 220 diodes, 3 jumpers
+     - 12; 11
+     - 5,336 s
+     - -1.58, -251.17, -0.60
+
+Sign-off
+--------
+
+One whole ``signoff run signoff/bpt.toml`` of each; J1 from runs/r14_j1_routed.rst for comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - J1
+     - J6
+     - J7
+   * - Setup, func, slow (ns)
+     - -2.96 (913 endpoints, TNS -677.6)
+     - -2.39 (857, -443.0)
+     - -2.06 (878, -523.9)
+   * - Hold, slow / typical / fast (ns)
+     - -0.76 / -0.69 / -0.62
+     - -0.54 / -0.48 / -0.45
+     - -0.69 / -0.61 / -0.53
+   * - Worst hold path
+     - scan neighbours ``forget[11]`` to ``pitch[11]``; SRAM BIST address
+     - capture write data to an SRAM ``A_DIN`` (its ``A_CLK`` balanced late)
+     - scan path from a lag unit's ``search_delay`` to the strip reader's ``ref_window``
+   * - Slew / capacitance pins, slow
+     - 1,006 / 23
+     - 225 / 16
+     - 219 / 20
+   * - Clock-pin slew, typical
+     - 257 ps on 8 pins
+     - 156 ps on 1 pin
+     - 160 ps on 5 pins
+   * - Routing check
+     - 15 markers, 7 shorts
+     - 7 markers, all shorts (6 distinct)
+     - 6 markers, all shorts (4 distinct)
+   * - Antenna nets
+     - 10 (worst 217)
+     - 9 (worst 310)
+     - 11 (worst 327)
+   * - DRC
+     - 2 (M2.b, M5.b)
+     - 0
+     - 0
+   * - LVS
+     - 4 shorts
+     - 2 shorts
+     - 2 shorts
+   * - Power, typical (mW)
+     - 73.78
+     - 74.40
+     - 73.65
+   * - Sign-off's IR at the virus power
+     - 0.94%
+     - 0.55%
+     - 0.55%
+   * - ``make ir-drop`` at 1.25 times, VDD / VSS (mV, limit 24)
+     - 73.76 / 71.46, fail
+     - 18.12 / 19.26, pass
+     - 17.81 / 19.30, pass
+   * - ``make clock-budget``, core_clk insertion and skew
+     - 4.48 ns, 1,258 ps
+     - 3.63 ns, 929 ps
+     - 3.83 ns, 1,578 ps (an early SRAM clock pin)
+   * - ``make clock-budget``, fab_clk insertion
+     - 2.56 ns
+     - 2.70 ns
+     - 2.72 ns
+
+The DRC deck now passes (0 markers in both runs), so the pending row for DRC is gone. The worst
+setup path of both runs is the register file's read decode from the bridge's address register:
+its fanout buffer drives 528 fF and an inverter 244 fF of routed wire, with 1.5 to 1.7 ns of slew,
+which no stage repairs once the wires exist. The slew misses at the slow corner lead with the scan
+enable's fanout tree (a ``sg13g2_buf_1`` driving 3,787 um), which the repair after the trees does
+not see, since mode ``func`` holds the scan enable by case analysis; the same tree carries the
+worst antenna ratios. The routing check's shorts are signal wires against the supplies: Metal2 in
+the estimator's logic at x 876 to 878 um in both runs, and Metal4 beside the west stack.
+
+J7's early SRAM clocks took the SRAM inputs out of the hold misses (J6's worst was an SRAM write
+data pin), but J7's scan paths between lag units and the strip reader now miss by more, and the
+clock-budget script counts the SRAM's clock, 1.58 ns before the strip reader's registers, as
+skew. Keeping the SRAM clocks early is a deliberate skew that the budget as written does not allow.
+
+The IR drop at 1.25 times the virus power passes on both runs with the channel stacks of every
+eighth stripe: 17.81 mV on VDD and 19.30 mV on VSS in J7, against 73.76 and 71.46 mV in J1 with
+the channels fed from their far end alone. The hot spots are now the channels' read-register rows
+(VSS 19.30 mV at x 1,502 um in the east stack's middle channel).
+
+Own checks of J7
+----------------
+
+Each was run by hand on J7's final database, in J7's checkout, since a ``make congestion-picture``
+at 1 thread in the same build folder had run the stages up to global routing again at 1 thread
+while detailed routing ran (detailed routing had already read J7's global routes; the final
+database, the GDS and sign-off are J7's own). The ``make signoff`` target's sub-make then found the
+synthesis stamp changed and started the stages again; it was stopped in placement before it
+reached the routed stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Command
+     - Result
+   * - Four-state check
+     - ``python3 scripts/xcheck.py rtl netlist`` (from the sub-make)
+     - pass, RTL and netlist
+   * - Scan shift
+     - ``scripts/scan_shift.sh --chains`` J3's chain report ``build/final/bpt.odb``
+     - SCAN PASS, 8 chains, 2,604 cycles
+   * - Gated share
+     - ``python3 scripts/gated_share.py build/synth/bpt.v``
+     - pass (reported only)
+   * - Throughput
+     - ``scripts/throughput.sh``
+     - pass
+   * - IR drop
+     - ``scripts/ir_drop.tcl`` on ``build/final/bpt.odb`` with sign-off's power table
+     - IR DROP PASS, VDD 17.81 mV, VSS 19.30 mV
+   * - Clock budget
+     - ``scripts/clock_budget.tcl`` with sign-off's slow SPEF
+     - CLOCK BUDGET FAIL, core_clk 3.83 ns and 1,578 ps, fab_clk 2.72 ns and 12 ps
+   * - Global-route overflow
+     - ``scripts/check_overflow.sh`` on J7's global-route log, cut from the run's make log
+     - FAIL, 318
+   * - Views
+     - ``flow/views.sh``, sign-off's parasitics, ``scripts/check_views.py``
+     - VIEWS CHECK PASS; func slow -1.578 ns setup, -0.595 ns hold on the nominal extraction
+
+What limits J7, and what comes next
+-----------------------------------
+
+- Setup: the misses are broadcasts whose drivers meet long routed wires (register-file read
+  decode, strip-reader window select through chains of ``sg13g2_buf_1`` fanout buffers). The
+  placement estimate saw them as short; the global routes already show them (worst -1.40 ns).
+  3,182 of the repair's fanout buffers are ``sg13g2_buf_1``. A repair on the global routes or on
+  the routed database is needed, small enough to route: earlier attempts changed thousands of
+  cells (runs H3 to H5, the ECO on J1).
+- Slew and antennas: the scan enable's fanout tree is repaired in no mode, since mode ``func`` holds
+  the scan enable constant. It needs a tree of its own, built like the reset tree.
+- Hold: the scan paths between lag units and the strip reader cross clock branches; the SRAM
+  clocks' choice (early, J7, or balanced, J6) moves the worst hold between scan paths and SRAM
+  inputs.
+- Clock budget: balancing brings every leaf to the deepest gated leaf (about 2.4 ns by the
+  placement estimate), and some 2,000 delay buffers of the tree serve only that.
+
+The congestion picture
+----------------------
+
+J7's global-route database was overwritten by the 1-thread run named above, so its congestion map
+was drawn from a repeat: J3's stitched database, J7's flow (commit 6f93321), the clock trees and
+global routing at 6 threads, then ``make NUM_CORES=6 congestion-picture``. The repeat gave J7's
+router totals and slacks to the digit (overflow 61/107/46/104 = 318, setup -1.40 ns, TNS
+-211.62 ns, hold -0.45 ns), so the picture in the README is J7's. 291 gcells overflow on some
+layer.
