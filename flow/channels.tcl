@@ -97,9 +97,18 @@ proc place_channels {} {
     }
     if {$added == 0} break
   }
+  # Members in the order of their names
+  # The array's keys are the database's object handles, whose order changes from run to run, and
+  # the relaxation and packing below depend on the order: in one run the global placement of two
+  # checkouts of the same flow started 399 um of wire apart.
   foreach key $keys { set members($key) {} }
+  set named {}
   foreach inst [array names owner] {
     if {[[$inst getMaster] isBlock]} continue
+    lappend named [list [$inst getName] $inst]
+  }
+  foreach entry [lsort -index 0 $named] {
+    set inst [lindex $entry 1]
     lappend members($owner($inst)) $inst
   }
 
