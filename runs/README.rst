@@ -436,3 +436,13 @@ Each row is one run of the flow or of sign-off that decided something. Timing is
      - 12 (router, after antenna repair); 6 rule markers, all shorts, 4 of them distinct (routing check); 0 (DRC)
      - cell area 967,184 at sign-off
      - r15_trunk_repeaters.rst
+   * - J8, J7's trees with the repair's 3,138 smallest fanout buffers sized up at global route (6 threads)
+     - scratch
+     - global route
+     - -1.76 at global route
+     - -198.21
+     - -0.64 at global route
+     - 348
+     - not run
+     - 
+     - r15_trunk_repeaters.rst

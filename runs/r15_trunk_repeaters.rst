@@ -317,6 +317,21 @@ What limits J7, and what comes next
 - Clock budget: balancing brings every leaf to the deepest gated leaf (about 2.4 ns by the
   placement estimate), and some 2,000 delay buffers of the tree serve only that.
 
+Trial J8: the repair's fanout buffers one size up (global route, 6 threads)
+---------------------------------------------------------------------------
+
+On J7's trees (the repeat above), the global-route stage also sized all 3,138 ``fanout*``
+``sg13g2_buf_1`` cells to ``sg13g2_buf_2`` before legalization, since chains of them lead J7's
+worst paths at global route::
+
+    Total          1339924        680903           50.82%             4 /  3 / 348
+    worst slack max -1.76
+    worst slack min -0.64
+    tns max -198.21
+
+Against J7's 318, -1.40, -0.45 and -211.62 it lost on overflow, worst setup and hold and gained
+13 ns of TNS, so it stays out of the flow.
+
 The congestion picture
 ----------------------
 
@@ -326,3 +341,18 @@ global routing at 6 threads, then ``make NUM_CORES=6 congestion-picture``. The r
 router totals and slacks to the digit (overflow 61/107/46/104 = 318, setup -1.40 ns, TNS
 -211.62 ns, hold -0.45 ns), so the picture in the README is J7's. 291 gcells overflow on some
 layer.
+
+Repeatability of the placement
+------------------------------
+
+A clean checkout of 1f1f486, run with ``make NUM_CORES=6 signoff`` to repeat J7, gave the same
+synthesis, floorplan, scan and grid databases byte for byte, but its global placement started
+from 399 um more HPWL than J3's at the first conjugate-gradient step, with the same residual, and
+its stitched chains differed. The cause is ``place_channels``: it took each channel's members from
+a Tcl array keyed by database handles, whose order changes from run to run, and its relaxation and
+packing depend on that order. Commit b24a52f sorts the members by instance name; two global
+placements of J7's grid database at 1 thread then gave byte-identical databases. The clean run
+was stopped and started again on b24a52f. J7's placement, like every earlier run's, came from an
+order that cannot be repeated, so ``make`` no longer gives J7's database. The repeat of J7's trees
+and global route from J3's stitched database (above) was exact, so the stages from the clock trees
+on repeat at a fixed thread count.
