@@ -446,3 +446,13 @@ Each row is one run of the flow or of sign-off that decided something. Timing is
      - not run
      - 
      - r15_trunk_repeaters.rst
+   * - J9, the scan enable as a tree of clusters, at global route (6 threads; placement also differs by the channel order)
+     - scratch, on 1f1f486
+     - global route
+     - -0.52 after the trees; -3.97 at global route
+     - -3.02; -386.21
+     - +0.05 after the trees; -0.54 at global route
+     - 486
+     - not run
+     - 
+     - r15_trunk_repeaters.rst

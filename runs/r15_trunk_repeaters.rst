@@ -332,6 +332,25 @@ worst paths at global route::
 Against J7's 318, -1.40, -0.45 and -211.62 it lost on overflow, worst setup and hold and gained
 13 ns of TNS, so it stays out of the flow.
 
+Trial J9: the scan enable as a tree of clusters (global route, 6 threads)
+-------------------------------------------------------------------------
+
+From J7's grid database, the global-placement stage also built the scan enable as a tree of
+clusters like the core reset (1,600 buffers in five levels, the 6 channel mouth buffers taken
+off). At global route::
+
+    Total          1339924        683290           50.99%             5 /  5 / 486
+    worst slack max -3.97
+    worst slack min -0.54
+    tns max -386.21
+
+It ran on commit 1f1f486, before the channel order was fixed, so its placement differs from J7's
+by that order as well as by the tree, and the loss (486 against 318, -3.97 against -1.40 ns)
+cannot be laid on the tree alone. Read at J7's global route, the estimate shows 189 slew misses in
+mode ``func``, 182 of them at SRAM pins and 5 on the fanout trees, so the scan enable's slews of
+up to 5.2 ns at sign-off come from the detailed routes. Not adopted; to be judged again on the
+ordered flow.
+
 The congestion picture
 ----------------------
 
