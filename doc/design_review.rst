@@ -234,3 +234,41 @@ Completing the interface description against the RTL showed the cases below. The
      - An ``S`` write in the cycle in which a set starts, or a ``B`` write in the cycle in which the estimator takes the first pair of an update, is overwritten, with OKAY.
      - reading
      - open, listed
+
+Weaknesses of the flow found in runs
+------------------------------------
+
+Found while reading the runs J3 to J9 (runs/r15_trunk_repeaters.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 55 15 25
+
+   * - Case
+     - Weakness
+     - Shown by
+     - Status
+   * - F1
+     - The channel placement took each channel's members in an order that changed from run to run, so no run's placement could be repeated.
+     - a clean checkout placing differently from J3 on identical databases
+     - fixed (members in name order); two placements then byte-identical
+   * - F2
+     - A make target run with another thread count in the same build folder runs every stage before it again and overwrites their databases.
+     - J6 and J7's build folders
+     - by design of the stamps; the README warns of it
+   * - F3
+     - Macro pins were located at the macro's origin, so an SRAM's clock balancing chain stood 400 um from its pins and the split of clock nets by extent cut the SRAM's own clock net.
+     - J4's global route
+     - fixed
+   * - F4
+     - An SRAM's clock buffer could hang on another SRAM's buffer, putting one SRAM behind the other.
+     - J3's clock trees
+     - fixed
+   * - F5
+     - The scan enable's fanout tree is repaired in no mode, since mode ``func`` holds the scan enable constant; at sign-off it holds the worst slews (5.2 ns) and antenna ratios.
+     - J7's sign-off
+     - open, listed
+   * - F6
+     - Every SRAM clock pin also gets an antenna diode at global routing.
+     - reading ``flow/global_route.tcl``
+     - open, listed
