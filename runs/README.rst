@@ -456,3 +456,13 @@ Each row is one run of the flow or of sign-off that decided something. Timing is
      - not run
      - 
      - r15_trunk_repeaters.rst
+   * - C2, ``make NUM_CORES=6 signoff`` from a clean checkout of b24a52f
+     - b24a52f
+     - detailed routing, not ended at this record
+     - -1.40 at global route
+     - -238.98
+     - -0.62 at global route
+     - 389
+     - 44,555 in the router's first iteration
+     - 
+     - r15_trunk_repeaters.rst

@@ -375,3 +375,17 @@ was stopped and started again on b24a52f. J7's placement, like every earlier run
 order that cannot be repeated, so ``make`` no longer gives J7's database. The repeat of J7's trees
 and global route from J3's stitched database (above) was exact, so the stages from the clock trees
 on repeat at a fixed thread count.
+
+Run C2: ``make signoff`` from a clean checkout of b24a52f
+--------------------------------------------------------
+
+Started on a fresh clone with ``make NUM_CORES=6 signoff``. With the channel members in name order
+its placement is new. At global route::
+
+    Total          1339924        683628           51.02%             6 /  3 / 389
+    worst slack max -1.40
+    worst slack min -0.62
+    tns max -238.98
+
+Its detailed routing's first iteration left 44,555 markers, against about 14,000 in J7's. It had
+not ended at this record.
