@@ -458,11 +458,11 @@ Each row is one run of the flow or of sign-off that decided something. Timing is
      - r15_trunk_repeaters.rst
    * - C2, ``make NUM_CORES=6 signoff`` from a clean checkout of b24a52f
      - b24a52f
-     - detailed routing, not ended at this record
-     - -1.40 at global route
-     - -238.98
-     - -0.62 at global route
+     - GDS, sign-off and every own check
+     - -1.40 at global route; -3.18 (sign-off)
+     - -238.98; -646.1 (sign-off)
+     - -0.62 at global route; -0.46 slow, -0.31 fast (sign-off)
      - 389
-     - 44,555 in the router's first iteration
-     - 
+     - 32 (router, after 20 iterations); 9 rule markers, all shorts (routing check); 0 (DRC)
+     - cell area 973,260 at sign-off
      - r15_trunk_repeaters.rst

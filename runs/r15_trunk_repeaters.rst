@@ -387,5 +387,48 @@ its placement is new. At global route::
     worst slack min -0.62
     tns max -238.98
 
-Its detailed routing's first iteration left 44,555 markers, against about 14,000 in J7's. It had
-not ended at this record.
+Its detailed routing's first iteration left 44,555 markers, against about 14,000 in J7's; it
+ended at 32 markers after its 20 iterations with 9 antenna nets, in 4,660 s.
+The whole chain of ``make signoff`` then ran to its end on the clean checkout: one whole sign-off
+and every own check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - J7 (release figures)
+     - C2 (clean checkout of b24a52f)
+   * - Setup, func, slow (ns)
+     - -2.06 (878 endpoints, TNS -523.9)
+     - -3.18 (893, -646.1), worst in the estimator's operand registers
+   * - Hold, slow / typical / fast (ns)
+     - -0.69 / -0.61 / -0.53
+     - -0.46 / -0.37 / -0.31; output hold -0.06 typical, -0.09 fast at ``dfl_data``
+   * - Slew / capacitance pins, slow
+     - 219 / 20
+     - 234 / 19
+   * - Clock-pin slew, typical
+     - 160 ps on 5 pins
+     - 289 ps on 18 pins
+   * - Routing check, antenna, DRC, LVS
+     - 6 markers; 11 nets; clean; 2 shorts
+     - 9 markers, all shorts (5 distinct); 9 nets; clean; 2 shorts
+   * - Power, typical (mW)
+     - 73.65
+     - 73.72
+   * - IR drop at 1.25 times, VDD / VSS (mV)
+     - 17.81 / 19.30, pass
+     - 15.28 / 23.56, pass
+   * - Clock budget, core_clk
+     - 3.83 ns, 1,578 ps
+     - 3.96 ns, 1,818 ps
+   * - Global-route overflow
+     - 318
+     - 389
+   * - Scan shift, four-state, gated share, throughput, views check, virus activity
+     - pass
+     - pass (views: func slow -2.465 ns setup, -0.378 ns hold on the nominal extraction); ``make signoff`` ended with its failure status, as it does while any check fails
+
+Sign-off's record check fails on C2, since its setup and hold lie outside 2% of J7's recorded
+figures. J7 stays the release's source of figures; C2 shows that the chain runs from a clean
+checkout and how far one placement lies from another.
