@@ -82,17 +82,16 @@ eco_input: detail_route
 	flow/stage.sh eco_input $(ECO_PARASITICS)/slow_1p08V_125C.spef "$(DETAIL_ROUTE) signoff/bpt.toml signoff/bpt.limits.toml" \
 	  signoff run signoff/bpt.toml --only parasitics -D stage=detail_route --out build/eco_input/signoff
 
-# Timing and electrical ECO on the routed database
-# Not in the chain to the GDS: on run J1's database its repair added 3,528 cells and resized 1,144,
-# the routing of the 8,925 touched nets overflowed by 8,045 and the router's first iteration left
-# 66,321 markers, so it was stopped (runs/r14_j1_routed.rst).
+# Timing and electrical ECO on the routed database, in the chain to the GDS
+# The repair reads sign-off's extraction; every signal wire is then taken out and the block is
+# routed again, globally and in detail (flow/eco.tcl).
 eco: eco_input
 	flow/stage.sh eco $(ECO) "$(DETAIL_ROUTE) $(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_PARASITICS)/fast_1p32V_m40C.spef $(SDC_FILES) $(FLOW_TCL) flow/repair.tcl flow/eco.tcl" \
 	  $(OPENROAD) flow/eco.tcl
 
 # Final database, netlist and GDS
-final: detail_route
-	flow/stage.sh final $(FINAL) "$(DETAIL_ROUTE) $(SDC_FILES) $(FLOW_TCL) flow/final.tcl" \
+final: eco
+	flow/stage.sh final $(FINAL) "$(ECO) $(SDC_FILES) $(FLOW_TCL) flow/final.tcl" \
 	  $(OPENROAD) flow/final.tcl
 
 gds: final

@@ -1,4 +1,6 @@
-# Timing ECO on the routed database
+# Timing and electrical ECO on the routed database
+# The repair reads sign-off's extraction of the routed database. Every signal wire is then taken
+# out, and the block is routed again, globally and in detail, as the routing stages do.
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/repair.tcl
 open_stage detail_route
@@ -8,7 +10,7 @@ set ::clock_tree_built 1
 read_sdc $project_root/constraints/bpt_func.sdc
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Report the worst slack of each corner
+# Report the worst slack of each corner and the electrical misses
 proc report_corners {} {
   foreach corner {slow fast} {
     puts "Corner $corner:"
@@ -16,19 +18,40 @@ proc report_corners {} {
     report_checks -path_delay min -scenes $corner -format slack_only
   }
   report_tns
+  puts "Slew misses: [sta::max_slew_violation_count], capacitance misses: [sta::max_capacitance_violation_count]"
 }
 
 # Take out the fillers
 remove_fillers
 
+# Take out every signal wire
+# Routed wires that stay are blockages to the global router, which then sent the changed nets
+# round them: on run J1's database the ECO's global routing of 8,925 changed nets overflowed by
+# 8,045 and the router's first iteration left 66,321 markers.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "Took out the wires of $destroyed nets"
+
+
 # Read the sign-off parasitics
 # Never run extract_parasitics before routing here: it rewrites every stored wire without the
 # router's patches, and its result does not reach the timer. The placement estimate gives the
 # repairer a model for the nets that it changes, and the SPEF then replaces it on every routed net.
-set parasitics_dir $project_root/build/eco_input/signoff/parasitics
-estimate_parasitics -placement
-read_spef -corner slow $parasitics_dir/slow_1p08V_125C.spef
-read_spef -corner fast $parasitics_dir/fast_1p32V_m40C.spef
+proc read_signoff_parasitics {} {
+  global project_root
+  set parasitics_dir $project_root/build/eco_input/signoff/parasitics
+  estimate_parasitics -placement
+  read_spef -corner slow $parasitics_dir/slow_1p08V_125C.spef
+  read_spef -corner fast $parasitics_dir/fast_1p32V_m40C.spef
+}
+read_signoff_parasitics
 puts "Before the ECO:"
 report_corners
 
@@ -38,30 +61,58 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
 
-# Remember every signal net's pins
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+# Strengthen the clock buffers whose register clock pins see a slow edge
+# The tree builder sizes its leaf and balance buffers on placement estimates. On run C2's routed
+# database 18 clock pins were over sign-off's 150 ps at the typical corner (worst 289 ps), on four
+# nets: two strip-reader leaves of sg13g2_buf_8 with 0.22 pF of wire to sinks up to 250 um away,
+# and two balance nets of sg13g2_buf_4 with sinks 100 um apart. Those pins read 0.27 to 0.37 ns at
+# the slow corner, and the fastest pin over the limit at the typical corner read 0.27 ns there, so
+# every buffer that drives a clock pin slower than 0.15 ns there is one size up. The timing
+# repair below sees the new latencies.
+proc strengthen_clock_drivers {limit} {
+  set next {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+  set sized {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit} continue
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set cell [get_cells -of_objects $driver]
+    set name [get_full_name $cell]
+    if {[dict exists $sized $name]} continue
+    set master [get_property $cell ref_name]
+    if {![dict exists $next $master]} {
+      puts [format "Clock pin %s at %.3f ns is driven by %s (%s), which is not sized" [get_full_name $pin] $slew $name $master]
+      continue
+    }
+    replace_cell $cell [lindex [get_lib_cells */[dict get $next $master]] 0]
+    dict set sized $name $master
+    puts [format "Clock pin %s at %.3f ns: %s from %s to %s" [get_full_name $pin] $slew $name $master [dict get $next $master]]
   }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
+  puts "Sized up [dict size $sized] clock drivers"
 }
-set pins_before {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    dict set pins_before [$net getName] [net_pins $net]
-  }
-}
+strengthen_clock_drivers 0.15
+# A cell swapped outside the repairer leaves the estimator's state stale, so the parasitics are
+# read again.
+read_signoff_parasitics
 
-# Repair
+# Repair slew, capacitance and fanout in both modes
+# Mode func holds the scan enable at 0, so its fanout tree has no slew there and was never
+# repaired; sign-off times it in scan shift (run J7: 5.20 ns at its worst pin).
 set_max_transition 0.6 [current_design]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
+read_sdc $project_root/constraints/bpt_func.sdc
+puts "After the electrical repair:"
+report_corners
+
+# Repair setup, then hold in both modes (flow/repair.tcl)
 repair_timing -setup -skip_buffer_removal -setup_margin 0.02 -skip_pin_swap -repair_tns 100 -max_passes 100
+remove_buffer_chains
 repair_hold_both_modes
+puts "After the timing repair:"
+report_corners
 
 # Legalize only what repair added or resized
 set locked 0
@@ -85,62 +136,29 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus [lindex [dict get $before $name] 2]
   }
 }
+connect_supplies
 puts "Added $added cells, resized $resized and kept $locked in place"
 
-# Destroy the wires of every net whose pins changed, and of every net on a new, resized or
-# moved cell
-# Buffering moves pins from one net to another, which leaves the old wire on pins it no longer
-# serves.
-set touched {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-    dict set touched $name $net
-  }
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    lassign [dict get $before $name] master location
-    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-set destroyed 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts "Destroyed the wires of $destroyed of [dict size $touched] touched nets"
-connect_supplies
+# Route the block globally, as the routing stage does
+# Started from the stored guides, the global router routed only the changed nets and counted no
+# other net's demand (run K1: 4,104 nets rerouted at 6% usage, where the whole block's route
+# stands at 51%), and the detailed router's first iteration then left 61,219 markers, against
+# 44,555 on the global route that the block's routing stage starts from.
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS) -allow_congestion -verbose \
+  -congestion_report_file $project_root/build/eco/congestion.rpt
+write_db $project_root/build/eco/repaired.odb
 
-# Route the touched nets globally
-# The global router takes every stored wire as a blockage when it starts, and it keeps the
-# destroyed wires as blockages when it is started incrementally before the repair, which sent
-# the new routes round them. Started only now, it routes just the nets without wires and leaves
-# the guides of the others as they are.
-global_route -allow_congestion -verbose
-
-# Route the touched nets, repair antennas again where the new wires break them, and fill
-# The router keeps every net that still has its wires through its first three iterations and
-# only then reroutes around markers.
-# The routing stops at 10 iterations: on run G4's database the ECO's markers stood at about 1,200
-# from iteration 6 on, at 10 to 16 minutes an iteration.
-set iterations 10
+# Route, repair antennas and route the repaired nets again, and fill, as the routing stage does
+set iterations $::env(DETAIL_ROUTE_ITERATIONS)
 detailed_route -output_drc $project_root/build/eco/drc.rpt -verbose 1 -or_seed 1 -droute_end_iter $iterations
 set antenna_nets [check_antennas -report_file $project_root/build/eco/antenna_before.rpt]
 puts "Antenna violations after the ECO routing: $antenna_nets nets"
-if {$antenna_nets > 0} {
-  repair_antennas sg13g2_antennanp -iterations 1
+if {$::env(DETAIL_ROUTE_ANTENNA_REPAIR) && $antenna_nets > 0} {
+  repair_antennas sg13g2_antennanp -iterations 3
   detailed_route -output_drc $project_root/build/eco/drc.rpt -verbose 1 -or_seed 1 -droute_end_iter $iterations
   check_antennas -report_file $project_root/build/eco/antenna.rpt
 }
@@ -149,13 +167,3 @@ connect_supplies
 check_placement
 
 save_stage eco
-
-# Report timing on the new routes
-# The database is written first, since extraction rewrites the wires. The SPEF has the
-# extractor's nominal capacitance at both corners, where sign-off scales it per corner.
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $project_root/build/eco/bpt.spef
-read_spef -corner slow $project_root/build/eco/bpt.spef
-read_spef -corner fast $project_root/build/eco/bpt.spef
-puts "After the ECO:"
-report_corners

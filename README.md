@@ -69,7 +69,7 @@ You need the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME
 | Command | What it does |
 |---|---|
 | `make ci` | The test command of CI: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow to detailed placement with the design checks in both modes, scan stitching with the floorplan and scan check, and `signoff run --early` on the placed database |
-| `make place`, `make cts`, `make gds` | Synthesis and the flow's own stages to a placed database, to the clock trees, and on through routing to `build/final/bpt.gds` |
+| `make place`, `make cts`, `make gds` | Synthesis and the flow's own stages to a placed database, to the clock trees, and on through routing and the routing repair to `build/final/bpt.gds` |
 | `make signoff` | Everything from a clean checkout to the GDS, then `signoff run signoff/bpt.toml` and the own checks below |
 | `make xcheck` | Four-state simulation in Icarus of the RTL and the netlist: no control output unknown after reset |
 | `make scan-sim` | Shift simulation of a flush pattern through all eight chains |
@@ -81,7 +81,7 @@ You need the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME
 | `make virus-activity` | Activity of the virus window from the final netlist, and each unit's toggle rate |
 | `make gatesim` | Sign-off's gate-level runs of the bench alone |
 | `make views`, `make views-check` | Hand-off views and their read-back |
-| `make eco` | Repair on the routed database with sign-off's extraction of it, and routing of the repair; not in the chain to the GDS |
+| `make eco` | Repair of the routed database on sign-off's extraction of it (slew, capacitance and fanout with the scan enable free, clock drivers of slow clock pins, setup, hold in both modes), then global and detailed routing of the whole block again; in the chain to the GDS |
 | `make supply-vias` | Adds supply stacks to the final database's channels where the wires leave room, for a drop trial |
 | `make routing-budget`, `make congestion-picture` | Nets across each channel mouth and the column against their tracks, and the global router's usage map |
 | `make vectors` | Regenerates the bench's vectors in `tests/cases` from the reference model |
