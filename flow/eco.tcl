@@ -99,7 +99,10 @@ read_signoff_parasitics
 # Repair slew, capacitance and fanout in both modes
 # Mode func holds the scan enable at 0, so its fanout tree has no slew there and was never
 # repaired; sign-off times it in scan shift (run J7: 5.20 ns at its worst pin).
-set_max_transition 0.6 [current_design]
+# The limits are the kit's, as sign-off reads them (2.5 ns at most cell inputs, 0.595 ns at the
+# SRAM pins). The stages before the routing repair to 0.6 ns everywhere, which here found 1,390
+# nets over and added 1,041 buffers, and with the ECO's 1,422 new cells and 1,228 larger ones
+# the global route's overflow rose from 389 to 598 (run K3).
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
