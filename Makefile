@@ -24,10 +24,11 @@ CTS        := build/cts/bpt.odb
 GLOBAL_ROUTE := build/global_route/bpt.odb
 DETAIL_ROUTE := build/detail_route/bpt.odb
 ECO        := build/eco/bpt.odb
+ECO_ROUTE  := build/eco_route/bpt.odb
 FINAL      := build/final/bpt.odb
 GDS        := build/final/bpt.gds
 
-.PHONY: all synth floorplan scan grid global_place place stitch cts global_route detail_route eco_input eco final gds check xcheck scan-sim gated-share throughput ir-drop clock-budget routing-overflow supply-vias routing-budget congestion-picture views views-check gatesim virus-activity signoff ci check_floorplan stitch outline clean layout-picture model-test vectors bench early picture
+.PHONY: all synth floorplan scan grid global_place place stitch cts global_route detail_route eco_input eco eco_route final gds check xcheck scan-sim gated-share throughput ir-drop clock-budget routing-overflow supply-vias routing-budget congestion-picture views views-check gatesim virus-activity signoff ci check_floorplan stitch outline clean layout-picture model-test vectors bench early picture
 
 all: place
 
@@ -84,14 +85,19 @@ eco_input: detail_route
 
 # Timing and electrical ECO on the routed database, in the chain to the GDS
 # The repair reads sign-off's extraction; every signal wire is then taken out and the block is
-# routed again, globally and in detail (flow/eco.tcl).
+# routed again globally (flow/eco.tcl).
 eco: eco_input
 	flow/stage.sh eco $(ECO) "$(DETAIL_ROUTE) $(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_PARASITICS)/fast_1p32V_m40C.spef $(SDC_FILES) $(FLOW_TCL) flow/repair.tcl flow/eco.tcl" \
 	  $(OPENROAD) flow/eco.tcl
 
+# Detailed routing of the ECO, in an OpenROAD session of its own (flow/eco_route.tcl)
+eco_route: eco
+	flow/stage.sh eco_route $(ECO_ROUTE) "$(ECO) $(FLOW_TCL) flow/eco_route.tcl" \
+	  $(OPENROAD) flow/eco_route.tcl
+
 # Final database, netlist and GDS
-final: eco
-	flow/stage.sh final $(FINAL) "$(ECO) $(SDC_FILES) $(FLOW_TCL) flow/final.tcl" \
+final: eco_route
+	flow/stage.sh final $(FINAL) "$(ECO_ROUTE) $(SDC_FILES) $(FLOW_TCL) flow/final.tcl" \
 	  $(OPENROAD) flow/final.tcl
 
 gds: final

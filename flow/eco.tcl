@@ -1,6 +1,7 @@
 # Timing and electrical ECO on the routed database
 # The repair reads sign-off's extraction of the routed database. Every signal wire is then taken
-# out, and the block is routed again, globally and in detail, as the routing stages do.
+# out, and the block is routed again globally here and in detail in the next stage
+# (flow/eco_route.tcl).
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/repair.tcl
 open_stage detail_route
@@ -153,20 +154,4 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 global_route -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS) -allow_congestion -verbose \
   -congestion_report_file $project_root/build/eco/congestion.rpt
-write_db $project_root/build/eco/repaired.odb
-
-# Route, repair antennas and route the repaired nets again, and fill, as the routing stage does
-set iterations $::env(DETAIL_ROUTE_ITERATIONS)
-detailed_route -output_drc $project_root/build/eco/drc.rpt -verbose 1 -or_seed 1 -droute_end_iter $iterations
-set antenna_nets [check_antennas -report_file $project_root/build/eco/antenna_before.rpt]
-puts "Antenna violations after the ECO routing: $antenna_nets nets"
-if {$::env(DETAIL_ROUTE_ANTENNA_REPAIR) && $antenna_nets > 0} {
-  repair_antennas sg13g2_antennanp -iterations 3
-  detailed_route -output_drc $project_root/build/eco/drc.rpt -verbose 1 -or_seed 1 -droute_end_iter $iterations
-  check_antennas -report_file $project_root/build/eco/antenna.rpt
-}
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-connect_supplies
-check_placement
-
 save_stage eco
