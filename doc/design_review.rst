@@ -150,8 +150,8 @@ The plan was reviewed against the requirements by reviewers who had no part in i
      - Fixed: recovery +1.68 ns at sign-off in run J1, +2.16 ns in run J7. The resets runs are unchanged and pass, on RTL and on J1's netlists.
    * - G4
      - Nothing repairs timing or electrical rules after the clock trees.
-     - Repair after the trees on placement parasitics. Repair on the global routes was tried incrementally (H3, H4) and with a whole second routing (H5), and lost to the routing both times, so it is off. The ECO repairs on sign-off's extraction of the routed database (``make eco``).
-     - Runs H3 to H5 and the ECO trials on G4 and J1 (runs/r14_j1_routed.rst). Still open: the ECO's routing of its repair does not converge in the column, so it is not in the chain.
+     - Repair after the trees on placement parasitics. Repair on the global routes was tried incrementally (H3, H4) and with a whole second routing (H5), and lost to the routing both times, so it is off. The routing repair (``make eco``, ``make eco_route``) repairs on sign-off's extraction of the routed database, then routes the whole block again globally and in detail; it is in the chain to the GDS since commit 48c3799. Incremental detailed routing of the changed nets alone did not converge (G4, J1), nor did detailed routing on guides of the changed nets alone (K1).
+     - Runs H3 to H5, the ECO trials on G4 and J1 (runs/r14_j1_routed.rst) and runs K1 to K5 (runs/r16_routed_eco.rst): on C2's routed database the repair reached setup -0.84 ns and hold +0.21/+0.05 ns by its own estimate; K4's routed figures are in its record. Still open until the routed block meets timing.
    * - G5
      - Global routing overflows by 679 and runs with ``-allow_congestion``.
      - Routing budget of each channel and the column (``make routing-budget``). The channels' supply stacks and the SRAM grid's Metal5 straps came off the channels.

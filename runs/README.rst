@@ -466,3 +466,53 @@ Each row is one run of the flow or of sign-off that decided something. Timing is
      - 32 (router, after 20 iterations); 9 rule markers, all shorts (routing check); 0 (DRC)
      - cell area 973,260 at sign-off
      - r15_trunk_repeaters.rst
+   * - K1, routing repair on C2's routed database, changed nets routed from the stored guides (6 threads)
+     - scratch, on c5f97db
+     - detailed routing of the repair, stopped after 9 iterations
+     - -3.18 before; -0.81 after the repair (its own estimate)
+     - -646.06; -4.66
+     - -0.46 slow, -0.31 fast before; +0.21, +0.05 after (estimate)
+     - 
+     - 61,219 in the first iteration; 1,898 at the ninth
+     - 
+     - r16_routed_eco.rst
+   * - K2, K1 with the clock drivers of slow clock pins sized up
+     - scratch, on c5f97db
+     - detailed routing, stopped in its fourth iteration
+     - -0.81 (estimate)
+     - 
+     - +0.21, +0.05 (estimate)
+     - 
+     - 26,753 at the third iteration
+     - 
+     - r16_routed_eco.rst
+   * - K3, K2 with the whole block routed globally again
+     - 48c3799
+     - second detailed routing, stopped by the router (DRT-0352)
+     - -0.81 (estimate)
+     - -4.66
+     - +0.21, +0.05 (estimate)
+     - 598 (repair's global route)
+     - 45 after the first 20 iterations
+     - 
+     - r16_routed_eco.rst
+   * - K4, slew repaired to the kit's limits
+     - ff43484, then 7bc6fe0 (make signoff)
+     - GDS; sign-off running at this record
+     - -0.84 (estimate); -3.10 final (flow's extraction)
+     - -4.89; -239.82 final
+     - +0.21, +0.05 (estimate); -0.38 final
+     - 389 (routing stage); 568 (repair's global route)
+     - 18 after the first 20 iterations; 36 after the second, 2 antenna nets
+     - 
+     - r16_routed_eco.rst
+   * - K5, ``make eco`` in a fresh clone of 7bc6fe0 from C2's stages
+     - 7bc6fe0
+     - the repair and its global route
+     - 
+     - 
+     - 
+     - 568
+     - 
+     - 
+     - r16_routed_eco.rst

@@ -2,7 +2,7 @@
 
 Chautauqua-BPT is the beam pitch and rotation tracker of a 91-beam scanning electron microscope. It matches the overlap strips of all 240 neighbor pairs of the beam array, finds each pair's offset to 1/256 pixel, fits the 2x2 placement matrix of the array by recursive least squares, and sends a correction for every beam to the deflection sequencer. It is one flat IHP SG13G2 block, top module `bpt`, with 14 SRAMs, a 137 MHz core clock and a 75 MHz AHB-Lite fabric clock.
 
-**Release 1.0. The block is not signed off.** Release 1.0 is the repository at the commit that carries this text. Its figures come from run J7, the flow of commit 6f93321 from run J3's placement: stages up to scan stitching at 6 threads from the synthesis of commit 9ab8ebd, then the clock trees, global routing, detailed routing, the GDS and one whole sign-off at 6 threads. The flow on main differs from J7's in one place since: the channel placement takes each channel's members in the order of their names (commit b24a52f), where it took them in an order that changed from run to run, so no run before it, J7 included, can be repeated exactly, and `make` from this checkout gives another placement. J7 is not a `make signoff` from a clean checkout. Such a run of b24a52f (run C2, 6 threads, about 2.5 hours) ran the whole chain to its end, sign-off and every own check included, and gave setup -3.18 ns, hold -0.46 ns, DRC clean, IR drop 15.28 and 23.56 mV (pass) and overflow 389; its setup is worse than J7's, so J7 stays the source of this release's figures, and sign-off's record check fails on C2 against them. J7's own checks were run one by one on its final database (runs/r15_trunk_repeaters.rst says why and how). Sign-off gives SIGNOFF FAIL: slack, clocks, electrical, routing, antenna and LVS stay open; DRC now passes. Of the own checks, the IR drop at 1.25 times the virus power now passes, and the clock budget and the global-route overflow fail. Each miss is listed in `signoff/pending` with its figure and cause.
+**Release 1.0. The block is not signed off.** Release 1.0 is the repository at the commit that carries this text. Its figures come from run J7, the flow of commit 6f93321 from run J3's placement: stages up to scan stitching at 6 threads from the synthesis of commit 9ab8ebd, then the clock trees, global routing, detailed routing, the GDS and one whole sign-off at 6 threads. The flow on main differs from J7's in two places since: the channel placement takes each channel's members in the order of their names (commit b24a52f), where it took them in an order that changed from run to run, so no run before it, J7 included, can be repeated exactly, and `make` from this checkout gives another placement; and the routing repair runs after detailed routing, in the chain to the GDS (commits 48c3799 to 7bc6fe0). J7 is not a `make signoff` from a clean checkout. Such a run of b24a52f (run C2, 6 threads, about 2.5 hours) ran the whole chain to its end, sign-off and every own check included, and gave setup -3.18 ns, hold -0.46 ns, DRC clean, IR drop 15.28 and 23.56 mV (pass) and overflow 389; its setup is worse than J7's, so J7 stays the source of this release's figures, and sign-off's record check fails on C2 against them. J7's own checks were run one by one on its final database (runs/r15_trunk_repeaters.rst says why and how). Sign-off gives SIGNOFF FAIL: slack, clocks, electrical, routing, antenna and LVS stay open; DRC now passes. Of the own checks, the IR drop at 1.25 times the virus power now passes, and the clock budget and the global-route overflow fail. Each miss is listed in `signoff/pending` with its figure and cause.
 
 The RTL is frozen (see the specification; three changes since, each with its reason) and passes its bench, mutants and coverage. The floorplan holds each SRAM pair's logic in its channel and runs every bus between the channels in the center column, on an outline fixed at 2,167.2 x 1,443.96 um. The core clock is a designed trunk from a pin on the column's center line, with repeaters on every branch longer than 300 um (flow/trees.tcl); the SRAM clocks stay at their tap tree's latency, ahead of the registers; the synchronized core reset is a buffered tree of clusters.
 
@@ -93,12 +93,12 @@ Stages rerun only when the content of their inputs changes. The stamps hold path
 
 The open items with their figures are in `signoff/pending`. In short:
 
-- Timing. Setup misses by 2.06 ns, led by the register file's read decode and other broadcasts whose drivers meet long routed wires (a fanout buffer driving 528 fF), and hold by 0.69 ns on scan paths between the lag array and the strip reader. No repair runs on the routed database: the ECO (`make eco`) repaired J1 to -0.84 ns and +0.05 ns by its own estimate, but routing its 8,925 touched nets did not converge, and it is not in the chain.
+- Timing. In J7, setup misses by 2.06 ns, led by the register file's read decode and other broadcasts whose drivers meet long routed wires (a fanout buffer driving 528 fF), and hold by 0.69 ns on scan paths between the lag array and the strip reader. Since commit 48c3799 the routing repair is in the chain to the GDS (`make eco`, `make eco_route`): on C2's routed database it took setup from -3.18 to -0.84 ns and hold to +0.21 and +0.05 ns by its own estimate, before the block is routed again (runs K1 to K5, runs/r16_routed_eco.rst). Its first whole run, K4, routed the repaired block to 36 markers and 2 antenna nets, and its final database reads setup -3.10 ns and TNS -239.82 ns on the flow's own extraction (C2: -2.46 and -340.75 ns): the total fell, but the worst paths are nets that the second routing made longer than the estimate the repair judged them by (an `sg13g2_xor2_1` in the estimator's multiplier now drives 0.256 pF), which only a second round of repair on the new routes can see. K4's sign-off was running when this text was written.
 - Electrical. 219 pins over slew and 20 over capacitance. The worst slews are on the scan enable's fanout tree of `sg13g2_buf_1` cells over up to 3.8 mm of wire, which no repair sees, since mode func holds the scan enable constant; the same tree carries the worst antenna ratios.
 - Clock budget. Insertion 3.83 ns against 2.0 ns: every leaf is balanced to the deepest gated leaf. The skew figure (1,578 ps) is the SRAM clocks, kept early on purpose since their inputs need 1.1 to 1.3 ns of hold; with them balanced (run J6) the figure was 929 ps.
 - Congestion and the column's density. Global routing overflows by 318. The placer of this OpenROAD release diverges with region groups, and a scripted placement into the planned regions gave 50% more wire (run H2), so the units stay where the placer puts them.
 - Routing, antenna and LVS. The router leaves 6 markers, all shorts of signal wires with the supplies, which are also LVS's 2 shorts; 11 nets break the antenna ratio.
-- Release run. No `make signoff` from a clean checkout was run; J7's own checks were run one by one (runs/r15_trunk_repeaters.rst).
+- Release run. J7's figures are not from a `make signoff` from a clean checkout; J7's own checks were run one by one (runs/r15_trunk_repeaters.rst). Run C2, such a run of b24a52f, ended with worse setup (-3.18 ns). Run K4, `make NUM_CORES=6 signoff` in a clean checkout of 7bc6fe0 from C2's stages, was in sign-off when this text was written.
 - Interface weaknesses W1 to W6 in the design review, one of them (a re-run lost beside `EST_CLEAR`) shown by simulation. The RTL is unchanged for them.
 - Three mutants survive. The design review argues each equivalent, and sign-off still counts them.
 
