@@ -178,8 +178,46 @@ are long routed wires that the second routing made longer than the estimate by w
 judged them; only a repair on the new routes, a second round, can see them.
 
 ``make NUM_CORES=6 signoff`` started in the same checkout once the stage had ended (final
-database in 97 s, GDS in 8 s), and sign-off was running when this record was written; its figures
-and the own checks' are not in this record.
+database in 97 s, GDS in 8 s). Sign-off's checks against run C2, from its log (the DRC check and
+the own checks of ``make signoff`` had not ended when this record was written):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - C2
+     - K4
+   * - Setup, func, slow (ns)
+     - -3.18 (893 endpoints, TNS -646.1)
+     - -3.68 (882 endpoints, TNS -518.8), the estimator's multiplier path above
+   * - Hold, slow, typical, fast (ns)
+     - -0.46, -0.37, -0.31
+     - -0.44, -0.38, -0.34 (scan paths into the strip reader's ``pair_meta``)
+   * - Output hold at ``dfl_data``, fast (ns)
+     - -0.09 (40 of 85)
+     - -0.09 (39 of 85)
+   * - Slew and capacitance, slow
+     - 234 and 19 pins
+     - 181 and 22 pins (worst an SRAM ``A_DIN`` at 1.93 ns)
+   * - Clock-pin slew, typical
+     - 289 ps on 18 pins
+     - 220 ps on 11 pins
+   * - Antenna
+     - 9 nets
+     - 2 nets
+   * - Routing check
+     - 9 markers, all shorts
+     - 18 markers: 15 Metal4 shorts with the supplies at the channels, 1 Metal2 short, 2 Metal5 spacing
+   * - LVS
+     - 2 shorts
+     - 1 short, which joins VDD, VSS and ``_20586_`` at the Metal2 short
+   * - Power, IR, gate-level runs, equivalence
+     - pass
+     - pass
+
+The repair lowered the setup total, the slews, the clock-pin slews and the antenna nets, and left
+the worst setup path 0.5 ns worse and the routing check with more shorts. The release figures
+stay run J7's. The next step is a second round of the repair on K4's own routes.
 
 Noticed and left alone
 ----------------------
