@@ -503,7 +503,7 @@ Each row is one run of the flow or of sign-off that decided something. Timing is
      - -4.89; -239.82 final; -518.8 (sign-off)
      - +0.21, +0.05 (estimate); -0.38 final; -0.44 slow, -0.34 fast (sign-off)
      - 389 (routing stage); 568 (repair's global route)
-     - 18 after the first 20 iterations; 36 after the second, 2 antenna nets; 18 rule markers (routing check)
+     - 18 after the first 20 iterations; 36 after the second, 2 antenna nets; 18 rule markers (routing check); 1 (DRC)
      - 
      - r16_routed_eco.rst
    * - K5, ``make eco`` in a fresh clone of 7bc6fe0 from C2's stages

@@ -178,8 +178,8 @@ are long routed wires that the second routing made longer than the estimate by w
 judged them; only a repair on the new routes, a second round, can see them.
 
 ``make NUM_CORES=6 signoff`` started in the same checkout once the stage had ended (final
-database in 97 s, GDS in 8 s). Sign-off's checks against run C2, from its log (the DRC check and
-the own checks of ``make signoff`` had not ended when this record was written):
+database in 97 s, GDS in 8 s). Sign-off's checks against run C2, from its log (the own checks of ``make signoff`` had not
+ended when this record was written):
 
 .. list-table::
    :header-rows: 1
@@ -211,12 +211,18 @@ the own checks of ``make signoff`` had not ended when this record was written):
    * - LVS
      - 2 shorts
      - 1 short, which joins VDD, VSS and ``_20586_`` at the Metal2 short
+   * - DRC
+     - clean
+     - 1 marker, M5.b at (653.67, 522.22) um, the Metal5 spacing of the routing check
    * - Power, IR, gate-level runs, equivalence
      - pass
      - pass
+   * - Verdict
+     - SIGNOFF FAIL
+     - SIGNOFF FAIL: drc and record fail; routing, antenna, LVS, slack, clocks and electrical open
 
 The repair lowered the setup total, the slews, the clock-pin slews and the antenna nets, and left
-the worst setup path 0.5 ns worse and the routing check with more shorts. The release figures
+the worst setup path 0.5 ns worse, the routing check with more shorts and one DRC marker. The release figures
 stay run J7's. The next step is a second round of the repair on K4's own routes.
 
 Noticed and left alone
