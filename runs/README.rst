@@ -498,7 +498,7 @@ Each row is one run of the flow or of sign-off that decided something. Timing is
      - r16_routed_eco.rst
    * - K4, slew repaired to the kit's limits
      - ff43484, then 7bc6fe0 (make signoff)
-     - GDS and sign-off (own checks not ended at this record)
+     - GDS, sign-off and every own check
      - -0.84 (estimate); -3.10 final (flow's extraction); -3.68 (sign-off)
      - -4.89; -239.82 final; -518.8 (sign-off)
      - +0.21, +0.05 (estimate); -0.38 final; -0.44 slow, -0.34 fast (sign-off)

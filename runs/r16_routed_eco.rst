@@ -178,8 +178,7 @@ are long routed wires that the second routing made longer than the estimate by w
 judged them; only a repair on the new routes, a second round, can see them.
 
 ``make NUM_CORES=6 signoff`` started in the same checkout once the stage had ended (final
-database in 97 s, GDS in 8 s). Sign-off's checks against run C2, from its log (the own checks of ``make signoff`` had not
-ended when this record was written):
+database in 97 s, GDS in 8 s). Sign-off's checks against run C2, from its log:
 
 .. list-table::
    :header-rows: 1
@@ -221,8 +220,41 @@ ended when this record was written):
      - SIGNOFF FAIL
      - SIGNOFF FAIL: drc and record fail; routing, antenna, LVS, slack, clocks and electrical open
 
+The own checks of ``make signoff`` then ran on K4's final database (``make signoff`` ended with
+exit status 2, since some of them fail):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - C2
+     - K4
+   * - Four-state check, scan shift (eight chains, 2,604 cycles), gated share, throughput
+     - pass
+     - pass
+   * - IR drop at 1.25 times the virus power (limit 24 mV)
+     - VDD 15.28, VSS 23.56 mV, pass
+     - VDD 18.09 mV at (522.0, 563.7), VSS 24.37 mV at ``clkbuf_balance_1288_0`` (462.6, 567.4) um in the west stack's lowest channel; fail
+   * - Clock budget, core_clk (limit 2.0 ns, 150 ps)
+     - 3.96 ns, 1,818 ps; fail
+     - 4.08 ns at the strip reader, skew 2,264 ps against an SRAM clock kept early; fail
+   * - Clock budget, fab_clk
+     - fail on insertion
+     - 2.69 ns, skew 22 ps; fail on insertion
+   * - Global-route overflow (routing stage)
+     - 389; fail
+     - 389; fail (the repair's own global route, 568, is not read by this check)
+   * - Views and their read-back, virus window
+     - pass
+     - pass
+
+The total power at 1.25 times the virus load was 92.9 mW (74.3 mW at the virus load; C2's and
+J7's 73.7 mW), and the VSS drop rose by 0.81 mV over C2's, to 0.37 mV over the limit. Where
+the added cells sit against that point was not read.
+
 The repair lowered the setup total, the slews, the clock-pin slews and the antenna nets, and left
-the worst setup path 0.5 ns worse, the routing check with more shorts and one DRC marker. The release figures
+the worst setup path 0.5 ns worse, the routing check with more shorts, one DRC marker and the
+VSS drop 0.37 mV over its limit. The release figures
 stay run J7's. The next step is a second round of the repair on K4's own routes.
 
 Noticed and left alone
