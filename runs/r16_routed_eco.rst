@@ -257,6 +257,38 @@ the worst setup path 0.5 ns worse, the routing check with more shorts, one DRC m
 VSS drop 0.37 mV over its limit. The release figures
 stay run J7's. The next step is a second round of the repair on K4's own routes.
 
+Run K6: a second round on K4's routes, to global route
+------------------------------------------------------
+
+Scratch, on 8a93cc0's scripts. ``flow/eco.tcl`` ran by hand (6 threads) on K4's final database,
+with sign-off's slow and fast extraction of it from K4's sign-off as its input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cells
+     - Setup, TNS (ns)
+     - Hold slow, fast (ns)
+   * - Before (equal to K4's sign-off)
+     - 
+     - -3.68, -518.80
+     - -0.44, -0.34
+   * - Slew, capacitance and fanout (107 slew nets)
+     - 20 buffers
+     - -3.55, -453.66
+     - -0.44, -0.34
+   * - Setup, then hold in both modes
+     - 491 buffers less 356 chained, 6 hold buffers
+     - -0.83, -4.61
+     - +0.21, +0.05
+
+In all it added 161 cells and resized 359, a quarter of the first round's changes, and its global
+route of the whole block overflowed by 570 (Metal2 88, Metal3 201, Metal4 105, Metal5 176; K4's
+first round: 568). Its detailed routing (about 100 minutes at 6 threads) was not run, since it
+would not have ended within the session; whether a second round holds its estimate once routed
+is open.
+
 Noticed and left alone
 ----------------------
 
