@@ -94,7 +94,7 @@ Stages rerun only when the content of their inputs changes. The stamps hold path
 The open items with their figures are in `signoff/pending`. In short:
 
 - Timing. In J7, setup misses by 2.06 ns, led by the register file's read decode and other broadcasts whose drivers meet long routed wires (a fanout buffer driving 528 fF), and hold by 0.69 ns on scan paths between the lag array and the strip reader. Since commit 48c3799 the routing repair is in the chain to the GDS (`make eco`, `make eco_route`): on C2's routed database it took setup from -3.18 to -0.84 ns and hold to +0.21 and +0.05 ns by its own estimate, before the block is routed again (runs K1 to K5, runs/r16_routed_eco.rst). Its first whole run, K4, routed the repaired block to 36 markers and 2 antenna nets, and its final database reads setup -3.10 ns and TNS -239.82 ns on the flow's own extraction (C2: -2.46 and -340.75 ns): the total fell, but the worst paths are nets that the second routing made longer than the estimate the repair judged them by (an `sg13g2_xor2_1` in the estimator's multiplier now drives 0.256 pF), which only a second round of repair on the new routes can see. K4's sign-off gives setup -3.68 ns (TNS -518.8 ns; C2 -3.18 and -646.1), hold -0.44 ns, 181 slew and 22 capacitance pins (C2 234 and 19), clock-pin slew 220 ps on 11 pins (C2 289 ps on 18), 2 antenna nets (C2 9), 18 routing markers (C2 9), one LVS short and one DRC marker (M5.b; C2 and J7 clean); the release figures stay J7's.
-- Electrical. 219 pins over slew and 20 over capacitance. The worst slews are on the scan enable's fanout tree of `sg13g2_buf_1` cells over up to 3.8 mm of wire, which no repair sees, since mode func holds the scan enable constant; the same tree carries the worst antenna ratios.
+- Electrical. In J7, 219 pins over slew and 20 over capacitance. The worst slews are on the scan enable's fanout tree of `sg13g2_buf_1` cells over up to 3.8 mm of wire, which no repair saw, since mode func holds the scan enable constant; the same tree carries the worst antenna ratios. The routing repair now repairs that tree with the scan enable free; in K4 181 slew and 22 capacitance pins are left, the worst at SRAM data inputs (1.93 ns against 0.595 ns) on routes that the second routing made long.
 - Clock budget. Insertion 3.83 ns against 2.0 ns: every leaf is balanced to the deepest gated leaf. The skew figure (1,578 ps) is the SRAM clocks, kept early on purpose since their inputs need 1.1 to 1.3 ns of hold; with them balanced (run J6) the figure was 929 ps.
 - Congestion and the column's density. Global routing overflows by 318. The placer of this OpenROAD release diverges with region groups, and a scripted placement into the planned regions gave 50% more wire (run H2), so the units stay where the placer puts them.
 - Routing, antenna and LVS. The router leaves 6 markers, all shorts of signal wires with the supplies, which are also LVS's 2 shorts; 11 nets break the antenna ratio.
