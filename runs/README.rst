@@ -516,13 +516,13 @@ Each row is one run of the flow or of sign-off that decided something. Timing is
      - 
      - 
      - r16_routed_eco.rst
-   * - K6, a second round of the routing repair on K4's final database, to its global route
+   * - K6, a second round of the routing repair on K4's final database
      - scratch, on 8a93cc0
-     - the repair's global route
-     - -3.68 before; -0.83 after the repair (its own estimate)
-     - -518.80; -4.61
-     - -0.44 slow, -0.34 fast before; +0.21, +0.05 after (estimate)
+     - final database (routing at 14 threads, by hand)
+     - -3.68 before; -0.83 after the repair (its own estimate); -2.80 final (flow's extraction)
+     - -518.80; -4.61; -42.70 final
+     - -0.44 slow, -0.34 fast before; +0.21, +0.05 after (estimate); -0.30 final
      - 570 (repair's global route)
-     - not run
+     - 64 (router, after antenna repair)
      - 
      - r16_routed_eco.rst

@@ -285,9 +285,13 @@ with sign-off's slow and fast extraction of it from K4's sign-off as its input:
 
 In all it added 161 cells and resized 359, a quarter of the first round's changes, and its global
 route of the whole block overflowed by 570 (Metal2 88, Metal3 201, Metal4 105, Metal5 176; K4's
-first round: 568). Its detailed routing (about 100 minutes at 6 threads) was not run, since it
-would not have ended within the session; whether a second round holds its estimate once routed
-is open.
+first round: 568). Its detailed routing then ran by hand at 14 threads (``flow/eco_route.tcl``,
+75 minutes; a scratch thread count, so not repeatable against the chain's 6): 43 markers after the
+first pass, 64 after the antenna repair's second pass. ``flow/final.tcl`` on it, on the flow's own
+extraction: setup -2.80 ns, TNS -42.70 ns, hold -0.30 ns (K4: -3.10, -239.82, -0.38; C2: -2.46,
+-340.75, -0.38). The second round cut the total by five and the worst path by 0.3 ns, but the
+worst path still misses by far more than the repair's estimate (-0.83 ns), and the routing has
+more markers. Sign-off was not run on it.
 
 Noticed and left alone
 ----------------------

@@ -98,7 +98,7 @@ The open items with their figures are in `signoff/pending`. In short:
 - Clock budget. Insertion 3.83 ns against 2.0 ns: every leaf is balanced to the deepest gated leaf. The skew figure (1,578 ps) is the SRAM clocks, kept early on purpose since their inputs need 1.1 to 1.3 ns of hold; with them balanced (run J6) the figure was 929 ps.
 - Congestion and the column's density. Global routing overflows by 318. The placer of this OpenROAD release diverges with region groups, and a scripted placement into the planned regions gave 50% more wire (run H2), so the units stay where the placer puts them.
 - Routing, antenna and LVS. The router leaves 6 markers, all shorts of signal wires with the supplies, which are also LVS's 2 shorts; 11 nets break the antenna ratio.
-- Release run. J7's figures are not from a `make signoff` from a clean checkout; J7's own checks were run one by one (runs/r15_trunk_repeaters.rst). Run C2, such a run of b24a52f, ended with worse setup (-3.18 ns). Run K4, `make NUM_CORES=6 signoff` in a clean checkout of 7bc6fe0 from C2's stages, gave the figures above, worse than J7's in setup; of its own checks, IR drop (VSS 24.37 mV against 24), clock budget and overflow fail, and the rest pass (runs/r16_routed_eco.rst). A second round of the repair on K4's routes (run K6) reached -0.83 ns by its own estimate with 161 new cells; its routing was not run.
+- Release run. J7's figures are not from a `make signoff` from a clean checkout; J7's own checks were run one by one (runs/r15_trunk_repeaters.rst). Run C2, such a run of b24a52f, ended with worse setup (-3.18 ns). Run K4, `make NUM_CORES=6 signoff` in a clean checkout of 7bc6fe0 from C2's stages, gave the figures above, worse than J7's in setup; of its own checks, IR drop (VSS 24.37 mV against 24), clock budget and overflow fail, and the rest pass (runs/r16_routed_eco.rst). A second round of the repair on K4's routes (run K6, routed by hand at 14 threads) reached -2.80 ns and TNS -42.70 ns on the flow's extraction (K4 -3.10 and -239.82), with 64 router markers; it was not signed off.
 - Interface weaknesses W1 to W6 in the design review, one of them (a re-run lost beside `EST_CLEAR`) shown by simulation. The RTL is unchanged for them.
 - Three mutants survive. The design review argues each equivalent, and sign-off still counts them.
 
