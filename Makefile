@@ -25,10 +25,12 @@ GLOBAL_ROUTE := build/global_route/bpt.odb
 DETAIL_ROUTE := build/detail_route/bpt.odb
 ECO        := build/eco/bpt.odb
 ECO_ROUTE  := build/eco_route/bpt.odb
+ECO2       := build/eco2/bpt.odb
+ECO2_ROUTE := build/eco2_route/bpt.odb
 FINAL      := build/final/bpt.odb
 GDS        := build/final/bpt.gds
 
-.PHONY: all synth floorplan scan grid global_place place stitch cts global_route detail_route eco_input eco eco_route final gds check xcheck scan-sim gated-share throughput ir-drop clock-budget routing-overflow supply-vias routing-budget congestion-picture views views-check gatesim virus-activity signoff ci check_floorplan stitch outline clean layout-picture model-test vectors bench early picture
+.PHONY: all synth floorplan scan grid global_place place stitch cts global_route detail_route eco_input eco eco_route eco2_input eco2 eco2_route final gds check xcheck scan-sim gated-share throughput ir-drop clock-budget routing-overflow supply-vias routing-budget congestion-picture views views-check gatesim virus-activity signoff ci check_floorplan stitch outline clean layout-picture model-test vectors bench early picture
 
 all: place
 
@@ -95,9 +97,26 @@ eco_route: eco
 	flow/stage.sh eco_route $(ECO_ROUTE) "$(ECO) $(FLOW_TCL) flow/eco_route.tcl" \
 	  $(OPENROAD) flow/eco_route.tcl
 
+# Second round of the routing repair on the first round's routed wires
+# It reads sign-off's extraction of the first round's routed database, repairs on it, and takes
+# out and routes again only the wires of the nets that it touched (flow/eco2.tcl); their
+# detailed routing is a session of its own (flow/eco2_route.tcl).
+ECO2_PARASITICS := build/eco2_input/signoff/parasitics
+eco2_input: eco_route
+	flow/stage.sh eco2_input $(ECO2_PARASITICS)/slow_1p08V_125C.spef "$(ECO_ROUTE) signoff/bpt.toml signoff/bpt.limits.toml" \
+	  signoff run signoff/bpt.toml --only parasitics -D stage=eco_route --out build/eco2_input/signoff
+
+eco2: eco2_input
+	flow/stage.sh eco2 $(ECO2) "$(ECO_ROUTE) $(ECO2_PARASITICS)/slow_1p08V_125C.spef $(ECO2_PARASITICS)/fast_1p32V_m40C.spef $(SDC_FILES) $(FLOW_TCL) flow/repair.tcl flow/eco2.tcl" \
+	  $(OPENROAD) flow/eco2.tcl
+
+eco2_route: eco2
+	flow/stage.sh eco2_route $(ECO2_ROUTE) "$(ECO2) $(FLOW_TCL) flow/eco2_route.tcl" \
+	  $(OPENROAD) flow/eco2_route.tcl
+
 # Final database, netlist and GDS
-final: eco_route
-	flow/stage.sh final $(FINAL) "$(ECO_ROUTE) $(SDC_FILES) $(FLOW_TCL) flow/final.tcl" \
+final: eco2_route
+	flow/stage.sh final $(FINAL) "$(ECO2_ROUTE) $(SDC_FILES) $(FLOW_TCL) flow/final.tcl" \
 	  $(OPENROAD) flow/final.tcl
 
 gds: final
@@ -174,8 +193,13 @@ ir-drop:
 # Overflow left by global routing
 # The chain goes on to the GDS so that every other check is judged, and this check fails the
 # sign-off target while any overflow remains.
-routing-overflow: global_route
-	scripts/check_overflow.sh build/global_route/global_route.log
+# The routing stage's global route and each repair round's global route of its changed nets
+routing-overflow: eco2
+	status=0; \
+	for log in build/global_route/global_route.log build/eco/eco.log build/eco2/eco2.log; do \
+	  scripts/check_overflow.sh $$log || status=1; \
+	done; \
+	exit $$status
 
 # Supply via stacks added to the channels of the final database where no wire is in the way,
 # for the drop analysis of a hot-spot trial (make ir-drop IR_ODB=build/supply_vias/bpt.odb)
