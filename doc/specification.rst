@@ -276,7 +276,9 @@ Each channel holds only its own pair's logic: the wrapper cells of its two SRAMs
 
 Before global routing, every SRAM input gets an antenna diode (``sg13g2_antennanp``) 12 um into the channel at the pin's x, since the SRAM abstract gives the router's checker no gate area behind its inputs, and every ``sg13g2_buf_1`` or ``sg13g2_buf_2`` that drives an SRAM input is sized to ``sg13g2_buf_4``. The repair's fanout trees drive eight SRAM pins from the smallest buffer, which the placement estimate allows, but the diodes double those nets' loads and the channel routes run longer than estimated: at run J3's global route 1,779 of the 1,976 SRAM inputs over their 0.595 ns slew limit hung on such a buffer, and 197 were left with them sized (``flow/global_route.tcl``).
 
-After detailed routing, the ECO stage (``flow/eco.tcl``) repairs the routed block on sign-off's own extraction of it, slow and fast. It takes out the fillers and every signal wire; repairs slew, capacitance and fanout to the kit's limits, as sign-off reads them, with the scan enable free, since mode func holds it constant and its fanout tree would otherwise never be repaired (the earlier stages repair slew to 0.6 ns everywhere, which here added 1,041 buffers and, with the rest of the repair, raised the global route's overflow from 389 to 598 in run K3, against 568 in run K4); strengthens each clock buffer that gives a register clock pin an edge slower than 0.15 ns at the slow corner by one size; repairs setup at the slow corner, and hold in both modes, with the procedures used after the trees; and legalizes only the cells that it added or resized. The block is then routed again, globally and in detail, with the routing stages' settings, antenna repair and fill. During the repair, nets that it changed are timed on the placement estimate and the others on sign-off's extraction. Routed wires left in place would be blockages to the global router: on run J1's database they sent the changed nets round them (overflow 8,045, and 66,321 markers in the router's first iteration). Started from the stored guides, the global router routed only the changed nets and counted no other net's demand, and the detailed routing that followed did not converge (run K1).
+After detailed routing, the ECO stage (``flow/eco.tcl``) repairs the routed block on sign-off's own extraction of it, slow and fast. It takes out the fillers and every signal wire; repairs slew, capacitance and fanout to the kit's limits, as sign-off reads them, with the scan enable free, since mode func holds it constant and its fanout tree would otherwise never be repaired (the earlier stages repair slew to 0.6 ns everywhere, which here added 1,041 buffers and, with the rest of the repair, raised the global route's overflow from 389 to 598 in run K3, against 568 in run K4); strengthens each clock buffer that gives a register clock pin an edge slower than 0.15 ns at the slow corner by one size; repairs setup at the slow corner, and hold in both modes, with the procedures used after the trees; and legalizes only the cells that it added or resized. The block is then routed again, globally and in detail, with the routing stages' settings, antenna repair and fill. During its electrical and first setup repair, nets that it changed are timed on the placement estimate and the others on sign-off's extraction; the removal of chained rebuffer cells that follows estimates the whole block again on placement (``remove_buffer_chains`` in ``flow/repair.tcl``, shared with the stages before routing), so the rest of this round's setup repair, its hold repair and its closing figure rest on the placement estimate of every net (run K4: -1.33 ns before the removal on the extraction, -0.77 ns after it on the estimate). Routed wires left in place would be blockages to the global router: on run J1's database they sent the changed nets round them (overflow 8,045, and 66,321 markers in the router's first iteration). Started from the stored guides, the global router routed only the changed nets and counted no other net's demand, and the detailed routing that followed did not converge (run K1).
+
+A second round (``flow/eco2.tcl``, ``make eco2``) then repairs the first round's routed block on sign-off's extraction of it (``make eco2_input``) and keeps every wire that it need not change. It repairs slew, capacitance and fanout with the scan enable free, then setup, removes chained rebuffer cells without estimating the block again, and repairs hold in both modes; it legalizes only the cells that it added or resized, takes out the wires of every net whose pins changed or that touches a new, resized or moved cell, and routes those nets globally around the wires that stay. The router counts each stored wire as a blockage of its tracks, so the routing stage's layer adjustments, which stand in for wires not yet routed, are off here, and it runs three congestion iterations instead of 30: with 30 it took touched nets out of the full column to the die's west edge and back (run L1: 516,348 um of guides for 2,340 nets, 85 nets over 100 fF at double their earlier load, setup -6.73 ns on the routed block), and with 3 the guides are 320,047 um long and overflow by 471, which the detailed router clears locally by moving kept wires from its fourth iteration on (run L3). The detailed routing, antenna repair and fill of the touched nets run in a session of their own (``flow/eco2_route.tcl``, ``make eco2_route``), and the final stage opens that database.
 
 Rows stop 2 um short of each SRAM pin edge, because a rail that touches the macro gets no via stacks from the grid. Pins sit on the edge nearest their logic: pixel inputs west, deflection outputs east, AHB, test, scan, clocks and resets south. The south pins keep 1 um clear of each TopMetal1 stripe, since the stripe's via stack reaches the Metal1 rail at the die edge and its Metal2 pad would short a pin there. Signals route on Metal2 to Metal5.
 

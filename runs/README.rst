@@ -526,3 +526,53 @@ Each row is one run of the flow or of sign-off that decided something. Timing is
      - 64 (router, after antenna repair)
      - 
      - r16_routed_eco.rst
+   * - L1, second round of the routing repair on K4's routes, touched nets routed around the kept wires, 30 congestion iterations
+     - scratch, on ff7678b
+     - final database (by hand, 6 threads)
+     - -3.68 before; -1.40 after the repair (its figure on sign-off's extraction); -6.73 final (flow's extraction)
+     - -518.80; -43.55; -1,387.75 final
+     - -0.44 slow, -0.34 fast before; +0.15, +0.05 after; +0.01 final
+     - 62 (touched nets' global route)
+     - 13 after 20 iterations; 27 after the antenna repair's pass, 1 antenna net
+     - 
+     - r17_second_repair_round.rst
+   * - L2, L1's repair with 0 congestion iterations
+     - scratch, on ff7678b
+     - detailed routing, stopped after 7 iterations
+     - 
+     - 
+     - 
+     - 1,476
+     - 475 at the seventh iteration
+     - 
+     - r17_second_repair_round.rst
+   * - L3, L1's repair with 3 congestion iterations
+     - scratch, on ff7678b
+     - final database, sign-off's timing, electrical, clock and antenna checks
+     - -1.48 final (flow's extraction); -2.04 (sign-off)
+     - -71.47 final; -206.8 (sign-off)
+     - +0.02 final; +0.14 slow, +0.04 fast (sign-off)
+     - 471
+     - 16 after 20 iterations; 29 after the second pass, no antenna net
+     - 
+     - r17_second_repair_round.rst
+   * - L4, ``make NUM_CORES=6 signoff`` in a clean checkout from K4's stages (release 1.0)
+     - 69bf5f5
+     - GDS, sign-off and every own check
+     - -1.45 final (flow's extraction); -2.01 (sign-off, 525 endpoints)
+     - -71.84 final; -211.3 (sign-off)
+     - +0.138 slow, +0.091 typical, +0.042 fast, both modes (sign-off)
+     - 389 (routing stage); 568 (first round); 466 (second round)
+     - 17 after 20 iterations; 30 after the second pass, 1 antenna net; 14 rule markers (routing check); DRC clean
+     - 
+     - r17_second_repair_round.rst
+   * - L5, a third round of the routing repair on L3's routes
+     - scratch, on 69bf5f5
+     - final database, sign-off's timing, electrical, clock and antenna checks
+     - -2.04 before; -1.72 after the repair (its figure); -1.53 final (flow's extraction); -2.09 (sign-off)
+     - -207.08; -54.35; -59.17 final; -138.3 (sign-off)
+     - +0.02 final; +0.041 fast (sign-off)
+     - 205 (touched nets' global route)
+     - 12 after 20 iterations; 24 after the second pass, no antenna net
+     - 
+     - r17_second_repair_round.rst
