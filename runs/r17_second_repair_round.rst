@@ -123,7 +123,7 @@ Commit 69bf5f5 puts the second round into the chain with 3 congestion iterations
 (``make eco2_input``, ``make eco2``, ``make eco2_route``); the final stage opens its database.
 
 Run L4: ``make NUM_CORES=6 signoff`` in a clean checkout of 69bf5f5
-------------------------------------------------------------------
+-------------------------------------------------------------------
 
 A fresh clone of commit 69bf5f5 whose build folder began as a copy of run K4's. ``make`` found
 every stage up to ``eco_route`` up to date by content and ran ``eco2_input`` (sign-off's
@@ -219,6 +219,41 @@ markers with 1 antenna net. ``flow/final.tcl``: setup -1.45 ns, TNS -71.84 ns, h
 
 Why the VSS drop fell from K4's 24.37 mV to 19.88 mV was not read; the worst point moved from
 ``clkbuf_balance_1288_0`` (462.6, 567.4) to a strip-reader clock buffer 47 um east of it.
+
+Sign-off's summary lines of L4 (``make signoff``'s log, the first parasitics line being its
+``eco2_input`` stage)::
+
+    OPEN  antenna      0 of 1 items passed, 66 s
+    OPEN  electrical   7 of 19 items passed, 141 s
+    OPEN  slack        35 of 36 items passed, 146 s
+    OPEN  clocks       14 of 16 items passed, 283 s
+    PASS  gatesim      20 of 20 items passed, 360 s
+    PASS  power        4 of 4 items passed, 387 s
+    PASS  ir           2 of 2 items passed, 524 s
+    OPEN  routing      4 of 7 items passed, 627 s
+    OPEN  lvs          10 of 11 items passed, 661 s
+    PASS  drc          3 of 3 items passed, 1365 s
+    FAIL  record       16 of 18 items passed, 0 s
+    figures: ... power_mw=74.834 period_ns=7.299 setup_slack_ns=-2.0065 hold_slack_ns=0.042415 ...
+    SIGNOFF FAIL bpt (not signed off): 22 passed; failed: record; open: routing, antenna, lvs, slack, clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+The own checks' lines::
+
+    XCHECK PASS
+    SCAN PASS: 8 chains shift 2604 cycles
+    GATED SHARE PASS
+    THROUGHPUT PASS
+    ir_drop: VDD worst drop 17.97 mV (1.497%) at clkbuf_4_2__f_u_correlator.u_strip_reader.reader_clk at (522.0, 563.7), limit 2.000% (24.0 mV), 129763 pins
+    ir_drop: VSS worst drop 19.88 mV (1.657%) at clkbuf_2_0_0_u_correlator.u_strip_reader.reader_clk at (509.2, 566.7), limit 2.000% (24.0 mV), 129749 pins
+    IR DROP PASS
+    FAIL insertion func core_clk: max 4.093 ns (limit 2.000 ns) at u_correlator.u_strip_reader.t[1]$_DFFE_PN0P_/CLK
+    FAIL skew func core_clk: -2271.7 ps (limit 150.0 ps) from u_correlator.u_strip_reader.t[1]$_DFFE_PN0P_/CLK to u_strip_buffer.g_half[1].g_slot[0].u_search.u_macro/A_CLK
+    CLOCK BUDGET FAIL
+    FAIL: global routing leaves an overflow of 389
+    FAIL: global routing leaves an overflow of 568
+    FAIL: global routing leaves an overflow of 466
+    VIEWS CHECK PASS
+    VIRUS PASS
 
 ``signoff run --only slack,power,bench,size,placement,parasitics,design --record`` on L4's
 database then wrote L4's figures into runs/signoff.csv (11 figures). L4 is better than J7 in
