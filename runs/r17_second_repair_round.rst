@@ -280,3 +280,32 @@ repair cannot recover that by sizing and buffering. The repair rounds are the th
 this class after the repair on global routes (H3 to H5) and the first round alone (K4); what
 limits it is the clock tree (insertion 4.09 ns against the 2.0 ns budget), which a change to the
 tree stage and a new routing would have to fix. The chain stays at two rounds.
+
+What-if on L4's database: later SRAM clocks (timing only)
+----------------------------------------------------------
+
+Not a run of the flow and not committed as a script: one OpenROAD session on L4's final database
+with sign-off's slow and fast extraction, in which the 14 buffers that drive the SRAM clock pins
+(``clkbuf_sram_*``) were swapped in memory for ``sg13g2_dlygate4sd3_1`` and the SPEF read again,
+with no legalization or routing; the figures are therefore estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - As routed
+     - SRAM clock drivers as delay cells
+   * - Setup, func, slow (ns)
+     - -2.01 (TNS -211.6), SRAM ``A_MEN``
+     - -1.47 (TNS -161.8), the deflection unit's clock-gate enable (``u_x_gate``); SRAM ``A_MEN`` -1.39
+   * - SRAM read data to its registers, slow (ns)
+     - +1.85
+     - +1.29
+   * - Hold at SRAM inputs, fast (ns)
+     - +0.06 (``A_DIN``)
+     - -0.17 (``A_DIN``)
+
+About half a nanosecond of the SRAM clocks' early latency can go to the paths into their control
+inputs for the cost of hold buffers at their data inputs (in the channels, which have room); the
+next limit is then the deflection unit's clock-gate enables. This is the input to the next change
+of the tree stage, not a change made here.
