@@ -284,8 +284,8 @@ tree stage and a new routing would have to fix. The chain stays at two rounds.
 What-if on L4's database: later SRAM clocks (timing only)
 ----------------------------------------------------------
 
-Not a run of the flow and not committed as a script: one OpenROAD session on L4's final database
-with sign-off's slow and fast extraction, in which the 14 buffers that drive the SRAM clock pins
+Not a run of the flow: ``scripts/sram_clock_whatif.tcl``, one OpenROAD session on L4's final
+database with sign-off's slow and fast extraction, in which the 14 buffers that drive the SRAM clock pins
 (``clkbuf_sram_*``) were swapped in memory for ``sg13g2_dlygate4sd3_1`` and the SPEF read again,
 with no legalization or routing; the figures are therefore estimates.
 
