@@ -2,7 +2,7 @@
 
 Chautauqua-BPT is the beam pitch and rotation tracker of a 91-beam scanning electron microscope. It matches the overlap strips of all 240 neighbor pairs of the beam array, finds each pair's offset to 1/256 pixel, fits the 2x2 placement matrix of the array by recursive least squares, and sends a correction for every beam to the deflection sequencer. It is one flat IHP SG13G2 block, top module `bpt`, with 14 SRAMs, a 137 MHz core clock and a 75 MHz AHB-Lite fabric clock.
 
-**Release 1.0. The block is not signed off.** Release 1.0 is the repository at the commit that carries this text. Its figures come from run L4: `make NUM_CORES=6 signoff` in a clean checkout of commit 69bf5f5, the flow of this release, whose build folder began as run K4's. Every stage up to the first round of the routing repair has the same inputs in 69bf5f5 as in K4's commit 7bc6fe0 (and, up to detailed routing, as in run C2's b24a52f, a `make signoff` from an empty build folder), so make found them up to date by content and ran the rest: sign-off's extraction of the first round's routed block, the second round of the routing repair and its routing, the final database, the GDS, one whole `signoff run` and every own check. Sign-off gives SIGNOFF FAIL: slack (setup only), clocks, electrical, antenna, routing and LVS stay open, and the record check failed against the previous release's figures until `--record` wrote L4's into runs/signoff.csv; DRC, hold, recovery, power, sign-off's IR, the gate-level runs and equivalence pass. Of the own checks, the IR drop at 1.25 times the virus power, scan shift, the four-state check, the gated share, throughput, the views and the virus window pass, and the clock budget and the global-route overflow fail. Each miss is listed in `signoff/pending` with its figure and cause. The previous figures of this release, from run J7 (a flow run stage by stage from J3's placement, not a `make signoff`), are in the runs table; L4 is better in setup (-2.01 against -2.06 ns, TNS -211.3 against -523.9 ns), hold (met against -0.69 ns), slew, capacitance and antennas, and worse in the router's shorts (14 against 6 markers) and the clock-pin slew (221 against 160 ps).
+**Release 1.0. The block is not signed off.** Release 1.0 is the repository at the commit that carries this text. Its figures come from run L4: `make NUM_CORES=6 signoff` in a clean checkout of commit 69bf5f5, the flow of this release (later commits change documents and records and add a timing-only what-if script, no input of a stage), whose build folder began as run K4's. Every stage up to the first round of the routing repair has the same inputs in 69bf5f5 as in K4's commit 7bc6fe0 (and, up to detailed routing, as in run C2's b24a52f, a `make signoff` from an empty build folder), so make found them up to date by content and ran the rest: sign-off's extraction of the first round's routed block, the second round of the routing repair and its routing, the final database, the GDS, one whole `signoff run` and every own check. Sign-off gives SIGNOFF FAIL: slack (setup only), clocks, electrical, antenna, routing and LVS stay open, and the record check failed against the previous release's figures until `--record` wrote L4's into runs/signoff.csv; DRC, hold, recovery, power, sign-off's IR, the gate-level runs and equivalence pass. Of the own checks, the IR drop at 1.25 times the virus power, scan shift, the four-state check, the gated share, throughput, the views and the virus window pass, and the clock budget and the global-route overflow fail. Each miss is listed in `signoff/pending` with its figure and cause. The previous figures of this release, from run J7 (a flow run stage by stage from J3's placement, not a `make signoff`), are in the runs table; L4 is better in setup (-2.01 against -2.06 ns, TNS -211.3 against -523.9 ns), hold (met against -0.69 ns), slew, capacitance and antennas, and worse in the router's shorts (14 against 6 markers) and the clock-pin slew (221 against 160 ps).
 
 The RTL is frozen (see the specification; three changes since, each with its reason) and passes its bench, mutants and coverage. The floorplan holds each SRAM pair's logic in its channel and runs every bus between the channels in the center column, on an outline fixed at 2,167.2 x 1,443.96 um. The core clock is a designed trunk from a pin on the column's center line, with repeaters on every branch longer than 300 um (flow/trees.tcl); the SRAM clocks stay at their tap tree's latency, ahead of the registers; the synchronized core reset is a buffered tree of clusters. After detailed routing, two rounds of repair on sign-off's extraction of the routed block run in the chain to the GDS: the first routes the whole block again, the second keeps every wire it need not change and routes only the nets it touched.
 
