@@ -159,7 +159,7 @@ The plan was reviewed against the requirements by reviewers who had no part in i
    * - G6
      - Hold fails by 0.48 ns at SRAM mask and address pins.
      - Hold repair after the trees in both modes, and in the ECO; the SRAM clock pins are left out of the balancing (flow/cts.tcl).
-     - Both: the pins need 1.1 to 1.3 ns of hold at the slow corner, and the SRAM clocks arrived up to 1.2 ns after the launching registers, since they were balanced to the latest leaf (in J4 by a chain that stood 400 um from the pins). Instead of hold buffers, the SRAM clocks now keep their tap tree's earlier latency. In J7 no SRAM pin is among the hold misses. Run J7: -0.69 ns slow, -0.53 ns fast, on scan paths between the lag array and the strip reader (J6, SRAM clocks balanced beside their pins: -0.54 ns at an SRAM write-data pin). Fixed in run L4 by the second round of the routing repair, whose hold repair in both modes reads sign-off's extraction (662 hold buffers): hold +0.138 ns slow, +0.091 ns typical, +0.042 ns fast in both modes at sign-off, and output hold +0.094 ns at the fast corner. The early SRAM clocks now cost setup instead: L4's worst setup path ends at an SRAM's ``A_MEN``, whose clock arrives 2.1 ns before the launching strip-reader register's.
+     - Both: the pins need 1.1 to 1.3 ns of hold at the slow corner, and the SRAM clocks arrived up to 1.2 ns after the launching registers, since they were balanced to the latest leaf (in J4 by a chain that stood 400 um from the pins). Instead of hold buffers, the SRAM clocks now keep their tap tree's earlier latency. In J7 no SRAM pin is among the hold misses. Run J7: -0.69 ns slow, -0.53 ns fast, on scan paths between the lag array and the strip reader (J6, SRAM clocks balanced beside their pins: -0.54 ns at an SRAM write-data pin). Fixed in run L4 by the second round of the routing repair, whose hold repair in both modes reads sign-off's extraction (662 hold buffers): hold +0.138 ns slow, +0.091 ns typical, +0.042 ns fast in both modes at sign-off, and output hold +0.094 ns at the fast corner. The early SRAM clocks now cost setup instead: L4's worst setup path ends at an SRAM's ``A_MEN``, whose clock arrives 2.1 ns before the launching strip-reader register's. Run L6 (scratch, not in the chain) made the 14 SRAM clock drivers delay cells in a third repair round on L4 and repaired hold again: setup -1.46 ns at sign-off with hold met.
    * - G7
      - 1,274 pins over slew, 20 over capacitance (``u_reg_file.forget[9]``), one SRAM output at 68 fF.
      - Slew and capacitance repair after the trees, and in the ECO.

@@ -576,3 +576,13 @@ Each row is one run of the flow or of sign-off that decided something. Timing is
      - 12 after 20 iterations; 24 after the second pass, no antenna net
      - 
      - r17_second_repair_round.rst
+   * - L6, a third round on L4's routes with the SRAM clock drivers as delay cells
+     - scratch, on e5d76df
+     - final database, sign-off's timing, electrical, clock and antenna checks
+     - -2.01 before; -1.42 after the repair (its figure); -1.31 final (flow's extraction); -1.46 (sign-off)
+     - -211.61; -39.82; -29.92 final; -91.7 (sign-off)
+     - +0.02 final; +0.155 slow, +0.042 fast (sign-off)
+     - 317 (touched nets' global route)
+     - 13 after 20 iterations; 26 after the second pass, no antenna net
+     - 
+     - r17_second_repair_round.rst

@@ -309,3 +309,42 @@ About half a nanosecond of the SRAM clocks' early latency can go to the paths in
 inputs for the cost of hold buffers at their data inputs (in the channels, which have room); the
 next limit is then the deflection unit's clock-gate enables. This is the input to the next change
 of the tree stage, not a change made here.
+
+Run L6: a third round on L4's routes with the SRAM clock drivers as delay cells (scratch)
+-----------------------------------------------------------------------------------------
+
+The what-if above, routed. ``flow/eco2.tcl`` of e5d76df with one addition, by hand at 6 threads
+on L4's final database and sign-off's extraction of it: after the first report the 14 buffers
+that drive the SRAM clock pins become ``sg13g2_dlygate4sd3_1`` (counted as resized, so they are
+legalized and their nets routed again), the extraction is read again, and the round's repair
+runs as usual. Its own figures on the extraction: -2.01 ns (TNS -211.61) before, -1.47 ns (TNS
+-161.78) and hold -0.17 ns after the swap, -1.34 ns after the setup repair, -1.42 ns (TNS -39.82)
+and hold +0.05 ns after the chain removal and the hold repair (65 hold buffers); 105 cells added,
+152 resized, 540 nets touched, 109,101 um of guides with overflow 317. Routing: 13 markers after
+20 iterations, 5 diodes on 4 antenna nets, 26 markers after the second pass with no antenna net.
+``flow/final.tcl``: -1.31 ns, TNS -29.92 ns, hold +0.02 ns. Sign-off's parasitics, slack,
+electrical, clocks and antenna checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - L4
+     - L6
+   * - Setup, func, slow (ns)
+     - -2.01 (525 endpoints, TNS -211.3), SRAM ``A_MEN``
+     - -1.46 (297 endpoints, TNS -91.7), ``dfl_ready`` to the deflection unit's clock-gate enable (``u_x_gate``)
+   * - Hold slow, typical, fast (ns)
+     - +0.138, +0.091, +0.042
+     - +0.155, +0.094, +0.042
+   * - Slew and capacitance, slow
+     - 155 and 19 pins
+     - 155 and 19 pins
+   * - Antenna
+     - 1 net
+     - none
+
+Later SRAM clocks, with the 65 buffers of the round's hold repair (where they sit was not read), gain 0.55 ns of worst setup and
+more than halve the total on the routed block. The rest of sign-off and the own checks were not
+run on L6, and the change is not in the chain: it belongs in the tree stage, which places the
+SRAM clock buffers, and needs a ``make signoff`` of its own.

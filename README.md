@@ -96,7 +96,7 @@ Stages rerun only when the content of their inputs changes. The stamps hold path
 
 The open items with their figures are in `signoff/pending`. In short:
 
-- Timing. In L4, setup misses by 2.01 ns on 525 endpoints (TNS -211.3 ns); hold, recovery and output hold are met. The worst paths run from the strip reader's registers, whose gated tree reaches 4.09 ns of insertion, into SRAM control inputs whose clocks are kept early by 2.1 ns for their inputs' hold, through nets that the second repair round touched and timed on the placement estimate (an `sg13g2_o21ai_1` now drives 193 fF). The second round's own figure on sign-off's extraction was -1.40 ns; L4's routed block reads -1.45 ns on the flow's extraction and -2.01 ns at sign-off. The first round's closing figure (-0.84 ns in K4) rested on the placement estimate of every net, since the removal of chained buffers in `flow/repair.tcl` estimates the whole block again; that procedure is shared with the stages before routing and was left unchanged (runs/r17_second_repair_round.rst). A third round on L3's routes (run L5, scratch) took TNS from -206.8 to -138.3 ns and left the worst path at -2.09 ns: on it the SRAM's clock arrives 2.1 ns before the launching strip-reader register's, which sizing and buffering cannot recover, so the chain stays at two rounds and the limit is the clock tree's insertion. Swapping the SRAM clock drivers for delay cells in a timing-only session on L4 (`scripts/sram_clock_whatif.tcl`; an estimate, no routing) gave -1.47 ns and TNS -161.8 ns, at the cost of -0.17 ns of hold at SRAM data inputs (runs/r17_second_repair_round.rst).
+- Timing. In L4, setup misses by 2.01 ns on 525 endpoints (TNS -211.3 ns); hold, recovery and output hold are met. The worst paths run from the strip reader's registers, whose gated tree reaches 4.09 ns of insertion, into SRAM control inputs whose clocks are kept early by 2.1 ns for their inputs' hold, through nets that the second repair round touched and timed on the placement estimate (an `sg13g2_o21ai_1` now drives 193 fF). The second round's own figure on sign-off's extraction was -1.40 ns; L4's routed block reads -1.45 ns on the flow's extraction and -2.01 ns at sign-off. The first round's closing figure (-0.84 ns in K4) rested on the placement estimate of every net, since the removal of chained buffers in `flow/repair.tcl` estimates the whole block again; that procedure is shared with the stages before routing and was left unchanged (runs/r17_second_repair_round.rst). A third round on L3's routes (run L5, scratch) took TNS from -206.8 to -138.3 ns and left the worst path at -2.09 ns: on it the SRAM's clock arrives 2.1 ns before the launching strip-reader register's, which sizing and buffering cannot recover, so the chain stays at two rounds and the limit is the clock tree's insertion. Swapping the SRAM clock drivers for delay cells in a timing-only session on L4 (`scripts/sram_clock_whatif.tcl`; an estimate, no routing) gave -1.47 ns and TNS -161.8 ns, at the cost of -0.17 ns of hold at SRAM data inputs; routed as a third repair round on L4 (run L6, scratch), with the hold repaired, it gave -1.46 ns and TNS -91.7 ns at sign-off, the worst path then from `dfl_ready` to the deflection unit's clock-gate enable. That change is not in this release's chain (runs/r17_second_repair_round.rst).
 - Electrical. 155 pins over slew at the slow corner (worst SRAM `A_DIN` at 1.93 ns against 0.595 ns), 19 over capacitance (worst the offset table's SRAM `A_DOUT[44]` at 120 fF against 64 fF); 11 clock pins at 221 ps against 150 ps at the typical corner, strip-reader leaves whose sinks lie far from their buffer.
 - Clock budget. Insertion 4.09 ns against 2.0 ns: every leaf is balanced to the deepest gated leaf. The skew figure (2,272 ps) is the SRAM clocks, kept early on purpose; between registers alone it is 933 ps.
 - Congestion and the column's density. Global routing overflows by 389 at the routing stage, and by 568 and 466 at the two repair rounds' global routes. The placer of this OpenROAD release diverges with region groups, and a scripted placement into the planned regions gave 50% more wire (run H2), so the units stay where the placer puts them.
