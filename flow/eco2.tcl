@@ -62,6 +62,36 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
 }
 
+# Later SRAM clocks
+# The tree stage hangs each SRAM's clock pins on a buffer of its own (clkbuf_sram_*) at the
+# earlier latency of its tap's tree, for the hold of the SRAM inputs (flow/cts.tcl). On the routed
+# block that left the SRAM clocks 2.1 ns before the strip reader's registers, and the paths from
+# those registers into the SRAMs' control inputs the worst of the block (run L4: -2.01 ns, which
+# a third repair round left at -2.09). Each of those buffers becomes a delay cell; the hold
+# repair below then buffers the SRAM inputs that this makes too early (run L6, as a third round:
+# -1.46 ns at sign-off, hold met). The swapped cells count as resized, so they are legalized and
+# their nets routed again.
+set delay_cell [lindex [get_lib_cells */sg13g2_dlygate4sd3_1] 0]
+set sram_drivers {}
+foreach pin [get_pins -hierarchical */A_CLK] {
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] != 1 || ![string match clkbuf_sram_* [get_full_name [get_cells -of_objects $driver]]]} {
+    error "[get_full_name $pin] is not driven by one SRAM clock buffer"
+  }
+  lappend sram_drivers [get_full_name [get_cells -of_objects $driver]]
+}
+set sram_drivers [lsort -unique $sram_drivers]
+if {[llength $sram_drivers] != 14} {
+  error "found [llength $sram_drivers] SRAM clock buffers, expected 14"
+}
+foreach name $sram_drivers {
+  replace_cell [get_cells $name] $delay_cell
+}
+puts "Made [llength $sram_drivers] SRAM clock buffers delay cells"
+read_signoff_parasitics
+puts "After the SRAM clock change:"
+report_corners
+
 # Repair slew, capacitance and fanout with the scan enable free, then setup
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 unset_case_analysis [get_ports scan_en]
