@@ -92,6 +92,137 @@ read_signoff_parasitics
 puts "After the SRAM clock change:"
 report_corners
 
+# Buffers where sign-off's extraction finds a wire too slow or too loaded
+# repair_design models a net by its placement, and so misses the nets whose routed wire is far
+# longer: on run L4, 143 SRAM data and test inputs over the slew limit (up to 1.93 ns against
+# 0.595 ns), each on a channel net that a mouth buffer drives to two SRAMs' pins 80 um apart over
+# 1,400 to 2,500 um of routed wire for a placement length of 600 to 760 um, and SRAM outputs and
+# registers over the capacitance limit. Each such net is split where its extracted wire is read:
+# a net with an SRAM input over the slew limit gets a buffer at the middle of its SRAM pins, which
+# then drives those pins and their antenna diodes, so the long wire ends at one cell input
+# instead; on any other net over a limit the driver moves to a new net that drives a buffer
+# beside it, and the buffer drives the net, so that the net keeps its extracted wire. The checks
+# are read at the slow corner, where the limits bind. On the first round's routed block (runs L4
+# and M1) this took the slew misses on the extraction from 181 to 2 and the capacitance misses
+# from 22 to 0 before the repair below (M1 gave 159 and 19 after it), with the same worst setup.
+proc electrical_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -scenes slow
+  set text [sta::redirect_string_end]
+  set violators {}
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {$line eq "" || $line in {"max slew" "max capacitance"}} continue
+    if {[regexp {^Pin\s+Limit\s+(Slew|Cap)\s+Slack$} $line] || [regexp {^-+$} $line]} continue
+    if {[regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> inst_name pin_name]} {
+      lappend violators [list $inst_name $pin_name]
+      continue
+    }
+    error "unparsed line of the electrical report: $line"
+  }
+  return $violators
+}
+
+proc split_net {net loads master name location} {
+  global block
+  set buffer [odb::dbInst_create $block $master "${name}_buffer"]
+  set branch [odb::dbNet_create $block "${name}_net"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+}
+
+set sram_load_nets {}
+set driver_nets {}
+set unsplit {}
+foreach violator [electrical_violators] {
+  lassign $violator inst_name pin_name
+  set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst $inst_name]
+  }
+  if {$inst eq "NULL"} {
+    error "no instance $inst_name in the database"
+  }
+  set iterm [$inst findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "no connected pin $pin_name on $inst_name"
+  }
+  set net [$iterm getNet]
+  if {[$net getSigType] in {POWER GROUND CLOCK}} {
+    lappend unsplit "$inst_name/$pin_name"
+  } elseif {[$iterm isInputSignal] && [[$inst getMaster] isBlock]} {
+    dict set sram_load_nets [$net getName] $net
+  } elseif {[$net getFirstOutput] eq "NULL"} {
+    # A net driven from a port keeps its wire: the port's driver is the integrator's
+    lappend unsplit "$inst_name/$pin_name"
+  } else {
+    dict set driver_nets [$net getName] $net
+  }
+}
+set um [dbu 1]
+set split_sram 0
+dict for {name net} $sram_load_nets {
+  set loads {}
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      lappend loads $iterm
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$spread > 200 * $um} {
+    error "the SRAM pins of $name spread over [microns $spread] um, too far for one buffer"
+  }
+  set middle_x [expr {round(([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0)}]
+  set middle_y [expr {round(([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0)}]
+  set middle [list $middle_x $middle_y]
+  # The antenna diodes beside those pins go with them
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} continue
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $middle_x) + abs($y - $middle_y) < 60 * $um} {
+      lappend loads $iterm
+    }
+  }
+  split_net $net $loads [[ord::get_db] findMaster sg13g2_buf_4] sram_input_$split_sram $middle
+  incr split_sram
+}
+set split_driver 0
+dict for {name net} $driver_nets {
+  if {[dict exists $sram_load_nets $name]} continue
+  set driver [$net getFirstOutput]
+  if {[llength [$net getBTerms]] > 0} {
+    lappend unsplit "[[$driver getInst] getName]/[[$driver getMTerm] getName] (drives a port)"
+    continue
+  }
+  lassign [$driver getAvgXY] found x y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] driver_split_${split_driver}_buffer]
+  set branch [odb::dbNet_create $block driver_split_${split_driver}_net]
+  $driver disconnect
+  $driver connect $branch
+  [$buffer findITerm A] connect $branch
+  [$buffer findITerm X] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr split_driver
+}
+connect_supplies
+puts "Buffered $split_sram nets at their SRAM inputs and $split_driver at their drivers;\
+  left [llength $unsplit] pins: [join $unsplit {, }]"
+read_signoff_parasitics
+puts "After the buffers for long wires:"
+report_corners
+
 # Repair slew, capacitance and fanout with the scan enable free, then setup
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 unset_case_analysis [get_ports scan_en]
