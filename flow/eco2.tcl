@@ -216,9 +216,70 @@ dict for {name net} $driver_nets {
   $buffer setPlacementStatus PLACED
   incr split_driver
 }
+
+# A buffer for the far sinks of a clock net
+# Sign-off reads register clock pins at the typical corner against 150 ps. The first round sizes up
+# the drivers of slow clock pins (flow/eco.tcl), but a leaf driver is already the largest buffer
+# where its registers lie far from it: on run L4, 11 pins over the limit (worst 221 ps), five
+# strip-reader registers 300 to 400 um from their sg13g2_buf_16, and estimator registers. This
+# round holds the slow and fast corners, where the worst pin read 272 ps (1.23 times the typical),
+# so each register clock pin over 0.17 ns at the slow corner (about 0.138 ns typical) moves, with
+# the antenna diodes beside it, to a buffer at the middle of its group of slow pins on that net;
+# the timing and hold repair below see the later clock of those registers.
+set slow_clock_pins {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= 0.17} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  dict lappend slow_clock_pins [[$iterm getNet] getName] $iterm
+}
+set split_clock 0
+dict for {name sinks} $slow_clock_pins {
+  set net [$block findNet $name]
+  # Pins within 100 um of a group's first pin share its buffer
+  set groups {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] seed_x seed_y members
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= 100 * $um} {
+        lset groups $index [list $seed_x $seed_y [concat $members [list $iterm]]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $x $y [list $iterm]]
+    }
+  }
+  foreach group $groups {
+    set members [lindex $group 2]
+    set xs {}
+    set ys {}
+    foreach iterm $members {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set middle_x [expr {round(([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2.0)}]
+    set middle_y [expr {round(([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2.0)}]
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} continue
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $middle_x) + abs($y - $middle_y) < 60 * $um} {
+        lappend members $iterm
+      }
+    }
+    split_net $net $members [[ord::get_db] findMaster sg13g2_buf_8] clock_split_$split_clock [list $middle_x $middle_y]
+    [$block findNet clock_split_${split_clock}_net] setSigType CLOCK
+    incr split_clock
+  }
+}
+
 connect_supplies
-puts "Buffered $split_sram nets at their SRAM inputs and $split_driver at their drivers;\
-  left [llength $unsplit] pins: [join $unsplit {, }]"
+puts "Buffered $split_sram nets at their SRAM inputs, $split_driver at their drivers and\
+  $split_clock groups of far clock sinks; left [llength $unsplit]: [join $unsplit {, }]"
 read_signoff_parasitics
 puts "After the buffers for long wires:"
 report_corners
