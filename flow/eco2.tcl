@@ -138,6 +138,7 @@ proc split_net {net loads master name location} {
 }
 
 set sram_load_nets {}
+set port_nets {}
 set driver_nets {}
 set unsplit {}
 foreach violator [electrical_violators] {
@@ -159,8 +160,7 @@ foreach violator [electrical_violators] {
   } elseif {[$iterm isInputSignal] && [[$inst getMaster] isBlock]} {
     dict set sram_load_nets [$net getName] $net
   } elseif {[$net getFirstOutput] eq "NULL"} {
-    # A net driven from a port keeps its wire: the port's driver is the integrator's
-    lappend unsplit "$inst_name/$pin_name"
+    dict set port_nets [$net getName] $net
   } else {
     dict set driver_nets [$net getName] $net
   }
@@ -215,6 +215,42 @@ dict for {name net} $driver_nets {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   incr split_driver
+}
+
+# An input port's buffer beside its port
+# On run L4 the buffer of scan_in[6] stood beside its chain's head, 1,000 um from the port on the
+# south edge, and the port drove 3,684 um of routed wire to it (2.82 ns at its input against
+# 2.51 ns). The one buffer that a port over a limit drives moves beside the port, with the
+# antenna diodes on the net, and becomes an sg13g2_buf_8, which then drives the long wire.
+set moved_port_buffers 0
+set core [$block getCoreArea]
+dict for {name net} $port_nets {
+  set buffers {}
+  set diodes {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master getName] eq "sg13g2_antennanp"} {
+      lappend diodes [$iterm getInst]
+    } elseif {[string match sg13g2_buf_* [$master getName]] && [[$iterm getMTerm] getName] eq "A"} {
+      lappend buffers [$iterm getInst]
+    } else {
+      lappend buffers ""
+    }
+  }
+  if {[llength $buffers] != 1 || [lindex $buffers 0] eq "" || [llength [$net getBTerms]] != 1} {
+    lappend unsplit "port net $name"
+    continue
+  }
+  set box [[lindex [$net getBTerms] 0] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 10 * $um)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 10 * $um)}]
+  set buffer [lindex $buffers 0]
+  $buffer swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+  foreach inst [concat [list $buffer] $diodes] {
+    $inst setLocation $x $y
+  }
+  puts "Moved [$buffer getName] beside port [[lindex [$net getBTerms] 0] getName]"
+  incr moved_port_buffers
 }
 
 # A buffer for the far sinks of a clock net
@@ -279,7 +315,7 @@ dict for {name sinks} $slow_clock_pins {
 
 connect_supplies
 puts "Buffered $split_sram nets at their SRAM inputs, $split_driver at their drivers and\
-  $split_clock groups of far clock sinks; left [llength $unsplit]: [join $unsplit {, }]"
+  $split_clock groups of far clock sinks, moved $moved_port_buffers port buffers; left [llength $unsplit]: [join $unsplit {, }]"
 read_signoff_parasitics
 puts "After the buffers for long wires:"
 report_corners
@@ -319,9 +355,10 @@ repair_hold_both_modes
 puts "After the timing repair:"
 report_corners
 
-# Legalize only what repair added or resized
+# Legalize only what repair added, resized or moved
 set added 0
 set resized 0
+set moved 0
 set locked 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -329,6 +366,8 @@ foreach inst [$block getInsts] {
     incr added
   } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
     incr resized
+  } elseif {[lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+    incr moved
   } else {
     $inst setPlacementStatus LOCKED
     incr locked
@@ -342,7 +381,7 @@ foreach inst [$block getInsts] {
   }
 }
 connect_supplies
-puts "Added $added cells, resized $resized and kept $locked in place"
+puts "Added $added cells, resized $resized, moved $moved and kept $locked in place"
 
 # Take out the wires of every net whose pins changed, and of every net on a new, resized or
 # moved cell
@@ -367,6 +406,29 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The nets that the first round's router left in a violation
+# On run L4 every short of the routing check (13 on Metal4 at the west stack's channels, one on
+# Metal2 in the estimator's logic) lay on a net that the first round's detailed routing had left
+# shorted (build/eco_route/drc.rpt) and that this round did not touch, so its wire stayed as it
+# was. Those nets are routed again.
+set marked 0
+set gone {}
+set file [open $project_root/build/eco_route/drc.rpt]
+foreach line [split [read $file] \n] {
+  if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+  foreach source $sources {
+    if {![regexp {^net:(.+)$} $source -> name] || $name in {VDD VSS} || [dict exists $touched $name]} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      lappend gone $name
+      continue
+    }
+    dict set touched $name $net
+    incr marked
+  }
+}
+close $file
+puts "Added $marked nets of the first round's router markers to the touched nets ([llength $gone] no longer exist)"
 set destroyed 0
 dict for {name net} $touched {
   set wire [$net getWire]
