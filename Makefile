@@ -107,7 +107,7 @@ eco2_input: eco_route
 	  signoff run signoff/bpt.toml --only parasitics -D stage=eco_route --out build/eco2_input/signoff
 
 eco2: eco2_input
-	flow/stage.sh eco2 $(ECO2) "$(ECO_ROUTE) build/eco_route/drc.rpt $(ECO2_PARASITICS)/slow_1p08V_125C.spef $(ECO2_PARASITICS)/fast_1p32V_m40C.spef $(SDC_FILES) $(FLOW_TCL) flow/repair.tcl flow/eco2.tcl" \
+	flow/stage.sh eco2 $(ECO2) "$(ECO_ROUTE) $(ECO2_PARASITICS)/slow_1p08V_125C.spef $(ECO2_PARASITICS)/fast_1p32V_m40C.spef $(SDC_FILES) $(FLOW_TCL) flow/repair.tcl flow/eco2.tcl" \
 	  $(OPENROAD) flow/eco2.tcl
 
 eco2_route: eco2

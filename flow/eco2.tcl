@@ -269,6 +269,13 @@ foreach pin [get_pins -hierarchical */CLK] {
   set iterm [sta::sta_to_db_pin $pin]
   dict lappend slow_clock_pins [[$iterm getNet] getName] $iterm
 }
+set sram_boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend sram_boxes [list [expr {[$box xMin] + 10 * $um}] [expr {[$box yMin] + 10 * $um}] \
+    [expr {[$box xMax] - 10 * $um}] [expr {[$box yMax] - 10 * $um}]]
+}
 set split_clock 0
 dict for {name sinks} $slow_clock_pins {
   set net [$block findNet $name]
@@ -306,6 +313,26 @@ dict for {name sinks} $slow_clock_pins {
       if {abs($x - $middle_x) + abs($y - $middle_y) < 60 * $um} {
         lappend members $iterm
       }
+    }
+    # A group beyond an SRAM from its driver keeps its wire
+    # This round's global route guides a net across an SRAM, where no vertical wire passes, and
+    # the detailed router then runs it into the SRAM's supply pins: on run M4 the strip reader's
+    # clock leaves to registers south of the west stack gave 61 Metal4 shorts and DRC markers.
+    lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+    set low_x [expr {min($driver_x, $middle_x)}]
+    set high_x [expr {max($driver_x, $middle_x)}]
+    set low_y [expr {min($driver_y, $middle_y)}]
+    set high_y [expr {max($driver_y, $middle_y)}]
+    set beyond 0
+    foreach box $sram_boxes {
+      lassign $box x1 y1 x2 y2
+      if {$low_x < $x2 && $high_x > $x1 && $low_y < $y2 && $high_y > $y1} {
+        set beyond 1
+      }
+    }
+    if {$beyond} {
+      lappend unsplit "[llength [lindex $group 2]] clock pins of $name beyond an SRAM"
+      continue
     }
     split_net $net $members [[ord::get_db] findMaster sg13g2_buf_8] clock_split_$split_clock [list $middle_x $middle_y]
     [$block findNet clock_split_${split_clock}_net] setSigType CLOCK
@@ -406,29 +433,6 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# The nets that the first round's router left in a violation
-# On run L4 every short of the routing check (13 on Metal4 at the west stack's channels, one on
-# Metal2 in the estimator's logic) lay on a net that the first round's detailed routing had left
-# shorted (build/eco_route/drc.rpt) and that this round did not touch, so its wire stayed as it
-# was. Those nets are routed again.
-set marked 0
-set gone {}
-set file [open $project_root/build/eco_route/drc.rpt]
-foreach line [split [read $file] \n] {
-  if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-  foreach source $sources {
-    if {![regexp {^net:(.+)$} $source -> name] || $name in {VDD VSS} || [dict exists $touched $name]} continue
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      lappend gone $name
-      continue
-    }
-    dict set touched $name $net
-    incr marked
-  }
-}
-close $file
-puts "Added $marked nets of the first round's router markers to the touched nets ([llength $gone] no longer exist)"
 set destroyed 0
 dict for {name net} $touched {
   set wire [$net getWire]
