@@ -586,3 +586,23 @@ Each row is one run of the flow or of sign-off that decided something. Timing is
      - 13 after 20 iterations; 26 after the second pass, no antenna net
      - 
      - r17_second_repair_round.rst
+   * - M1, ``make NUM_CORES=6 signoff`` from L4's stages, SRAM clock buffers made delay cells in the second repair round
+     - e8d5587
+     - GDS, sign-off and every own check
+     - -1.38 (its figure); -1.27 final (flow's extraction); -1.47 (sign-off, 434 endpoints)
+     - -33.22; -38.12 final; -137.7 (sign-off)
+     - +0.143 slow, +0.090 typical, +0.040 fast, both modes (sign-off)
+     - 389 (routing stage); 568 (first round); 576 (second round)
+     - 18 after 20 iterations; 35 after the second pass, no antenna net; 18 rule markers (routing check); DRC clean
+     - 
+     - r18_repair_on_extraction.rst
+   * - M4, as M1 with the nets over a slew or capacitance limit on the extraction split, far clock sinks buffered, a port buffer moved and the marker nets routed again
+     - a385c52
+     - GDS, sign-off and every own check
+     - -1.38 (its figure); -1.25 final; -1.40 (sign-off, 304 endpoints)
+     - -24.09; -24.67 final; -82.6 (sign-off)
+     - +0.112 slow, +0.089 typical, +0.008 fast, both modes (sign-off)
+     - 389; 568; 726 (second round)
+     - 80 after 20 iterations; 146 after the second pass, 1 antenna net; 77 rule markers; 6 DRC markers
+     - 
+     - r18_repair_on_extraction.rst

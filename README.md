@@ -2,7 +2,7 @@
 
 Chautauqua-BPT is the beam pitch and rotation tracker of a 91-beam scanning electron microscope. It matches the overlap strips of all 240 neighbor pairs of the beam array, finds each pair's offset to 1/256 pixel, fits the 2x2 placement matrix of the array by recursive least squares, and sends a correction for every beam to the deflection sequencer. It is one flat IHP SG13G2 block, top module `bpt`, with 14 SRAMs, a 137 MHz core clock and a 75 MHz AHB-Lite fabric clock.
 
-**Release 1.0. The block is not signed off.** Release 1.0 is the repository at the commit that carries this text. Its figures come from run L4: `make NUM_CORES=6 signoff` in a clean checkout of commit 69bf5f5, the flow of this release (later commits change documents and records and add a timing-only what-if script, no input of a stage), whose build folder began as run K4's. Every stage up to the first round of the routing repair has the same inputs in 69bf5f5 as in K4's commit 7bc6fe0 (and, up to detailed routing, as in run C2's b24a52f, a `make signoff` from an empty build folder), so make found them up to date by content and ran the rest: sign-off's extraction of the first round's routed block, the second round of the routing repair and its routing, the final database, the GDS, one whole `signoff run` and every own check. Sign-off gives SIGNOFF FAIL: slack (setup only), clocks, electrical, antenna, routing and LVS stay open, and the record check failed against the previous release's figures until `--record` wrote L4's into runs/signoff.csv; DRC, hold, recovery, power, sign-off's IR, the gate-level runs and equivalence pass. Of the own checks, the IR drop at 1.25 times the virus power, scan shift, the four-state check, the gated share, throughput, the views and the virus window pass, and the clock budget and the global-route overflow fail. Each miss is listed in `signoff/pending` with its figure and cause. The previous figures of this release, from run J7 (a flow run stage by stage from J3's placement, not a `make signoff`), are in the runs table; L4 is better in setup (-2.01 against -2.06 ns, TNS -211.3 against -523.9 ns), hold (met against -0.69 ns), slew, capacitance and antennas, and worse in the router's shorts (14 against 6 markers) and the clock-pin slew (221 against 160 ps).
+**Release 1.0. The block is not signed off.** Release 1.0 is the repository at the commit that carries this text. Its figures come from run L4: `make NUM_CORES=6 signoff` in a clean checkout of commit 69bf5f5, whose build folder began as run K4's. Since then the second round of the routing repair has changed (`flow/eco2.tcl`, commits e8d5587 to bf0aca4: later SRAM clocks, and splits of the nets whose extracted wire breaks a slew or capacitance limit), so a `make signoff` of a later commit does not give these figures; runs M1 and M4 of those commits are in runs/r18_repair_on_extraction.rst and summarized under Open items, and run M5 of bf0aca4 was still running when this text was written. Every stage up to the first round of the routing repair has the same inputs in 69bf5f5 as in K4's commit 7bc6fe0 (and, up to detailed routing, as in run C2's b24a52f, a `make signoff` from an empty build folder), so make found them up to date by content and ran the rest: sign-off's extraction of the first round's routed block, the second round of the routing repair and its routing, the final database, the GDS, one whole `signoff run` and every own check. Sign-off gives SIGNOFF FAIL: slack (setup only), clocks, electrical, antenna, routing and LVS stay open, and the record check failed against the previous release's figures until `--record` wrote L4's into runs/signoff.csv; DRC, hold, recovery, power, sign-off's IR, the gate-level runs and equivalence pass. Of the own checks, the IR drop at 1.25 times the virus power, scan shift, the four-state check, the gated share, throughput, the views and the virus window pass, and the clock budget and the global-route overflow fail. Each miss is listed in `signoff/pending` with its figure and cause. The previous figures of this release, from run J7 (a flow run stage by stage from J3's placement, not a `make signoff`), are in the runs table; L4 is better in setup (-2.01 against -2.06 ns, TNS -211.3 against -523.9 ns), hold (met against -0.69 ns), slew, capacitance and antennas, and worse in the router's shorts (14 against 6 markers) and the clock-pin slew (221 against 160 ps).
 
 The RTL is frozen (see the specification; three changes since, each with its reason) and passes its bench, mutants and coverage. The floorplan holds each SRAM pair's logic in its channel and runs every bus between the channels in the center column, on an outline fixed at 2,167.2 x 1,443.96 um. The core clock is a designed trunk from a pin on the column's center line, with repeaters on every branch longer than 300 um (flow/trees.tcl); the SRAM clocks stay at their tap tree's latency, ahead of the registers; the synchronized core reset is a buffered tree of clusters. After detailed routing, two rounds of repair on sign-off's extraction of the routed block run in the chain to the GDS: the first routes the whole block again, the second keeps every wire it need not change and routes only the nets it touched.
 
@@ -90,13 +90,14 @@ You need the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME
 | `make vectors` | Regenerates the bench's vectors in `tests/cases` from the reference model |
 | `make picture`, `make layout-picture` | Draws `doc/placement.png` and `doc/layout.png` |
 
-Stages rerun only when the content of their inputs changes. The stamps hold paths relative to the checkout, so that a checkout whose `build/` points elsewhere finds the same stamps. The thread count is fixed at 8 (`NUM_CORES`), and it is part of every stage's stamp: a target run with another `NUM_CORES` in the same build folder runs every stage before it again at that count and overwrites their databases. Keep `build/` as a link to a folder outside the checkout if you want results to survive a fresh checkout.
+Stages rerun only when the content of their inputs changes. The stamps hold paths relative to the checkout, so that a checkout whose `build/` points elsewhere finds the same stamps. The thread count defaults to 8 (`NUM_CORES` in `flow/settings.mk`; the release runs set 6), and it is part of every stage's stamp: a target run with another `NUM_CORES` in the same build folder runs every stage before it again at that count and overwrites their databases. Keep `build/` as a link to a folder outside the checkout if you want results to survive a fresh checkout.
 
 ## Open items
 
 The open items with their figures are in `signoff/pending`. In short:
 
 - Timing. In L4, setup misses by 2.01 ns on 525 endpoints (TNS -211.3 ns); hold, recovery and output hold are met. The worst paths run from the strip reader's registers, whose gated tree reaches 4.09 ns of insertion, into SRAM control inputs whose clocks are kept early by 2.1 ns for their inputs' hold, through nets that the second repair round touched and timed on the placement estimate (an `sg13g2_o21ai_1` now drives 193 fF). The second round's own figure on sign-off's extraction was -1.40 ns; L4's routed block reads -1.45 ns on the flow's extraction and -2.01 ns at sign-off. The first round's closing figure (-0.84 ns in K4) rested on the placement estimate of every net, since the removal of chained buffers in `flow/repair.tcl` estimates the whole block again; that procedure is shared with the stages before routing and was left unchanged (runs/r17_second_repair_round.rst). A third round on L3's routes (run L5, scratch) took TNS from -206.8 to -138.3 ns and left the worst path at -2.09 ns: on it the SRAM's clock arrives 2.1 ns before the launching strip-reader register's, which sizing and buffering cannot recover, so the chain stays at two rounds and the limit is the clock tree's insertion. Swapping the SRAM clock drivers for delay cells in a timing-only session on L4 (`scripts/sram_clock_whatif.tcl`; an estimate, no routing) gave -1.47 ns and TNS -161.8 ns, at the cost of -0.17 ns of hold at SRAM data inputs; routed as a third repair round on L4 (run L6, scratch), with the hold repaired, it gave -1.46 ns and TNS -91.7 ns at sign-off, the worst path then from `dfl_ready` to the deflection unit's clock-gate enable. That change is not in this release's chain (runs/r17_second_repair_round.rst).
+- Runs after the release (runs/r18_repair_on_extraction.rst). M1 (e8d5587, the SRAM clock buffers made delay cells in the second round): setup -1.47 ns (434 endpoints, TNS -137.7 ns), hold met, antenna clean, DRC clean, 18 router markers, LVS 1 short, but the VSS drop at 1.25 times the virus power 24.70 mV against 24 mV (fail). M4 (a385c52, with the splits of long wires): setup -1.40 ns (304 endpoints, TNS -82.6 ns), hold met (+0.008 ns fast), 0 slew and 1 capacitance pin over (64.9 fF against 64 fF), clock-pin slew passes, IR passes (VSS 20.89 mV), but 77 router markers, 6 DRC markers and 1 antenna net, since the split strip-reader clock leaves and a rerouted net were guided across an SRAM of the west stack into its supply pins. bf0aca4 keeps those two changes out.
 - Electrical. 155 pins over slew at the slow corner (worst SRAM `A_DIN` at 1.93 ns against 0.595 ns), 19 over capacitance (worst the offset table's SRAM `A_DOUT[44]` at 120 fF against 64 fF); 11 clock pins at 221 ps against 150 ps at the typical corner, strip-reader leaves whose sinks lie far from their buffer.
 - Clock budget. Insertion 4.09 ns against 2.0 ns: every leaf is balanced to the deepest gated leaf. The skew figure (2,272 ps) is the SRAM clocks, kept early on purpose; between registers alone it is 933 ps.
 - Congestion and the column's density. Global routing overflows by 389 at the routing stage, and by 568 and 466 at the two repair rounds' global routes. The placer of this OpenROAD release diverges with region groups, and a scripted placement into the planned regions gave 50% more wire (run H2), so the units stay where the placer puts them.
