@@ -128,7 +128,7 @@ The plan was reviewed against the requirements by reviewers who had no part in i
      - While MBIST runs ``pix_ready`` is low, and table accesses, capture enable and the commands end with ERROR.
      - ``test=mbist``.
 
-.. list-table:: Review of the first full pass (run G4), with the state after runs J7 and L4
+.. list-table:: Review of the first full pass (run G4), with the state after runs J7, L4 and M5
    :header-rows: 1
    :widths: 5 30 32 33
 
@@ -143,7 +143,7 @@ The plan was reviewed against the requirements by reviewers who had no part in i
    * - G2
      - The clock tree is not designed: the pin sits at the column's corner, the root is driven unbuffered, insertion reaches 4.8 ns and balancing uses delay cells.
      - Pin on the column's centre line, root buffer at the pin, spine buffers, a tap at each mouth and unit region, the tool's trees below the taps (flow/trees.tcl). ``scripts/clock_budget.tcl`` measures insertion and skew for each clock and mode, and fails on G4.
-     - ``make clock-budget`` (fails on G4: 4.71 ns, 1,292 ps; on J1: 4.48 ns, 1,258 ps; on J7: 3.83 ns, 1,578 ps; on L4: 4.09 ns, 2,272 ps, 933 ps between registers alone), runs H2 to H4, J1 and J4 to J7. Repeaters on every trunk branch over 300 um (J4) took the root-to-spine delay from 1.6 to 1.95 ns to 0.84 ns at global route. Still open: insertion 3.83 ns, since balancing brings every leaf to the deepest gated leaf; the skew figure of J7 is an SRAM clock kept early on purpose (G6), and J6, with the SRAM clocks balanced, gave 929 ps; the trunk's non-default rule comes off before global routing.
+     - ``make clock-budget`` (fails on G4: 4.71 ns, 1,292 ps; on J1: 4.48 ns, 1,258 ps; on J7: 3.83 ns, 1,578 ps; on L4: 4.09 ns, 2,272 ps, 933 ps between registers alone; on M5: 4.04 ns, 1,735 ps), runs H2 to H4, J1 and J4 to J7. Repeaters on every trunk branch over 300 um (J4) took the root-to-spine delay from 1.6 to 1.95 ns to 0.84 ns at global route. Still open: insertion 3.83 ns, since balancing brings every leaf to the deepest gated leaf; the skew figure of J7 is an SRAM clock kept early on purpose (G6), and J6, with the SRAM clocks balanced, gave 929 ps; the trunk's non-default rule comes off before global routing.
    * - G3
      - Recovery fails by 2.18 ns on the core reset tree.
      - A buffered tree of clusters with the synchronizer at its middle (flow/trees.tcl), without an RTL change.
@@ -151,23 +151,23 @@ The plan was reviewed against the requirements by reviewers who had no part in i
    * - G4
      - Nothing repairs timing or electrical rules after the clock trees.
      - Repair after the trees on placement parasitics. Repair on the global routes was tried incrementally (H3, H4) and with a whole second routing (H5), and lost to the routing both times, so it is off. The routing repair (``make eco``, ``make eco_route``) repairs on sign-off's extraction of the routed database, then routes the whole block again globally and in detail; it is in the chain to the GDS since commit 48c3799. Incremental detailed routing of the changed nets alone did not converge (G4, J1), nor did detailed routing on guides of the changed nets alone (K1). A second round (``make eco2``, ``make eco2_route``, since commit 69bf5f5) repairs on sign-off's extraction of the first round's routed block, keeps every wire it need not change, and routes only the nets it touched, globally around the kept wires with the layer adjustments off and three congestion iterations (with 30 the touched nets went round the column, run L1), then in detail.
-     - Runs H3 to H5, the ECO trials on G4 and J1 (runs/r14_j1_routed.rst) and runs K1 to K5 (runs/r16_routed_eco.rst): on C2's routed database the repair reached setup -0.84 ns and hold +0.21/+0.05 ns by its own estimate; K4's routed figures are in its record. Runs L1 to L4 (runs/r17_second_repair_round.rst): the first round's closing figure had rested on the placement estimate of every net; with the second round, run L4 (release 1.0) reads setup -2.01 ns (TNS -211.3 ns) and hold met at every corner in both modes at sign-off. Still open until the routed block meets setup.
+     - Runs H3 to H5, the ECO trials on G4 and J1 (runs/r14_j1_routed.rst) and runs K1 to K5 (runs/r16_routed_eco.rst): on C2's routed database the repair reached setup -0.84 ns and hold +0.21/+0.05 ns by its own estimate; K4's routed figures are in its record. Runs L1 to L4 (runs/r17_second_repair_round.rst): the first round's closing figure had rested on the placement estimate of every net; with the second round, run L4 (release 1.0) reads setup -2.01 ns (TNS -211.3 ns) and hold met at every corner in both modes at sign-off. Runs M1 to M5 (runs/r18_repair_on_extraction.rst): the second round also makes the SRAM clock buffers delay cells and splits the nets whose extracted wire breaks a slew or capacitance limit; run M5 (release 1.1) reads setup -1.41 ns (TNS -79.3 ns) with hold met. Still open until the routed block meets setup.
    * - G5
      - Global routing overflows by 679 and runs with ``-allow_congestion``.
      - Routing budget of each channel and the column (``make routing-budget``). The channels' supply stacks and the SRAM grid's Metal5 straps came off the channels.
-     - Runs H3, H4, J1 (overflow 365), J7 (318) and L4 (389 at the routing stage, 568 and 466 at the two repair rounds' global routes, which ``make routing-overflow`` now reads too). Region adjustments over the channels, CUGR and critical nets were tried at global route (J5b to J5d) and lost. Still open. ``make routing-overflow`` fails the sign-off target on any overflow; the chain goes on to the GDS so that the other checks are judged.
+     - Runs H3, H4, J1 (overflow 365), J7 (318), L4 (389 at the routing stage, 568 and 466 at the two repair rounds' global routes, which ``make routing-overflow`` now reads too) and M5 (389, 568, 686). Region adjustments over the channels, CUGR and critical nets were tried at global route (J5b to J5d) and lost. Still open. ``make routing-overflow`` fails the sign-off target on any overflow; the chain goes on to the GDS so that the other checks are judged.
    * - G6
      - Hold fails by 0.48 ns at SRAM mask and address pins.
      - Hold repair after the trees in both modes, and in the ECO; the SRAM clock pins are left out of the balancing (flow/cts.tcl).
-     - Both: the pins need 1.1 to 1.3 ns of hold at the slow corner, and the SRAM clocks arrived up to 1.2 ns after the launching registers, since they were balanced to the latest leaf (in J4 by a chain that stood 400 um from the pins). Instead of hold buffers, the SRAM clocks now keep their tap tree's earlier latency. In J7 no SRAM pin is among the hold misses. Run J7: -0.69 ns slow, -0.53 ns fast, on scan paths between the lag array and the strip reader (J6, SRAM clocks balanced beside their pins: -0.54 ns at an SRAM write-data pin). Fixed in run L4 by the second round of the routing repair, whose hold repair in both modes reads sign-off's extraction (662 hold buffers): hold +0.138 ns slow, +0.091 ns typical, +0.042 ns fast in both modes at sign-off, and output hold +0.094 ns at the fast corner. The early SRAM clocks now cost setup instead: L4's worst setup path ends at an SRAM's ``A_MEN``, whose clock arrives 2.1 ns before the launching strip-reader register's. Run L6 (scratch, not in the chain) made the 14 SRAM clock drivers delay cells in a third repair round on L4 and repaired hold again: setup -1.46 ns at sign-off with hold met.
+     - Both: the pins need 1.1 to 1.3 ns of hold at the slow corner, and the SRAM clocks arrived up to 1.2 ns after the launching registers, since they were balanced to the latest leaf (in J4 by a chain that stood 400 um from the pins). Instead of hold buffers, the SRAM clocks now keep their tap tree's earlier latency. In J7 no SRAM pin is among the hold misses. Run J7: -0.69 ns slow, -0.53 ns fast, on scan paths between the lag array and the strip reader (J6, SRAM clocks balanced beside their pins: -0.54 ns at an SRAM write-data pin). Fixed in run L4 by the second round of the routing repair, whose hold repair in both modes reads sign-off's extraction (662 hold buffers): hold +0.138 ns slow, +0.091 ns typical, +0.042 ns fast in both modes at sign-off, and output hold +0.094 ns at the fast corner. The early SRAM clocks now cost setup instead: L4's worst setup path ends at an SRAM's ``A_MEN``, whose clock arrives 2.1 ns before the launching strip-reader register's. Run L6 (scratch, not in the chain) made the 14 SRAM clock drivers delay cells in a third repair round on L4 and repaired hold again: setup -1.46 ns at sign-off with hold met. The second round does so since e8d5587 (run M1: setup -1.47 ns, hold met; run M5: hold +0.065, +0.059 and +0.041 ns).
    * - G7
      - 1,274 pins over slew, 20 over capacitance (``u_reg_file.forget[9]``), one SRAM output at 68 fF.
      - Slew and capacitance repair after the trees, and in the ECO.
-     - The SRAM inputs' fanout buffers are sized up before global routing (1,779 of 1,976 SRAM pins over slew at J3's global route hung on an ``sg13g2_buf_1``). Run J7: 219 pins over slew (J1: 1,006), 20 over capacitance, one SRAM ``A_DOUT`` at 68.9 fF at the fast corner; the worst slews are on the scan enable's fanout tree, which mode func does not repair. The routing repair now repairs the scan enable's tree with the scan enable free, in both rounds. Run L4: 155 pins over slew (worst SRAM ``A_DIN`` at 1.93 ns against 0.595 ns), 19 over capacitance (worst the offset table's SRAM ``A_DOUT[44]`` at 120.3 fF against 64 fF). Still open.
+     - The SRAM inputs' fanout buffers are sized up before global routing (1,779 of 1,976 SRAM pins over slew at J3's global route hung on an ``sg13g2_buf_1``). Run J7: 219 pins over slew (J1: 1,006), 20 over capacitance, one SRAM ``A_DOUT`` at 68.9 fF at the fast corner; the worst slews are on the scan enable's fanout tree, which mode func does not repair. The routing repair now repairs the scan enable's tree with the scan enable free, in both rounds. Run L4: 155 pins over slew (worst SRAM ``A_DIN`` at 1.93 ns against 0.595 ns), 19 over capacitance (worst the offset table's SRAM ``A_DOUT[44]`` at 120.3 fF against 64 fF). The SRAM inputs sat on channel nets routed two to four times their placement length, which ``repair_design`` cannot see; the second round now splits every net that sign-off's extraction finds over a limit (964ad29, 94dbbee). Run M5: no pin over slew, one over capacitance (``A_DOUT[43]`` at 64.8 fF against 64 fF), clock-pin slew 222 ps on 10 registers beyond an SRAM from their leaf. Still open.
    * - G8
      - Routing, DRC, LVS and antenna markers at the channels and in the column.
      - The channel's supply stacks and Metal5 straps came off (G5).
-     - Run J7: DRC clean (J1: 2), 6 rule markers, all shorts of signal wires with the supplies (J1: 15 with 7 shorts), LVS 2 shorts at those shorts, 11 antenna nets. Run L4: DRC clean, 14 rule markers, all shorts with the supplies (13 on Metal4 at the west stack's channels, 1 on Metal2 at x 876 um in the estimator's logic, the same as J7's), LVS 2 shorts at those shorts, 1 antenna net. DRC fixed; the rest still open.
+     - Run J7: DRC clean (J1: 2), 6 rule markers, all shorts of signal wires with the supplies (J1: 15 with 7 shorts), LVS 2 shorts at those shorts, 11 antenna nets. Run L4: DRC clean, 14 rule markers, all shorts with the supplies (13 on Metal4 at the west stack's channels, 1 on Metal2 at x 876 um in the estimator's logic, the same as J7's), LVS 2 shorts at those shorts, 1 antenna net. Run M5: DRC clean, 18 rule markers (14 Metal4, 4 Metal2), LVS 1 short, no antenna net. The Metal4 shorts lie on nets whose global route crosses an SRAM, where the SRAM's supply pins and bands leave no vertical track (runs/r18_repair_on_extraction.rst; run M4 showed it on new nets). DRC and antennas fixed; routing and LVS still open.
    * - G9
      - Three mutants survive.
      - Each is argued equivalent below; no test can kill them.

@@ -3,12 +3,12 @@ Chautauqua-BPT integration notes
 
 Chautauqua-BPT is one flat IHP SG13G2 macro, top module ``bpt``, with 14 SRAMs, a 137 MHz core clock ``core_clk`` and a 75 MHz AHB-Lite fabric clock ``fab_clk``. The chip places one of them in its detection processor. The pixel stream enters on the west edge, the corrections leave on the east edge, and the AHB-Lite slave, test, clocks and resets sit on the south edge. A corner of the outline is left empty for the chip's process and temperature monitor.
 
-The block is not signed off. The latest routed database is run L4, release 1.0 (record "Runs L1 to L4: a second round of the routing repair that keeps the routed wires" in the run table), a ``make signoff`` of commit 69bf5f5 with the same floorplan, pins, taps, chains and grid plan as runs J1 and J7. Figures that name L4 or J7 come from those runs; the others come from run J1 (record "Run J1: the designed trees routed, and the trials on its database") and were not derived again: the macro placement, pin spans and taps are the same in all three, while the clock arrival ranges at the port registers are J1's. All were built from the synthesized netlist of commit 9ab8ebd, which holds the current RTL. The ports, registers and the outcome of every collision are given in the interface description, and the function in the specification.
+The block is not signed off. The latest routed database is run M5, release 1.1 (record "Runs M1 to M5: later SRAM clocks and splits of long wires in the second repair round" in the run table), a ``make signoff`` of commit bf0aca4 with the same floorplan, pins, taps, chains and grid plan as runs J1, J7 and L4 (release 1.0, commit 69bf5f5). Figures that name M5, L4 or J7 come from those runs; the others come from run J1 (record "Run J1: the designed trees routed, and the trials on its database") and were not derived again: the macro placement, pin spans and taps are the same in all four, while the clock arrival ranges at the port registers are J1's. All were built from the synthesized netlist of commit 9ab8ebd, which holds the current RTL. The ports, registers and the outcome of every collision are given in the interface description, and the function in the specification.
 
 Views
 -----
 
-``make views`` writes the hand-off views of the routed database into ``build/views``, and ``make views-check`` reads each of them back. Both ran on run J1, on run J7 (its steps one by one) and in run L4's ``make signoff``, and the check passed on all three.
+``make views`` writes the hand-off views of the routed database into ``build/views``, and ``make views-check`` reads each of them back. Both ran on run J1, on run J7 (its steps one by one) and in the ``make signoff`` of runs L4 and M5, and the check passed on all four.
 
 .. list-table::
    :header-rows: 1
@@ -18,26 +18,26 @@ Views
      - State
    * - Layout
      - ``bpt.gds``
-     - Run L4. DRC is clean; LVS shows 2 shorts of signal wires with the supplies, which are open. Some shapes reach 0.63 um past the die in runs J1 and L4 (see Outline).
+     - Run M5. DRC is clean; LVS shows 1 short of signal wires with the supplies, which is open. Some shapes reach 0.63 um past the die in runs J1, L4 and M5 (see Outline).
    * - LEF abstract
      - ``bpt.lef``
-     - Run L4. The outline is the die, and the ten TopMetal2 taps are its only supply pins.
+     - Run M5. The outline is the die, and the ten TopMetal2 taps are its only supply pins.
    * - Netlist with scan chains
      - ``bpt.v``, and ``bpt_pg.v`` with supply pins
-     - Run L4
+     - Run M5
    * - Parasitics
      - ``bpt_nominal.spef`` (the flow's extraction), and sign-off's extraction of each corner in ``bpt_slow_1p08V_125C.spef``, ``bpt_typ_1p20V_25C.spef`` and ``bpt_fast_1p32V_m40C.spef``
-     - Run L4
+     - Run M5
    * - Timing models
      - ``bpt_slow_1p08V_125C.lib``, ``bpt_typ_1p20V_25C.lib`` and ``bpt_fast_1p32V_m40C.lib``
-     - Run L4
+     - Run M5
    * - Constraints
      - ``bpt_func_<corner>.sdc`` and ``bpt_scan_shift_<corner>.sdc`` for each of the three corners
-     - Run L4, standing alone
+     - Run M5, standing alone
 
 The constraints in ``constraints/`` count the port budgets from the mean clock arrival at the port registers, which procedures of the sign-off installation find on the routed tree. The stand-alone files carry that arrival, read with the nominal extraction, as plain numbers against the clock edge at the pin, so any timer can read them.
 
-The check read the LEF in OpenROAD and KLayout (243 pins, the ten TopMetal2 taps among them as five USE POWER and five USE GROUND pins, and the outline equal to the die), the GDS in KLayout, each model in OpenSTA (243 pins), the netlist with supply pins in OpenROAD, and the netlist with the nominal SPEF and each stand-alone SDC in OpenSTA. In mode ``func`` at the slow corner this gives, on run L4, a worst setup slack of -1.451 ns and a worst hold slack of +0.157 ns, and +0.024 ns of hold at the fast corner (run J7: -1.578 and -0.595 ns at the slow corner). Sign-off, on its own extraction, gives -2.01 ns of setup and +0.138 and +0.042 ns of hold on L4, so the stand-alone files are optimistic at the slow corner by about half a nanosecond of setup, and pessimistic by 18 ps of hold at the fast corner.
+The check read the LEF in OpenROAD and KLayout (243 pins, the ten TopMetal2 taps among them as five USE POWER and five USE GROUND pins, and the outline equal to the die), the GDS in KLayout, each model in OpenSTA (243 pins), the netlist with supply pins in OpenROAD, and the netlist with the nominal SPEF and each stand-alone SDC in OpenSTA. In mode ``func`` at the slow corner this gives, on run M5, a worst setup slack of -1.234 ns and a worst hold slack of +0.073 ns, and +0.022 ns of hold at the fast corner (run L4: -1.451, +0.157 and +0.024 ns). Sign-off, on its own extraction, gives -1.41 ns of setup and +0.065 and +0.041 ns of hold on M5, so the stand-alone files are optimistic at the slow corner by about 0.18 ns of setup and 8 ps of hold, and pessimistic by 19 ps of hold at the fast corner.
 
 The timing models cover mode ``func`` only, rest on the nominal extraction and carry no on-chip variation. For the chip's sign-off, time the block from its netlist with sign-off's SPEF of each corner and the stand-alone constraints, which hold the 5% derate.
 
@@ -136,7 +136,7 @@ The block is fed only through its TopMetal2 taps, five for each of VDD and VSS. 
 
 Under the taps, vertical TopMetal1 stripes of 5 um at a pitch of 36.12 um (W/60) cover the whole block, and each tap sits on two whole stripes of its own net. Connect all ten taps. The supply is 1.2 V nominal, with timing signed at 1.08 V (slow) and 1.32 V (fast).
 
-The power-virus run draws 74.83 mW at the typical corner (sign-off's power table of run L4, over the virus window of 271,797 to 276,517 ns; J7: 73.65 mW). At 1.25 times that power, the project's static analysis (``scripts/ir_drop.tcl``, ``make ir-drop``) gives a worst drop of 17.97 mV (1.50%) on VDD and 19.88 mV (1.66%) on VSS, against 2% (24 mV), so the block meets this target in run L4 (J7: 17.81 and 19.30 mV). The worst drops sit on strip-reader clock buffers and the rows of the read registers in the lowest channel of the west stack, between the strip SRAMs, whose rails reach the TopMetal1 stripes through via stacks within 60 um of the channel's far end and at every eighth stripe. In run J1, with those rails fed from the far end alone, the same analysis gave 73.76 and 71.46 mV. Sign-off's own analysis at the virus power gives 0.56% (6.73 mV) on L4. The project's analysis holds every tap at its ideal voltage, so the chip's own drop up to the taps adds to these figures, and the chip and the block must share the limit between them.
+The power-virus run draws 74.52 mW at the typical corner (sign-off's power table of run M5, over the virus window of 271,797 to 276,517 ns; L4: 74.83 mW). At 1.25 times that power, the project's static analysis (``scripts/ir_drop.tcl``, ``make ir-drop``) gives a worst drop of 18.51 mV (1.54%) on VDD and 24.69 mV (2.06%) on VSS, against 2% (24 mV), so the block misses this target on VSS by 0.69 mV in run M5 (L4: 17.97 and 19.88 mV, pass). The VSS hot spot is a balance buffer beside the strip reader's two largest clock leaves in the bottom row of the west stack's lowest channel, whose power rose with their long wires to registers south of the stack (runs/r18_repair_on_extraction.rst). The worst drops sit on strip-reader clock buffers and the rows of the read registers in the lowest channel of the west stack, between the strip SRAMs, whose rails reach the TopMetal1 stripes through via stacks within 60 um of the channel's far end and at every eighth stripe. In run J1, with those rails fed from the far end alone, the same analysis gave 73.76 and 71.46 mV. Sign-off's own analysis at the virus power gives 0.58% (6.97 mV) on M5. The project's analysis holds every tap at its ideal voltage, so the chip's own drop up to the taps adds to these figures, and the chip and the block must share the limit between them.
 
 Keep-out
 --------
@@ -155,19 +155,19 @@ Clocks
      - Functional
      - Scan shift
      - Uncertainty, setup and hold
-     - Insertion delay, slow corner (run L4)
+     - Insertion delay, slow corner (run M5)
    * - ``core_clk``
      - 137 MHz (7.299 ns)
      - 25 MHz (40 ns)
      - 220 ps and 50 ps
-     - 4.09 ns, against a budget of 2.0 ns (run J7: 3.83 ns)
+     - 4.04 ns, against a budget of 2.0 ns (run L4: 4.09 ns)
    * - ``fab_clk``
      - 75 MHz (13.333 ns), asynchronous to ``core_clk``
      - 25 MHz (40 ns), the same source as ``core_clk``
      - 400 ps and 50 ps
-     - 2.69 ns, against a budget of 2.0 ns (run J7: 2.72 ns)
+     - 2.69 ns, against a budget of 2.0 ns (run L4: 2.69 ns)
 
-The insertion delays are from the clock-budget script on run L4 with sign-off's slow extraction; the latest ``core_clk`` pin is a strip reader register, and the SRAM clock pins arrive earlier than the registers by design. Sign-off's mean clock arrival at the port registers on run L4 is 3.07 ns for ``core_clk`` and 2.54 ns for ``fab_clk`` at the slow corner, and 1.37 and 1.05 ns at the fast corner, with a port skew of 0.44 ns on ``core_clk``. The following port-register ranges are run J1's. Read from J1's database with sign-off's extraction of each corner, the 152 registers on ``core_clk`` port paths see the clock 3.07 to 3.98 ns after the ``core_clk`` pin, the 8 clock gates on those paths 2.13 to 2.54 ns, and the 83 registers on ``fab_clk`` port paths 2.55 ns after the ``fab_clk`` pin at the slow corner. At the fast corner the same are 1.33 to 1.79 ns, 0.97 to 1.16 ns and 0.95 ns. These are the latest arrivals at the slow corner and the earliest at the fast corner, with the 5% derate of the constraints. Run J1 is the first routed run of the designed clock trunk, whose spine buffers take 1.28 to 1.35 ns each over long wires at the slow corner. Treat all these figures as those of one database that will change.
+The insertion delays are from the clock-budget script on run M5 with sign-off's slow extraction; the latest ``core_clk`` pin is a strip reader register, and the SRAM clock pins arrive earlier than the registers by design. Sign-off's mean clock arrival at the port registers on run M5 is 3.05 ns for ``core_clk`` and 2.54 ns for ``fab_clk`` at the slow corner, and 1.36 and 1.05 ns at the fast corner, with a port skew of 0.44 ns on ``core_clk``. The following port-register ranges are run J1's. Read from J1's database with sign-off's extraction of each corner, the 152 registers on ``core_clk`` port paths see the clock 3.07 to 3.98 ns after the ``core_clk`` pin, the 8 clock gates on those paths 2.13 to 2.54 ns, and the 83 registers on ``fab_clk`` port paths 2.55 ns after the ``fab_clk`` pin at the slow corner. At the fast corner the same are 1.33 to 1.79 ns, 0.97 to 1.16 ns and 0.95 ns. These are the latest arrivals at the slow corner and the earliest at the fast corner, with the 5% derate of the constraints. Run J1 is the first routed run of the designed clock trunk, whose spine buffers take 1.28 to 1.35 ns each over long wires at the slow corner. Treat all these figures as those of one database that will change.
 
 Drive each clock pin like any other input, from a buffer no weaker than ``sg13g2_buf_4``. The two functional clocks are asynchronous. Every crossing between them is in the AHB bridge and is bounded by a maximum delay of one period of the destination clock.
 

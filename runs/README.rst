@@ -606,3 +606,13 @@ Each row is one run of the flow or of sign-off that decided something. Timing is
      - 80 after 20 iterations; 146 after the second pass, 1 antenna net; 77 rule markers; 6 DRC markers
      - 
      - r18_repair_on_extraction.rst
+   * - M5, ``make NUM_CORES=6 signoff`` from L4's stages, as M4 without the clock splits beyond an SRAM and without routing the marker nets again (release 1.1)
+     - bf0aca4
+     - GDS, sign-off and every own check
+     - -1.38 (its figure); -1.26 final; -1.41 (sign-off, 293 endpoints)
+     - -24.09; -24.39 final; -79.3 (sign-off)
+     - +0.065 slow, +0.059 typical, +0.041 fast, both modes (sign-off)
+     - 389; 568; 686 (second round)
+     - 18 after 20 iterations; 35 after the second pass, no antenna net; 18 rule markers (routing check); DRC clean
+     - 
+     - r18_repair_on_extraction.rst
