@@ -86,7 +86,7 @@ You need the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME
 | `make gatesim` | Sign-off's gate-level runs of the bench alone |
 | `make views`, `make views-check` | Hand-off views and their read-back |
 | `make eco` | Repair of the routed database on sign-off's extraction of it (slew, capacitance and fanout to the kit's limits with the scan enable free, clock drivers of slow clock pins, setup, hold in both modes), then global and detailed routing of the whole block again; in the chain to the GDS |
-| `make eco2` | A second round of that repair on sign-off's extraction of the first round's routed block, which keeps every wire it need not change and routes only the nets it touched (`make eco2_route` routes them in detail); in the chain to the GDS |
+| `make eco2` | A second round of that repair on sign-off's extraction of the first round's routed block: it makes the SRAM clock buffers delay cells, splits the nets whose extracted wire breaks a slew or capacitance limit, gives far clock pins a buffer of their own, repairs, keeps every wire it need not change and routes only the nets it touched (`make eco2_route` routes them in detail); in the chain to the GDS |
 | `make supply-vias` | Adds supply stacks to the final database's channels where the wires leave room, for a drop trial |
 | `make routing-budget`, `make congestion-picture` | Nets across each channel mouth and the column against their tracks, and the global router's usage map |
 | `make vectors` | Regenerates the bench's vectors in `tests/cases` from the reference model |
