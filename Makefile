@@ -27,10 +27,12 @@ ECO        := build/eco/bpt.odb
 ECO_ROUTE  := build/eco_route/bpt.odb
 ECO2       := build/eco2/bpt.odb
 ECO2_ROUTE := build/eco2_route/bpt.odb
+ECO3       := build/eco3/bpt.odb
+ECO3_ROUTE := build/eco3_route/bpt.odb
 FINAL      := build/final/bpt.odb
 GDS        := build/final/bpt.gds
 
-.PHONY: all synth floorplan scan grid global_place place stitch cts global_route detail_route eco_input eco eco_route eco2_input eco2 eco2_route final gds check xcheck scan-sim gated-share throughput ir-drop clock-budget routing-overflow supply-vias routing-budget congestion-picture views views-check gatesim virus-activity signoff ci check_floorplan stitch outline clean layout-picture model-test vectors bench early picture
+.PHONY: all synth floorplan scan grid global_place place stitch cts global_route detail_route eco_input eco eco_route eco2_input eco2 eco2_route eco3_input eco3 eco3_route final gds check xcheck scan-sim gated-share throughput ir-drop clock-budget routing-overflow supply-vias routing-budget congestion-picture views views-check gatesim virus-activity signoff ci check_floorplan stitch outline clean layout-picture model-test vectors bench early picture
 
 all: place
 
@@ -114,9 +116,25 @@ eco2_route: eco2
 	flow/stage.sh eco2_route $(ECO2_ROUTE) "$(ECO2) $(FLOW_TCL) flow/eco2_route.tcl" \
 	  $(OPENROAD) flow/eco2_route.tcl
 
+# Third round on the second round's routed block: sign-off's extraction of that block, the
+# repair that takes the worst paths' gates off their detours and repairs on the extraction
+# (flow/eco3.tcl), and the detailed routing of the nets that it touched (flow/eco3_route.tcl)
+ECO3_PARASITICS := build/eco3_input/signoff/parasitics
+eco3_input: eco2_route
+	flow/stage.sh eco3_input $(ECO3_PARASITICS)/slow_1p08V_125C.spef "$(ECO2_ROUTE) signoff/bpt.toml signoff/bpt.limits.toml" \
+	  signoff run signoff/bpt.toml --only parasitics -D stage=eco2_route --out build/eco3_input/signoff
+
+eco3: eco3_input
+	flow/stage.sh eco3 $(ECO3) "$(ECO2_ROUTE) $(ECO3_PARASITICS)/slow_1p08V_125C.spef $(ECO3_PARASITICS)/fast_1p32V_m40C.spef $(SDC_FILES) $(FLOW_TCL) flow/repair.tcl flow/eco3.tcl" \
+	  $(OPENROAD) flow/eco3.tcl
+
+eco3_route: eco3
+	flow/stage.sh eco3_route $(ECO3_ROUTE) "$(ECO3) $(FLOW_TCL) flow/eco3_route.tcl" \
+	  $(OPENROAD) flow/eco3_route.tcl
+
 # Final database, netlist and GDS
-final: eco2_route
-	flow/stage.sh final $(FINAL) "$(ECO2_ROUTE) $(SDC_FILES) $(FLOW_TCL) flow/final.tcl" \
+final: eco3_route
+	flow/stage.sh final $(FINAL) "$(ECO3_ROUTE) $(SDC_FILES) $(FLOW_TCL) flow/final.tcl" \
 	  $(OPENROAD) flow/final.tcl
 
 gds: final
@@ -194,9 +212,9 @@ ir-drop:
 # The chain goes on to the GDS so that every other check is judged, and this check fails the
 # sign-off target while any overflow remains.
 # The routing stage's global route and each repair round's global route of its changed nets
-routing-overflow: eco2
+routing-overflow: eco3
 	status=0; \
-	for log in build/global_route/global_route.log build/eco/eco.log build/eco2/eco2.log; do \
+	for log in build/global_route/global_route.log build/eco/eco.log build/eco2/eco2.log build/eco3/eco3.log; do \
 	  scripts/check_overflow.sh $$log || status=1; \
 	done; \
 	exit $$status

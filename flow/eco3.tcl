@@ -1,0 +1,574 @@
+# Third round of the routing repair, on the routed wires of the second
+# The second round (flow/eco2.tcl) repairs on sign-off's extraction of the first round's wires,
+# but the nets that it adds or changes are timed there on their placement estimate, and their
+# routed wires come out longer: on run M5 that round's own figure was -1.32 ns with 96 endpoints
+# over, and sign-off on its routed database read -1.41 ns with 293 (buffers of one to eight
+# loads, sg13g2_buf_1 and _2, left in front of loads that their routed wires made heavy). This
+# round reads sign-off's extraction of the second round's routed database, takes the cells of
+# the worst paths off their detours, repairs on that extraction, legalizes only what it changed,
+# takes out the wires of the nets that it touched and routes them globally around the wires that
+# stay. Their detailed routing is the next stage (flow/eco3_route.tcl).
+source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/repair.tcl
+open_stage eco2_route
+file mkdir $project_root/build/eco3
+set block [ord::get_db_block]
+set um [dbu 1]
+set ::clock_tree_built 1
+read_sdc $project_root/constraints/bpt_func.sdc
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+proc report_corners {} {
+  foreach corner {slow fast} {
+    puts "Corner $corner:"
+    report_checks -path_delay max -scenes $corner -format slack_only
+    report_checks -path_delay min -scenes $corner -format slack_only
+  }
+  report_tns
+  puts "Slew misses: [sta::max_slew_violation_count], capacitance misses: [sta::max_capacitance_violation_count]"
+}
+
+remove_fillers
+
+# Sign-off's extraction of the routed database, less the nets that this round has changed
+# The placement estimate goes first, as the model of the nets that repair changes; the SPEF then
+# replaces it on every routed net that it still describes. A net whose pins this round has
+# changed is left out of the SPEF that is read, so that it keeps its placement estimate instead
+# of a wire that no longer connects its pins (the second round read such nets from the full
+# extraction, with the timer's warnings that a pin is not on its net).
+proc plain_name {name} {
+  return [string map {\\ {}} $name]
+}
+
+proc write_spef_without {source target changed} {
+  set in [open $source r]
+  set out [open $target w]
+  set dropped {}
+  set names {}
+  set section header
+  set skip 0
+  while {[gets $in line] >= 0} {
+    if {$section eq "header" && [string match {\*NAME_MAP*} $line]} {
+      set section map
+    } elseif {$section eq "map" && [string match {\*D_NET *} $line]} {
+      set section nets
+    }
+    if {$section eq "map"} {
+      if {[regexp {^(\*[0-9]+) (.*)$} $line -> index name]} {
+        dict set names $index [plain_name $name]
+      }
+    } elseif {$section eq "nets"} {
+      if {[regexp {^\*D_NET (\S+) } $line -> index]} {
+        set name [expr {[dict exists $names $index] ? [dict get $names $index] : [plain_name $index]}]
+        set skip [dict exists $changed $name]
+        if {$skip} {
+          lappend dropped $name
+        }
+      }
+      if {$skip} {
+        if {$line eq "*END"} {
+          set skip 0
+        }
+        continue
+      }
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  set missing {}
+  dict for {name value} $changed {
+    if {$name ni $dropped} {
+      lappend missing $name
+    }
+  }
+  return [list [llength $dropped] $missing]
+}
+
+proc read_round_parasitics {changed} {
+  global project_root
+  set parasitics_dir $project_root/build/eco3_input/signoff/parasitics
+  estimate_parasitics -placement
+  foreach {corner file} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+    set source $parasitics_dir/$file.spef
+    if {[dict size $changed] == 0} {
+      read_spef -corner $corner $source
+      continue
+    }
+    set target $project_root/build/eco3/$file.kept.spef
+    lassign [write_spef_without $source $target $changed] dropped missing
+    puts "Corner $corner: $dropped changed nets left on their placement estimate\
+      ([llength $missing] new nets without an extraction)"
+    read_spef -corner $corner $target
+    file delete $target
+  }
+}
+
+read_round_parasitics {}
+puts "Before the third round:"
+report_corners
+
+# Every cell's master, place and status, and every signal net's pins
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  dict set pins_before [$net getName] [net_pins $net]
+}
+
+# Cells off their detours
+# Global placement leaves some gates of a path far from both their path neighbours, pulled by
+# their other pins: on run M5 the worst path ran from the input port dfl_ready on the east edge
+# through sg13g2_buf_16 repeaters 800 um west to an sg13g2_a22oi_1 beside the estimator and back
+# east to the deflection unit's clock gates (-1.41 ns, 2.5 ns of repeaters), since the gate's
+# other inputs come from the estimator. Repair can only size and buffer such a gate. Here a gate
+# of a failing path whose detour from its logic neighbours on the path (the cells before and
+# after it, repeaters not counted) exceeds 400 um moves onto the straight line between them.
+# It is wired to its logic neighbours directly; repeaters left without a load are taken out,
+# and repeaters that still drive other loads stay. A move is taken only where the timer's
+# arrivals on the path, less a buffered wire of 1 ps/um on the new lengths, gain at least
+# 0.2 ns, and no other input or load of the gate ends worse than it is or below zero; repair
+# below then buffers the new wires on their placement estimate.
+set wire_delay 0.001
+set detour_limit 400.0
+set minimum_gain 0.2
+
+proc pin_location {pin} {
+  global block
+  if {[get_property $pin is_port]} {
+    set bterm [$block findBTerm [get_full_name $pin]]
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  return [list $x $y]
+}
+
+proc distance {a b} {
+  global um
+  return [expr {(abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])) / double($um)}]
+}
+
+proc is_repeater {inst} {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+proc is_movable_gate {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isSequential] || [$inst isDoNotTouch]} {
+    return 0
+  }
+  set name [$master getName]
+  foreach pattern {sg13g2_buf_* sg13g2_dlygate* sg13g2_antenna* sg13g2_tie* sg13g2_*lgcp* sg13g2_fill* sg13g2_decap*} {
+    if {[string match $pattern $name]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The pins of a path as elements: a port, or a cell with the pin where the path enters it and
+# the pin where it leaves, each with its arrival
+proc path_elements {path} {
+  set elements {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {[get_property $pin is_port]} {
+      lappend elements [list port {} $pin $arrival $pin $arrival]
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[llength $elements] > 0 && [lindex $elements end 1] eq $inst} {
+      set element [lindex $elements end]
+      lset elements end [list cell $inst [lindex $element 2] [lindex $element 3] $pin $arrival]
+    } else {
+      lappend elements [list cell $inst $pin $arrival $pin $arrival]
+    }
+  }
+  return $elements
+}
+
+# The one driver pin of a pin's net, or an empty string
+proc net_driver {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return ""
+  }
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] == 1} {
+    return [lindex $drivers 0]
+  }
+  set ports [get_ports -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $ports] == 1} {
+    return [lindex $ports 0]
+  }
+  return ""
+}
+
+# Loads of an output pin's net other than the given pin
+proc side_loads {output_pin next_pin} {
+  set loads {}
+  foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output_pin] -filter "direction == input"] {
+    if {[get_full_name $load] ne [get_full_name $next_pin]} {
+      lappend loads $load
+    }
+  }
+  foreach port [get_ports -quiet -of_objects [get_nets -of_objects $output_pin] -filter "direction == output"] {
+    lappend loads $port
+  }
+  return $loads
+}
+
+proc find_net {name} {
+  global block
+  set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  if {$net eq "NULL"} {
+    set net [$block findNet $name]
+  }
+  if {$net eq "NULL"} {
+    error "no net $name in the database"
+  }
+  return $net
+}
+
+proc slack_of {pin} {
+  set slack [get_property $pin slack_max]
+  if {$slack eq "" || $slack eq "INF"} {
+    return 1e9
+  }
+  return $slack
+}
+
+set candidates {}
+# The paths' pins first: reading a slack below starts a search that frees the path objects
+set paths {}
+foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+  lappend paths [path_elements $path]
+}
+foreach elements $paths {
+  set logic {}
+  for {set index 0} {$index < [llength $elements]} {incr index} {
+    set element [lindex $elements $index]
+    if {[lindex $element 0] eq "port" || ![is_repeater [lindex $element 1]]} {
+      lappend logic $index
+    }
+  }
+  for {set j 1} {$j < [llength $logic] - 1} {incr j} {
+    set a [lindex $elements [lindex $logic [expr {$j - 1}]]]
+    set c [lindex $elements [lindex $logic $j]]
+    set b [lindex $elements [lindex $logic [expr {$j + 1}]]]
+    lassign $c kind inst c_in c_in_arrival c_out c_out_arrival
+    if {$kind ne "cell" || ![is_movable_gate $inst]} continue
+    set a_out [lindex $a 4]
+    set b_in [lindex $b 2]
+    set a_place [pin_location $a_out]
+    set b_place [pin_location $b_in]
+    set c_place [pin_location $c_in]
+    set detour [expr {[distance $a_place $c_place] + [distance $c_place $b_place] - [distance $a_place $b_place]}]
+    if {$detour < $detour_limit} continue
+    # The nearest point of the line between the neighbours
+    lassign $a_place ax ay
+    lassign $b_place bx by
+    lassign $c_place cx cy
+    set length2 [expr {double($bx - $ax) * ($bx - $ax) + double($by - $ay) * ($by - $ay)}]
+    set t [expr {$length2 > 0 ? (($cx - $ax) * double($bx - $ax) + ($cy - $ay) * double($by - $ay)) / $length2 : 0.0}]
+    set t [expr {min(1.0, max(0.0, $t))}]
+    set target [list [expr {round($ax + $t * ($bx - $ax))}] [expr {round($ay + $t * ($by - $ay))}]]
+    set in_gain [expr {($c_in_arrival - [lindex $a 5]) - $wire_delay * [distance $a_place $target]}]
+    set out_gain [expr {([lindex $b 3] - $c_out_arrival) - $wire_delay * [distance $target $b_place]}]
+    set gain [expr {$in_gain + $out_gain}]
+    if {$gain < $minimum_gain} continue
+    # The repeaters between the neighbours and the gate
+    set first [lindex $logic [expr {$j - 1}]]
+    set middle [lindex $logic $j]
+    set last [lindex $logic [expr {$j + 1}]]
+    set in_chain [lrange $elements [expr {$first + 1}] [expr {$middle - 1}]]
+    set out_chain [lrange $elements [expr {$middle + 1}] [expr {$last - 1}]]
+    set ok 1
+    # A gate that drives other loads too stays for them, and a copy of it at the new place
+    # drives the path; otherwise the gate itself moves, and its other loads' wires change length
+    set gate_loads [side_loads $c_out [expr {[llength $out_chain] > 0 ? [lindex $out_chain 0 2] : $b_in}]]
+    set mode [expr {[llength $gate_loads] > 0 ? "copy" : "move"}]
+    if {$mode eq "copy" && [get_property $b_in is_port]} continue
+    # The gate's other inputs change length, and a path from them gains the output side
+    foreach pin [get_pins -of_objects [get_cells -of_objects $c_in] -filter "direction == input"] {
+      if {[get_full_name $pin] eq [get_full_name $c_in]} continue
+      set driver [net_driver $pin]
+      if {$driver eq ""} continue
+      set slack [slack_of $pin]
+      set longer [expr {[distance [pin_location $driver] $target] - [distance [pin_location $driver] $c_place]}]
+      if {$slack + $out_gain - $wire_delay * $longer < min($slack, 0.0)} {
+        set ok 0
+      }
+    }
+    # Repeaters after the gate: the last one that drives other loads stays and is fed by the
+    # gate directly; it must lie near the gate's new place, and no earlier one may drive others
+    set keep_out -1
+    for {set k 0} {$k < [llength $out_chain]} {incr k} {
+      set next [expr {$k + 1 < [llength $out_chain] ? [lindex $out_chain [expr {$k + 1}] 2] : $b_in}]
+      if {[llength [side_loads [lindex $out_chain $k 4] $next]] > 0} {
+        if {$keep_out >= 0} {
+          set ok 0
+        }
+        set keep_out $k
+      }
+    }
+    if {$keep_out >= 0 && [distance [pin_location [lindex $out_chain $keep_out 2]] $target] > 300} {
+      set ok 0
+    }
+    # Repeaters before the gate: those after the last one that drives other loads are left
+    # without a load and go
+    set keep_in -1
+    for {set k 0} {$k < [llength $in_chain]} {incr k} {
+      set next [expr {$k + 1 < [llength $in_chain] ? [lindex $in_chain [expr {$k + 1}] 2] : $c_in}]
+      if {[llength [side_loads [lindex $in_chain $k 4] $next]] > 0} {
+        set keep_in $k
+      }
+    }
+    if {!$ok} continue
+    set neighbours {}
+    foreach element [list $a $b] {
+      if {[lindex $element 0] eq "cell"} {
+        lappend neighbours [[lindex $element 1] getName]
+      }
+    }
+    lappend candidates [list $gain $inst $target [lindex $a 4] $c_in $c_out $b_in $in_chain $out_chain $keep_in $keep_out $neighbours $mode]
+  }
+}
+
+# Apply the moves, the largest gain first, each cell at most once
+set candidates [lsort -real -decreasing -index 0 $candidates]
+set used {}
+set changed_nets {}
+set moves 0
+set copies 0
+set removed_repeaters 0
+proc mark_net {iterm_or_net} {
+  global changed_nets
+  if {$iterm_or_net ne "NULL"} {
+    dict set changed_nets [plain_name [$iterm_or_net getName]] 1
+  }
+}
+foreach candidate $candidates {
+  lassign $candidate gain inst target a_out c_in c_out b_in in_chain out_chain keep_in keep_out neighbours mode
+  set involved [concat [list [$inst getName]] $neighbours]
+  foreach element [concat $in_chain $out_chain] {
+    lappend involved [[lindex $element 1] getName]
+  }
+  set clash 0
+  foreach name $involved {
+    if {[dict exists $used $name]} {
+      set clash 1
+    }
+  }
+  if {$clash} continue
+  foreach name $involved {
+    dict set used $name 1
+  }
+  # The nets of the gate and of its repeaters change
+  foreach name $involved {
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        mark_net [$iterm getNet]
+      }
+    }
+  }
+  set a_net [expr {[get_property $a_out is_port] ? [find_net [get_full_name [get_nets -of_objects $a_out]]] : [[sta::sta_to_db_pin $a_out] getNet]}]
+  mark_net $a_net
+  set c_in_iterm [sta::sta_to_db_pin $c_in]
+  set c_out_iterm [sta::sta_to_db_pin $c_out]
+  set c_net [$c_out_iterm getNet]
+  if {$mode eq "copy"} {
+    # The copy takes the path's input from the previous logic output, the gate's other inputs
+    # from their nets, and drives a net of its own
+    set gate [odb::dbInst_create $block [$inst getMaster] detour_copy_$copies]
+    set out_net [odb::dbNet_create $block detour_copy_${copies}_net]
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      set copy_iterm [$gate findITerm [[$iterm getMTerm] getName]]
+      if {[$iterm getMTerm] eq [$c_in_iterm getMTerm]} {
+        $copy_iterm connect $a_net
+      } elseif {[$iterm getMTerm] eq [$c_out_iterm getMTerm]} {
+        $copy_iterm connect $out_net
+      } elseif {[$iterm getNet] ne "NULL"} {
+        $copy_iterm connect [$iterm getNet]
+      }
+    }
+    incr copies
+  } else {
+    # The gate takes the path's input from the previous logic output
+    set gate $inst
+    set out_net $c_net
+    $c_in_iterm disconnect
+    $c_in_iterm connect $a_net
+  }
+  # The gate or its copy drives the kept repeater, or the next logic input
+  if {$keep_out >= 0} {
+    set fed [sta::sta_to_db_pin [lindex $out_chain $keep_out 2]]
+  } elseif {[get_property $b_in is_port]} {
+    set fed ""
+  } else {
+    set fed [sta::sta_to_db_pin $b_in]
+  }
+  if {$fed eq ""} {
+    # The next element is an output port: the moved gate drives the port's net, which the last
+    # repeater leaves
+    if {[llength $out_chain] > 0} {
+      set port_net [find_net [get_full_name [get_nets -of_objects $b_in]]]
+      mark_net $port_net
+      [sta::sta_to_db_pin [lindex $out_chain end 4]] disconnect
+      $c_out_iterm disconnect
+      $c_out_iterm connect $port_net
+    }
+  } else {
+    mark_net [$fed getNet]
+    $fed disconnect
+    $fed connect $out_net
+  }
+  $gate setLocation {*}$target
+  $gate setPlacementStatus PLACED
+  incr moves
+  puts [format "%s %s (%s) %.0f um onto its path's line, estimated gain %.2f ns" \
+    [expr {$mode eq "copy" ? "Copied" : "Moved"}] [$inst getName] [[$inst getMaster] getName] \
+    [distance [lindex [dict get $before [$inst getName]] 1] $target] $gain]
+  # Repeaters left without a load go, with the nets that they drove
+  set chain_names {}
+  foreach element [concat $in_chain $out_chain] {
+    lappend chain_names [[lindex $element 1] getName]
+  }
+  set dropped 1
+  while {$dropped} {
+    set dropped 0
+    foreach name $chain_names {
+      set repeater [$block findInst $name]
+      if {$repeater eq "NULL"} continue
+      set net [[$repeater findITerm X] getNet]
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
+      foreach iterm [$repeater getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          $iterm disconnect
+        }
+      }
+      if {$net ne "NULL" && [llength [$net getITerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+      odb::dbInst_destroy $repeater
+      incr removed_repeaters
+      set dropped 1
+    }
+  }
+  if {[llength [$c_net getITerms]] == 0 && [llength [$c_net getBTerms]] == 0} {
+    odb::dbNet_destroy $c_net
+  }
+}
+puts "Took $moves gates off their detours ($copies by a copy) and took out $removed_repeaters repeaters\
+  ([llength $candidates] candidates on [llength $paths] failing paths)"
+# Nets that lost all their pins are gone; the rest keep a placement estimate
+set live {}
+dict for {name value} $changed_nets {
+  if {![catch {find_net $name}]} {
+    dict set live $name 1
+  }
+}
+set changed_nets $live
+read_round_parasitics $changed_nets
+puts "After the moves:"
+report_corners
+
+# Repair slew, capacitance and fanout with the scan enable free, then setup and hold
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+read_sdc $project_root/constraints/bpt_func.sdc
+puts "After the electrical repair:"
+report_corners
+repair_timing -setup -skip_buffer_removal -setup_margin 0.02 -skip_pin_swap -repair_tns 100 -max_passes 100
+puts "After the setup repair:"
+report_corners
+repair_hold_both_modes
+puts "After the timing repair:"
+report_corners
+
+# Legalize only what this round added, resized or moved
+set added 0
+set resized 0
+set moved 0
+set locked 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    incr added
+  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    incr resized
+  } elseif {[lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+    incr moved
+  } else {
+    $inst setPlacementStatus LOCKED
+    incr locked
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    $inst setPlacementStatus [lindex [dict get $before $name] 2]
+  }
+}
+connect_supplies
+puts "Added $added cells, resized $resized, moved $moved and kept $locked in place"
+
+# Take out the wires of every net whose pins changed, and of every net on a new, resized or
+# moved cell
+set touched {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set destroyed 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "Took out the wires of $destroyed of [dict size $touched] touched nets"
+save_stage eco3_repaired
+
+# Route the touched nets globally around the wires that stay, as the second round does
+foreach layer {Metal2 Metal3 Metal4 Metal5} {
+  set_global_routing_layer_adjustment $layer 0
+}
+global_route -congestion_iterations 3 -allow_congestion -verbose \
+  -congestion_report_file $project_root/build/eco3/congestion.rpt
+save_stage eco3
