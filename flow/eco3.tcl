@@ -4,8 +4,9 @@
 # routed wires come out longer: on run M5 that round's own figure was -1.32 ns with 96 endpoints
 # over, and sign-off on its routed database read -1.41 ns with 293 (buffers of one to eight
 # loads, sg13g2_buf_1 and _2, left in front of loads that their routed wires made heavy). This
-# round reads sign-off's extraction of the second round's routed database, takes the cells of
-# the worst paths off their detours, repairs on that extraction, legalizes only what it changed,
+# round reads sign-off's extraction of the second round's routed database, moves the clock
+# buffers out of the rows beside the SRAMs, takes the gates of the worst paths off their
+# detours, repairs on that extraction, legalizes only what it changed,
 # takes out the wires of the nets that it touched and routes them globally around the wires that
 # stay. Their detailed routing is the next stage (flow/eco3_route.tcl).
 source [file dirname [info script]]/load.tcl
@@ -128,6 +129,91 @@ foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
   dict set pins_before [$net getName] [net_pins $net]
 }
+
+# Clock buffers off the rows beside an SRAM
+# The two rows next to an SRAM edge are the worst fed of the rails: on run M5 the VSS drop at 1.25
+# times the virus power reached 24.69 mV (limit 24 mV) in the bottom row of the west stack's
+# lowest channel, at a balance buffer beside the strip reader's clock buffers. Moving the clock
+# buffers of those rows four to seven rows into the channel, in turn along each edge so that
+# they do not gather in one row, took the drop on that database to 22.56 mV on VSS and 16.04 mV on
+# VDD (flow/eco3.tcl's rule applied to M5's final database and legalized, with M5's power
+# table). A buffer with a sink beyond an SRAM keeps its place and its wire, since this round's
+# global route would take a new wire across the SRAM into its supply pins (run M4).
+proc beyond_an_sram {iterm srams} {
+  global um
+  lassign [$iterm getAvgXY] found driver_x driver_y
+  foreach sink [[$iterm getNet] getITerms] {
+    if {![$sink isInputSignal]} continue
+    lassign [$sink getAvgXY] found x y
+    foreach sram $srams {
+      if {min($driver_x, $x) < [$sram xMax] - 10 * $um && max($driver_x, $x) > [$sram xMin] + 10 * $um &&
+          min($driver_y, $y) < [$sram yMax] - 10 * $um && max($driver_y, $y) > [$sram yMin] + 10 * $um} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc spread_edge_clock_buffers {} {
+  global block
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set srams {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend srams [$inst getBBox]
+    }
+  }
+  set edge_cells {}
+  set kept 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm X]
+    if {[$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+    set box [$inst getBBox]
+    foreach sram $srams {
+      if {[$box xMax] <= [$sram xMin] || [$box xMin] >= [$sram xMax]} continue
+      set above [expr {[$box yMin] - [$sram yMax]}]
+      set below [expr {[$sram yMin] - [$box yMax]}]
+      set direction 0
+      if {$above >= 0 && $above < 2 * $row_height} {
+        set direction 1
+      } elseif {$below >= 0 && $below < 2 * $row_height} {
+        set direction -1
+      }
+      if {$direction == 0} continue
+      if {[beyond_an_sram $output $srams]} {
+        incr kept
+      } else {
+        lappend edge_cells [list [$box xMin] $inst $direction]
+      }
+      break
+    }
+  }
+  set index 0
+  foreach entry [lsort -integer -index 0 $edge_cells] {
+    lassign $entry x inst direction
+    lassign [$inst getLocation] x y
+    $inst setLocation $x [expr {$y + $direction * (4 + $index % 4) * $row_height}]
+    $inst setPlacementStatus PLACED
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        mark_net [$iterm getNet]
+      }
+    }
+    incr index
+  }
+  puts "Moved $index clock buffers off the rows beside an SRAM; kept $kept with sinks beyond an SRAM"
+}
+
+set changed_nets {}
+proc mark_net {iterm_or_net} {
+  global changed_nets
+  if {$iterm_or_net ne "NULL"} {
+    dict set changed_nets [plain_name [$iterm_or_net getName]] 1
+  }
+}
+spread_edge_clock_buffers
 
 # Cells off their detours
 # Global placement leaves some gates of a path far from both their path neighbours, pulled by
@@ -353,16 +439,9 @@ foreach elements $paths {
 # Apply the moves, the largest gain first, each cell at most once
 set candidates [lsort -real -decreasing -index 0 $candidates]
 set used {}
-set changed_nets {}
 set moves 0
 set copies 0
 set removed_repeaters 0
-proc mark_net {iterm_or_net} {
-  global changed_nets
-  if {$iterm_or_net ne "NULL"} {
-    dict set changed_nets [plain_name [$iterm_or_net getName]] 1
-  }
-}
 foreach candidate $candidates {
   lassign $candidate gain inst target a_out c_in c_out b_in in_chain out_chain keep_in keep_out neighbours mode
   set involved [concat [list [$inst getName]] $neighbours]
@@ -486,7 +565,7 @@ dict for {name value} $changed_nets {
 }
 set changed_nets $live
 read_round_parasitics $changed_nets
-puts "After the moves:"
+puts "After the moves of clock buffers and gates:"
 report_corners
 
 # Repair slew, capacitance and fanout with the scan enable free, then setup and hold
