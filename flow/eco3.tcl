@@ -578,37 +578,99 @@ report_corners
 repair_timing -setup -skip_buffer_removal -setup_margin 0.02 -skip_pin_swap -repair_tns 100 -max_passes 100
 puts "After the setup repair:"
 report_corners
+
+# Remove chains of single-fanout rebuffer cells, as the second round does
+# The setup repair leaves strings of sg13g2_buf_1 rebuffer cells, inserted at one point, that
+# legalization then spreads: on run N1, where this round had no such step, 36 of them in a row
+# within 50 um of the normalizer took a path that the repair read at -0.66 ns to -3.31 ns on the
+# routed block.
+set chain {}
+foreach inst [get_cells -quiet rebuffer*] {
+  set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -of_objects $inst -filter "direction == output"]] -filter "direction == input"]
+  if {[llength $loads] == 1 && [string match rebuffer* [get_full_name [get_cells -of_objects $loads]]]} {
+    lappend chain [get_full_name $inst]
+  }
+}
+puts "Removing [llength $chain] chained buffers"
+if {[llength $chain] > 0} {
+  remove_buffers {*}$chain
+  repair_timing -setup -skip_buffer_removal -skip_pin_swap -skip_buffering -repair_tns 50 -max_passes 100
+}
 repair_hold_both_modes
 puts "After the timing repair:"
 report_corners
 
 # Legalize only what this round added, resized or moved
-set added 0
-set resized 0
-set moved 0
-set locked 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    incr added
-  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    incr resized
-  } elseif {[lindex [dict get $before $name] 1] ne [$inst getLocation]} {
-    incr moved
-  } else {
-    $inst setPlacementStatus LOCKED
-    incr locked
+proc legalize_changed {} {
+  global block before
+  set added 0
+  set resized 0
+  set moved 0
+  set locked 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      incr added
+    } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      incr resized
+    } elseif {[lindex [dict get $before $name] 1] ne [$inst getLocation]} {
+      incr moved
+    } else {
+      $inst setPlacementStatus LOCKED
+      incr locked
+    }
   }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    $inst setPlacementStatus [lindex [dict get $before $name] 2]
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      $inst setPlacementStatus [lindex [dict get $before $name] 2]
+    }
   }
+  connect_supplies
+  puts "Added $added cells, resized $resized, moved $moved and kept $locked in place"
 }
-connect_supplies
-puts "Added $added cells, resized $resized, moved $moved and kept $locked in place"
+
+# The timer's figure on the legal places, every net that this round changed or added on its
+# placement estimate
+proc read_legal_parasitics {} {
+  global block before pins_before
+  set changed {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+      dict set changed [plain_name $name] 1
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] master location
+      if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+        dict set changed [plain_name [[$iterm getNet] getName]] 1
+      }
+    }
+  }
+  read_round_parasitics $changed
+}
+
+legalize_changed
+read_legal_parasitics
+puts "After legalization:"
+report_corners
+
+# Hold once more on the legal places, where the spread of the new cells shifts the clocks and
+# wires that the hold repair saw (scratch on run M5's routed block: fast hold +0.05 ns before
+# legalization, -0.01 ns after), and legalize the hold buffers
+repair_hold_both_modes
+legalize_changed
+read_legal_parasitics
+puts "After the hold repair on the legal places:"
+report_corners
 
 # Take out the wires of every net whose pins changed, and of every net on a new, resized or
 # moved cell
