@@ -439,6 +439,8 @@ foreach elements $paths {
 # Apply the moves, the largest gain first, each cell at most once
 set candidates [lsort -real -decreasing -index 0 $candidates]
 set used {}
+set far_inputs {}
+set far_input 200.0
 set moves 0
 set copies 0
 set removed_repeaters 0
@@ -521,6 +523,16 @@ foreach candidate $candidates {
   $gate setLocation {*}$target
   $gate setPlacementStatus PLACED
   incr moves
+  # The gate's other inputs whose wire now runs far get a strong buffer beside their driver
+  foreach iterm [$gate getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getMTerm] eq [$c_in_iterm getMTerm] || [$iterm getNet] eq "NULL"} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] found x y
+    if {[distance [list $x $y] $target] > $far_input} {
+      dict set far_inputs [[$iterm getNet] getName] $driver
+    }
+  }
   puts [format "%s %s (%s) %.0f um onto its path's line, estimated gain %.2f ns" \
     [expr {$mode eq "copy" ? "Copied" : "Moved"}] [$inst getName] [[$inst getMaster] getName] \
     [distance [lindex [dict get $before [$inst getName]] 1] $target] $gain]
@@ -554,6 +566,27 @@ foreach candidate $candidates {
     odb::dbNet_destroy $c_net
   }
 }
+# A weak driver of such a wire would break the slew limit once the wire is routed (run N1: an
+# sg13g2_nand4_1 moved 573 um from the drivers of its other three inputs, 3.6 to 4.8 ns at its
+# pins against 2.5 ns, which the placement estimate did not show), so the driver moves to a new
+# net into an sg13g2_buf_8 beside it, which drives the wire
+set far_split 0
+dict for {name driver} $far_inputs {
+  set net [$driver getNet]
+  if {$net eq "NULL" || [$net getName] ne $name} continue
+  lassign [$driver getAvgXY] found x y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] detour_driver_${far_split}_buffer]
+  set branch [odb::dbNet_create $block detour_driver_${far_split}_net]
+  $driver disconnect
+  $driver connect $branch
+  [$buffer findITerm A] connect $branch
+  [$buffer findITerm X] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  mark_net $net
+  incr far_split
+}
+puts "Buffered $far_split far inputs of the moved gates at their drivers"
 puts "Took $moves gates off their detours ($copies by a copy) and took out $removed_repeaters repeaters\
   ([llength $candidates] candidates on [llength $paths] failing paths)"
 # Nets that lost all their pins are gone; the rest keep a placement estimate
