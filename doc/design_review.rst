@@ -150,7 +150,7 @@ The plan was reviewed against the requirements by reviewers who had no part in i
      - Fixed: recovery +1.68 ns at sign-off in run J1, +2.16 ns in run J7. The resets runs are unchanged and pass, on RTL and on J1's netlists.
    * - G4
      - Nothing repairs timing or electrical rules after the clock trees.
-     - Repair after the trees on placement parasitics. Repair on the global routes was tried incrementally (H3, H4) and with a whole second routing (H5), and lost to the routing both times, so it is off. The routing repair (``make eco``, ``make eco_route``) repairs on sign-off's extraction of the routed database, then routes the whole block again globally and in detail; it is in the chain to the GDS since commit 48c3799. Incremental detailed routing of the changed nets alone did not converge (G4, J1), nor did detailed routing on guides of the changed nets alone (K1). A second round (``make eco2``, ``make eco2_route``, since commit 69bf5f5) repairs on sign-off's extraction of the first round's routed block, keeps every wire it need not change, and routes only the nets it touched, globally around the kept wires with the layer adjustments off and three congestion iterations (with 30 the touched nets went round the column, run L1), then in detail.
+     - Repair after the trees on placement parasitics. Repair on the global routes was tried incrementally (H3, H4) and with a whole second routing (H5), and lost to the routing both times, so it is off. The routing repair (``make eco``, ``make eco_route``) repairs on sign-off's extraction of the routed database, then routes the whole block again globally and in detail; it is in the chain to the GDS since commit 48c3799. Incremental detailed routing of the changed nets alone did not converge (G4, J1), nor did detailed routing on guides of the changed nets alone (K1). A second round (``make eco2``, ``make eco2_route``, since commit 69bf5f5) repairs on sign-off's extraction of the first round's routed block, keeps every wire it need not change, and routes only the nets it touched, globally around the kept wires with the layer adjustments off and three congestion iterations (with 30 the touched nets went round the column, run L1), then in detail. A third round (``make eco3``, ``make eco3_route``, since commit 6e435aa) repairs on sign-off's extraction of the second round's routed block the same way, after moving the clock buffers of the rows beside an SRAM into the channels and taking the gates of failing paths off their detours (runs N1 to N3, runs/r19_third_repair_round.rst).
      - Runs H3 to H5, the ECO trials on G4 and J1 (runs/r14_j1_routed.rst) and runs K1 to K5 (runs/r16_routed_eco.rst): on C2's routed database the repair reached setup -0.84 ns and hold +0.21/+0.05 ns by its own estimate; K4's routed figures are in its record. Runs L1 to L4 (runs/r17_second_repair_round.rst): the first round's closing figure had rested on the placement estimate of every net; with the second round, run L4 (release 1.0) reads setup -2.01 ns (TNS -211.3 ns) and hold met at every corner in both modes at sign-off. Runs M1 to M5 (runs/r18_repair_on_extraction.rst): the second round also makes the SRAM clock buffers delay cells and splits the nets whose extracted wire breaks a slew or capacitance limit; run M5 (release 1.1) reads setup -1.41 ns (TNS -79.3 ns) with hold met. Still open until the routed block meets setup.
    * - G5
      - Global routing overflows by 679 and runs with ``-allow_congestion``.

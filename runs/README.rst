@@ -616,3 +616,33 @@ Each row is one run of the flow or of sign-off that decided something. Timing is
      - 18 after 20 iterations; 35 after the second pass, no antenna net; 18 rule markers (routing check); DRC clean
      - 
      - r18_repair_on_extraction.rst
+   * - N1, ``make NUM_CORES=6 signoff`` from M5's stages with a third repair round that takes gates off their detours
+     - 6e435aa
+     - GDS, sign-off and every own check
+     - -0.66 (its figure); -3.31 final; -3.74 (sign-off, 239 endpoints: 36 chained rebuffer cells on one path)
+     - -16.80; -77.43 final; -127.6 (sign-off)
+     - +0.065 slow, +0.060 typical, +0.042 fast (sign-off)
+     - 389; 568; 686; 328 (third round)
+     - 17 after 20 iterations; 32 after the second pass, 2 antenna nets; 16 rule markers; DRC clean
+     - 
+     - r19_third_repair_round.rst
+   * - N2, as N1 with the clock buffers of the rows beside an SRAM moved into the channels
+     - d3f6de2
+     - GDS, sign-off and every own check
+     - -0.66 (its figure); -3.39 final; -3.83 (sign-off, 222 endpoints, the same chain)
+     - -21.39; -80.10 final; -129.8 (sign-off)
+     - +0.053 slow, +0.006 fast, both modes (sign-off)
+     - 389; 568; 686; 349
+     - 16 after 20 iterations; 32 after the second pass, 1 antenna net; 17 rule markers; DRC clean
+     - 
+     - r19_third_repair_round.rst
+   * - T1, timing-driven global placement
+     - scratch, on 6e435aa
+     - global route of the routing stage
+     - +0.26 placed; +0.03 after the trees; -1.49 global route
+     - 0.00; 0.00; -125.18
+     - 
+     - 410
+     - not run
+     - 
+     - r19_third_repair_round.rst

@@ -81,12 +81,13 @@ You need the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME
 | `make throughput` | A full 240-pair update on RTL |
 | `make ir-drop` | Static IR drop per rail at 1.25 times the virus power, with a drop map of each rail, from sign-off's power table (`IR_ODB` picks another database) |
 | `make clock-budget` | Insertion delay and skew between registers that share paths, for each clock in each mode, on the routed database with sign-off's slow extraction |
-| `make routing-overflow` | Fails on any overflow of the routing stage's global route or of either repair round's |
+| `make routing-overflow` | Fails on any overflow of the routing stage's global route or of any repair round's |
 | `make virus-activity` | Activity of the virus window from the final netlist, and each unit's toggle rate |
 | `make gatesim` | Sign-off's gate-level runs of the bench alone |
 | `make views`, `make views-check` | Hand-off views and their read-back |
 | `make eco` | Repair of the routed database on sign-off's extraction of it (slew, capacitance and fanout to the kit's limits with the scan enable free, clock drivers of slow clock pins, setup, hold in both modes), then global and detailed routing of the whole block again; in the chain to the GDS |
 | `make eco2` | A second round of that repair on sign-off's extraction of the first round's routed block: it makes the SRAM clock buffers delay cells, splits the nets whose extracted wire breaks a slew or capacitance limit, gives far clock pins a buffer of their own, repairs, keeps every wire it need not change and routes only the nets it touched (`make eco2_route` routes them in detail); in the chain to the GDS |
+| `make eco3` | A third round on sign-off's extraction of the second round's routed block: it moves the clock buffers of the rows beside an SRAM into the channels, takes the gates of failing paths off their detours (moved onto the line between their path neighbours, or copied there), repairs, removes chained rebuffer cells, repairs hold again on the legal places, keeps every wire it need not change and routes only the nets it touched (`make eco3_route` routes them in detail); in the chain to the GDS |
 | `make supply-vias` | Adds supply stacks to the final database's channels where the wires leave room, for a drop trial |
 | `make routing-budget`, `make congestion-picture` | Nets across each channel mouth and the column against their tracks, and the global router's usage map |
 | `make vectors` | Regenerates the bench's vectors in `tests/cases` from the reference model |
