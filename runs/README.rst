@@ -636,6 +636,16 @@ Each row is one run of the flow or of sign-off that decided something. Timing is
      - 16 after 20 iterations; 32 after the second pass, 1 antenna net; 17 rule markers; DRC clean
      - 
      - r19_third_repair_round.rst
+   * - N3, as N2 with chained rebuffer cells removed, hold repaired again on the legal places and far inputs of moved gates buffered (release 1.2)
+     - 66c203e
+     - GDS, sign-off and every own check
+     - -0.64 (its figure); -0.97 on the legal places; -1.03 final; -1.36 (sign-off, 227 endpoints)
+     - -21.51; -46.32; -21.67 final; -66.1 (sign-off)
+     - +0.062 slow, +0.067 typical, +0.006 fast, both modes (sign-off)
+     - 389; 568; 686; 360
+     - 18 after 20 iterations; 33 after the second pass, no antenna net; 17 rule markers; DRC clean; LVS 2 shorts
+     - 
+     - r19_third_repair_round.rst
    * - T1, timing-driven global placement
      - scratch, on 6e435aa
      - global route of the routing stage

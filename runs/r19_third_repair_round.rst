@@ -105,6 +105,62 @@ legal places. The own IR check at 1.25 times the virus power passes: VDD 15.90 m
 place (458.9, 567.0) um. Virus, scan shift, four-state, gated share, throughput and views pass;
 clock budget (4.07 ns) and overflow fail.
 
+Run N3 (commit 66c203e): release 1.2
+------------------------------------
+
+As N2, with the chained rebuffer cells removed after the setup repair (174), the timer read on
+the legal places and hold repaired there once more, and 10 far inputs of the moved gates
+buffered at their drivers. Its figure after the repair -0.64 ns (TNS -21.5 ns), on the legal
+places -0.97 ns (TNS -46.3 ns) with fast hold +0.04 ns after the second hold repair; 804 nets
+touched, overflow 360. The detailed routing ended at 18 markers after 20 iterations and 33 after
+the antenna repair's second pass, no antenna net (6,845 s); the final stage read -1.03 ns (TNS
+-21.67 ns) on the flow's extraction. Sign-off, SIGNOFF OPEN with no failing check outside the
+pending rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - M5 (release 1.1)
+     - N3 (release 1.2)
+   * - Setup, slow corner, func
+     - -1.41 ns, 293 endpoints, TNS -79.3 ns
+     - -1.36 ns, 227 endpoints, TNS -66.1 ns
+   * - Worst path
+     - ``dfl_ready`` to ``u_x_gate`` (deflection unit)
+     - ``u_cdc_bridge.core_req_wdata[2]`` to ``u_x_gate``
+   * - Hold, slow / typical / fast
+     - +0.065 / +0.059 / +0.041 ns
+     - +0.062 / +0.067 / +0.006 ns
+   * - Slew / capacitance pins
+     - 0 / 1 (64.8 fF)
+     - 0 / 1 (64.88 fF)
+   * - Clock-pin slew, typical
+     - 10 pins, 222 ps
+     - 10 pins, 224 ps
+   * - Routing markers, antennas, DRC, LVS
+     - 18, 0, clean, 1 short
+     - 17, 0, clean, 2 shorts
+   * - Own IR at 1.25 times the virus power, VDD / VSS
+     - 18.51 / 24.69 mV, fail
+     - 15.90 / 22.25 mV, pass
+   * - Clock budget, core_clk insertion / skew
+     - 4.04 ns / 1,735 ps
+     - 4.07 ns / 1,739 ps
+   * - Virus power
+     - 74.52 mW
+     - 74.55 mW
+
+The seven clock-gate enables of the deflection unit stay the worst endpoints (-1.21 to -1.36 ns),
+now from the clock-domain bridge's write-data registers: the gates' clock arrives about 1.3 ns
+before their launching registers', which no repair round can change. Next come
+``u_strip_capture.beat_tag`` into the bit-mask inputs of a search SRAM (24 endpoints, -0.92 ns)
+and the normalizer. The fast corner's hold margin fell from +0.041 to +0.006 ns; the views'
+fast model on the nominal extraction reads -0.014 ns there. The second LVS short is the Metal4
+short of ``channel_net_1027`` with VDD, which M5's router had left as a marker too. Gate-level runs
+(20 of 20), equivalence, bench, mutants and coverage pass; scan shift, four-state, gated share,
+throughput, IR and views pass; clock budget and overflow fail.
+
 Trial T1: timing-driven global placement
 ----------------------------------------
 

@@ -2,69 +2,69 @@
 
 Chautauqua-BPT is the beam pitch and rotation tracker of a 91-beam scanning electron microscope. It matches the overlap strips of all 240 neighbor pairs of the beam array, finds each pair's offset to 1/256 pixel, fits the 2x2 placement matrix of the array by recursive least squares, and sends a correction for every beam to the deflection sequencer. It is one flat IHP SG13G2 block, top module `bpt`, with 14 SRAMs, a 137 MHz core clock and a 75 MHz AHB-Lite fabric clock.
 
-**Release 1.1. The block is not signed off.** Release 1.1 is the repository at the commit that carries this text. Its figures come from run M5: `make NUM_CORES=6 signoff` in a clean checkout of commit bf0aca4, the flow of this release (later commits change documents, records and pictures only, no input of a stage), whose build folder began as run L4's. Every stage up to sign-off's extraction of the first repair round's routed block has the same inputs in bf0aca4 as in L4's commit 69bf5f5 (and, up to detailed routing, as in run C2's b24a52f, a `make signoff` from an empty build folder), so make found them up to date by content and ran the rest: the second round of the routing repair and its routing, the final database, the GDS, one whole `signoff run` and every own check. Sign-off gives SIGNOFF FAIL: slack (setup only), clocks (clock-pin slew on 10 pins), electrical (one pin 0.8 fF over), routing and LVS stay open; the antenna check has no failing net left, and fails only because its pending row still stood; the record check failed against release 1.0's figures until `--record` wrote M5's into runs/signoff.csv; DRC, hold, recovery, power, sign-off's IR, the gate-level runs and equivalence pass. Of the own checks, scan shift, the four-state check, the gated share, throughput, the views and the virus window pass, and the IR drop at 1.25 times the virus power (VSS 24.69 mV against 24 mV), the clock budget and the global-route overflow fail. Each miss is listed in `signoff/pending` with its figure and cause. Release 1.0's figures, from run L4 of commit 69bf5f5, are in the runs table; M5 is better in setup (-1.41 against -2.01 ns, TNS -79.3 against -211.3 ns), slew and capacitance (1 pin against 174), antennas (none against 1) and LVS (1 short against 2), equal in DRC (clean) and clock-pin slew (10 against 11 pins), and worse in the router's markers (18 against 14) and in the VSS drop (24.69 against 19.88 mV), which now fails.
+**Release 1.2. The block is not signed off.** Release 1.2 is the repository at the commit that carries this text. Its figures come from run N3: `make NUM_CORES=6 signoff` in a clean checkout of commit 66c203e, the flow of this release (later commits change documents, records and pictures only, no input of a stage), whose build folder began as release 1.1's run M5. Every stage up to the second repair round's routing has the same inputs in 66c203e as in M5's commit bf0aca4, so make found them up to date by content and ran the rest: sign-off's extraction of the second round's routed block, the third repair round and its routing, the final database, the GDS, one whole `signoff run` and every own check. Sign-off gives SIGNOFF OPEN, with no failing check outside the pending rows: slack (setup only), clocks (clock-pin slew on 10 pins), electrical (one pin 0.88 fF over), routing (17 markers) and LVS (2 shorts) stay open; DRC, antennas, hold, recovery, power, sign-off's IR, the gate-level runs, equivalence and the record check pass. Of the own checks, scan shift, the four-state check, the gated share, throughput, the IR drop at 1.25 times the virus power, the views and the virus window pass, and the clock budget and the global-route overflow fail. Each miss is listed in `signoff/pending` with its figure and cause. Against release 1.1 (run M5, in the runs table) N3 is better in setup (-1.36 against -1.41 ns, TNS -66.1 against -79.3 ns, 227 against 293 endpoints), in the VSS drop (22.25 against 24.69 mV, now a pass) and in the router's markers (17 against 18), equal in DRC, antennas, capacitance (1 pin) and clock-pin slew (10 pins), and worse in LVS (2 shorts against 1) and in the fast corner's hold margin (+0.006 against +0.041 ns, met).
 
-The RTL is frozen (see the specification; three changes since, each with its reason) and passes its bench, mutants and coverage. The floorplan holds each SRAM pair's logic in its channel and runs every bus between the channels in the center column, on an outline fixed at 2,167.2 x 1,443.96 um. The core clock is a designed trunk from a pin on the column's center line, with repeaters on every branch longer than 300 um (flow/trees.tcl); the SRAM clocks stay at their tap tree's latency, ahead of the registers, until the second repair round delays them; the synchronized core reset is a buffered tree of clusters. After detailed routing, two rounds of repair on sign-off's extraction of the routed block run in the chain to the GDS: the first routes the whole block again, the second keeps every wire it need not change, makes the SRAM clock buffers delay cells, splits the nets whose extracted wire breaks a slew or capacitance limit, and routes only the nets it touched.
+The RTL is frozen (see the specification; three changes since, each with its reason) and passes its bench, mutants and coverage. The floorplan holds each SRAM pair's logic in its channel and runs every bus between the channels in the center column, on an outline fixed at 2,167.2 x 1,443.96 um. The core clock is a designed trunk from a pin on the column's center line, with repeaters on every branch longer than 300 um (flow/trees.tcl); the SRAM clocks stay at their tap tree's latency, ahead of the registers, until the second repair round delays them; the synchronized core reset is a buffered tree of clusters. After detailed routing, three rounds of repair on sign-off's extraction of the routed block run in the chain to the GDS: the first routes the whole block again, the second keeps every wire it need not change, makes the SRAM clock buffers delay cells, splits the nets whose extracted wire breaks a slew or capacitance limit, and routes only the nets it touched; the third, on the second's routed block, moves the clock buffers of the rows beside an SRAM into the channels, takes the gates of failing paths off their detours, repairs and routes only the nets it touched.
 
-![Routed layout, run M5](doc/layout.png)
+![Routed layout, run N3](doc/layout.png)
 
-The layout above is run M5's final database. The congestion map below is M5's global route at the routing stage (overflow 389; the stage is run C2's, found up to date by content). Red gcells overflow on some layer. The two repair rounds route globally again (overflow 568 for the whole block, then 686 for the second round's touched nets around the kept wires), and those maps were not drawn.
+The layout above is run N3's final database. The congestion map below is N3's global route at the routing stage (overflow 389; the stage is run C2's, found up to date by content). Red gcells overflow on some layer. The three repair rounds route globally again (overflow 568 for the whole block, then 686 and 360 for the second and third rounds' touched nets around the kept wires), and those maps were not drawn.
 
 ![Congestion at global routing](doc/congestion.png)
 
 The drop maps at 1.25 times the virus power, before and after the hot-spot fix, and on the two releases (blue none, red at the 24 mV limit, white over it):
 
-| Rail | Before: run J1, channels fed from their far end | After: run J7, channel stacks at every eighth stripe | Release 1.0: run L4 | Release 1.1: run M5 |
-|---|---|---|---|---|
-| VDD | `doc/ir_VDD.png`, 73.76 mV, fail | `doc/ir_VDD_J7.png`, 17.81 mV, pass | `doc/ir_VDD_L4.png`, 17.97 mV, pass | `doc/ir_VDD_M5.png`, 18.51 mV, pass |
-| VSS | `doc/ir_VSS.png`, 71.46 mV, fail | `doc/ir_VSS_J7.png`, 19.30 mV, pass | `doc/ir_VSS_L4.png`, 19.88 mV, pass | `doc/ir_VSS_M5.png`, 24.69 mV, fail |
+| Rail | Before: run J1, channels fed from their far end | After: run J7, channel stacks at every eighth stripe | Release 1.0: run L4 | Release 1.1: run M5 | Release 1.2: run N3, clock buffers off the SRAM-edge rows |
+|---|---|---|---|---|---|
+| VDD | `doc/ir_VDD.png`, 73.76 mV, fail | `doc/ir_VDD_J7.png`, 17.81 mV, pass | `doc/ir_VDD_L4.png`, 17.97 mV, pass | `doc/ir_VDD_M5.png`, 18.51 mV, pass | `doc/ir_VDD_N3.png`, 15.90 mV, pass |
+| VSS | `doc/ir_VSS.png`, 71.46 mV, fail | `doc/ir_VSS_J7.png`, 19.30 mV, pass | `doc/ir_VSS_L4.png`, 19.88 mV, pass | `doc/ir_VSS_M5.png`, 24.69 mV, fail | `doc/ir_VSS_N3.png`, 22.25 mV, pass |
 
-M5's worst VSS point is `clkbuf_balance_1287_0` at (458.8, 567.4) um, in the bottom row of the west stack's lowest channel, beside the strip reader's two `sg13g2_buf_16` leaves that drive its `pair_meta` registers south of the stack over long wires: sign-off's power table gives those two 0.070 and 0.065 mW in M5 against 0.041 and 0.040 mW in run M4, where their far registers had buffers of their own (runs/r18_repair_on_extraction.rst).
+M5's worst VSS point was `clkbuf_balance_1287_0` at (458.8, 567.4) um, in the bottom row of the west stack's lowest channel beside the strip reader's clock leaves: the two rows beside an SRAM edge are the worst fed of the rails. The third repair round moves the clock buffers of those rows four to seven rows into the channel unless a sink lies beyond an SRAM (126 moved, 14 kept); N3's worst VSS point is a filler at that place (458.9, 567.0) um, 22.25 mV, and its worst VDD point the strip reader's leaf `clkbuf_4_2__f` (522.0, 563.7) um, one that stays since it drives registers beyond an SRAM (runs/r19_third_repair_round.rst).
 
 `doc/ir_VDD_stacks.png` and `doc/ir_VSS_stacks.png` are an earlier trial on J1's routed database that added 333 supply stacks where the wires left room (VDD 60.33 mV, VSS 71.44 mV); the grid's stacks replaced it.
 
 ## Targets and results
 
-Figures are run M5's (commit bf0aca4) unless the row names another run.
+Figures are run N3's (commit 66c203e) unless the row names another run.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Core clock, slow corner | 137 MHz (7.299 ns), 220 ps setup uncertainty | sign-off WNS -1.41 ns, 293 endpoints, TNS -79.3 ns (worst: the input `dfl_ready` to the deflection unit's clock-gate enable); -1.26 ns on the flow's own extraction; open | M5 |
-| Placed WNS within 5% of the period | no worse than -0.365 ns (core), -0.667 ns (fabric) | core -0.24 ns at commit efb05a5 (P14); -0.82 ns after the clock trees, -1.40 ns at global route | P14, M5 (C2's stages) |
-| Fabric clock | 75 MHz (13.333 ns), 400 ps setup uncertainty | met at sign-off | M5 |
-| Recovery | 0 | +2.07 ns, met | M5 |
-| Hold | 50 ps uncertainty, 0 at every corner | +0.065 ns slow, +0.059 ns typical, +0.041 ns fast, both modes; output hold +0.100 ns at the fast corner; met | M5 |
-| Instances | about 32,000 | 38,101 logic cells at 9 lag units (sign-off's size); 59,902 placed cells with buffers and clock trees | M5 |
+| Core clock, slow corner | 137 MHz (7.299 ns), 220 ps setup uncertainty | sign-off WNS -1.36 ns, 227 endpoints, TNS -66.1 ns (worst: the clock-domain bridge's write-data registers to the deflection unit's clock-gate enables); -1.03 ns on the flow's own extraction; open | N3 |
+| Placed WNS within 5% of the period | no worse than -0.365 ns (core), -0.667 ns (fabric) | core -0.24 ns at commit efb05a5 (P14); -0.82 ns after the clock trees, -1.40 ns at global route | P14, N3 (C2's stages) |
+| Fabric clock | 75 MHz (13.333 ns), 400 ps setup uncertainty | met at sign-off | N3 |
+| Recovery | 0 | +2.06 ns, met | N3 |
+| Hold | 50 ps uncertainty, 0 at every corner | +0.062 ns slow, +0.067 ns typical, +0.006 ns fast, both modes; output hold +0.093 ns at the fast corner; met | N3 |
+| Instances | about 32,000 | 38,101 logic cells at 9 lag units (sign-off's size); 60,043 placed cells with buffers and clock trees, fillers and decaps aside | N3 |
 | Lag units | 9 to 27, nearest 32,000 instances | 9 | runs/r01 |
 | Cycles a pair | at most 9,700 at the 9 lag units chosen | 9,363 measured, 9,360 by design; met | bench `test=workload` |
-| Full update | 240 pairs | 2,248,967 cycles, 9,371 a pair (`scripts/throughput.sh`, pass) | M5 |
-| Outline | 3:2; die area 3,129,000 to 3,130,000 um2 | 2,167.2 x 1,443.96 um (3,129,350 um2), sign-off's utilization 72.4% | M5 |
+| Full update | 240 pairs | 2,248,967 cycles, 9,371 a pair (`scripts/throughput.sh`, pass) | N3 |
+| Outline | 3:2; die area 3,129,000 to 3,130,000 um2 | 2,167.2 x 1,443.96 um (3,129,350 um2) | N3 |
 | Keep-out, layers, pins, taps | north-east 150 x 150 um, Metal1 to Metal5 signals, pins by edge, five TopMetal2 taps a rail | held by `scripts/check_floorplan.py` | CI |
-| Scan | eight chains balanced within one flop, lock-up latch | 852 + 7 x 851, one latch; the scan shift simulation shifts all eight (2,604 cycles) | M5 |
-| Clock budget | insertion at most 2.0 ns, skew at most 150 ps between registers that share paths, slow corner, routed | core_clk 4.04 ns and 1,735 ps (an SRAM clock pin against the strip reader's registers; the register-only figure was not derived for M5, L4's was 933 ps), fab_clk 2.69 ns and 23 ps; fail | M5 |
-| Clock-gated flops | (reported) | 95.4% of 6,809 flops | M5 |
-| No unknown control output after reset | four-state simulation | 0 unknowns, RTL and netlist | M5 |
-| Bench, mutants, coverage | every run, 26 of 30 and 14 of 20 caught, 90% of lines and branches | 14 of 14 bench items, 28 of 30 and 19 of 20 mutants, 98.7% of lines and 97.1% of branches; the three survivors are argued equivalent in the design review | M5 |
-| Gate-level runs, MBIST on the final netlist | every bench run on the synthesized and final netlists | 20 of 20, `test=mbist` and `test=resets` among them, with the kit's SRAM models | M5 |
-| Global routing | no overflow | 389 at the routing stage (Metal2 73, Metal3 141, Metal4 52, Metal5 123), 568 and 686 at the two repair rounds; open | M5 |
-| Routing, antennas | no violation | 18 rule markers, all shorts of signal wires with the supplies (14 on Metal4 at the west stack's channels, 4 on Metal2 in the estimator's logic at x 876 um); no antenna net; routing open | M5 |
-| DRC, LVS | clean | DRC clean; LVS 1 short where the router left shorts, opens, ports and devices pass; LVS open | M5 |
-| Slew, capacitance | the kit's limits | no pin over slew; 1 over capacitance (the offset table's SRAM `A_DOUT[43]` at 64.8 fF against 64 fF) at the slow corner; clock-pin slew 222 ps on 10 pins at the typical corner; open | M5 |
-| Virus power | (reported) | 74.52 mW at the typical corner over the window 271,797 to 276,517 ns | M5 |
-| Static IR drop | 1.6% at the virus power, 2% at 1.25 times | sign-off: 0.58%, pass; `scripts/ir_drop.tcl` at 1.25 times: VDD 18.51 mV, pass, VSS 24.69 mV against 24 mV, fail | M5 |
+| Scan | eight chains balanced within one flop, lock-up latch | 852 + 7 x 851, one latch; the scan shift simulation shifts all eight (2,604 cycles) | N3 |
+| Clock budget | insertion at most 2.0 ns, skew at most 150 ps between registers that share paths, slow corner, routed | core_clk 4.07 ns and 1,739 ps (an SRAM clock pin against the strip reader's registers; the register-only figure was not derived, L4's was 933 ps), fab_clk 2.69 ns and 23 ps; fail | N3 |
+| Clock-gated flops | (reported) | 95.4% of 6,809 flops | M5 (N3 keeps its flops and clock gates; GATED SHARE PASS on N3) |
+| No unknown control output after reset | four-state simulation | 0 unknowns, RTL and netlist | N3 |
+| Bench, mutants, coverage | every run, 26 of 30 and 14 of 20 caught, 90% of lines and branches | 14 of 14 bench items, 28 of 30 and 19 of 20 mutants, 98.7% of lines and 97.1% of branches; the three survivors are argued equivalent in the design review | N3 |
+| Gate-level runs, MBIST on the final netlist | every bench run on the synthesized and final netlists | 20 of 20, `test=mbist` and `test=resets` among them, with the kit's SRAM models | N3 |
+| Global routing | no overflow | 389 at the routing stage (Metal2 73, Metal3 141, Metal4 52, Metal5 123), 568, 686 and 360 at the three repair rounds; open | N3 |
+| Routing, antennas | no violation | 17 rule markers, all shorts of signal wires with the supplies (13 on Metal4 at the west stack's channels, 4 on Metal2 in the estimator's logic at x 877 um); no antenna net; routing open | N3 |
+| DRC, LVS | clean | DRC clean; LVS 2 shorts where the router left shorts, opens, ports and devices pass; LVS open | N3 |
+| Slew, capacitance | the kit's limits | no pin over slew; 1 over capacitance (the offset table's SRAM `A_DOUT[43]` at 64.88 fF against 64 fF) at the slow corner; clock-pin slew 224 ps on 10 pins at the typical corner; open | N3 |
+| Virus power | (reported) | 74.55 mW at the typical corner over the window 271,797 to 276,517 ns | N3 |
+| Static IR drop | 1.6% at the virus power, 2% at 1.25 times | sign-off: 0.56%, pass; `scripts/ir_drop.tcl` at 1.25 times: VDD 15.90 mV, VSS 22.25 mV against 24 mV, pass | N3 |
 
 ## Deliverables of this release
 
 | Deliverable | What was run | What was not |
 |---|---|---|
-| Routed database, GDS, sign-off | run M5, `make NUM_CORES=6 signoff` in a clean checkout of bf0aca4 (build folder begun from L4's, stages found up to date by content), then `signoff run --only slack,power,bench,size,placement,parasitics,design --record` for runs/signoff.csv | a `make signoff` from an empty build folder of this commit (the last one, run C2, was of b24a52f, before the repair rounds) |
+| Routed database, GDS, sign-off | run N3, `make NUM_CORES=6 signoff` in a clean checkout of 66c203e (build folder begun from M5's, stages found up to date by content), then `signoff run --only slack,power,bench,size,placement,parasitics,design --record` for runs/signoff.csv | a `make signoff` from an empty build folder of this commit (the last one, run C2, was of b24a52f, before the repair rounds) |
 | Virus window and its activity | `make virus-activity` simulates the final netlist with the kit's cell and SRAM models, dumps the window (271,797 to 276,517 ns) to `build/virus/virus.vcd` and writes each unit's toggle rate and each SRAM's reads and writes to `build/virus/toggle_rates.tsv`. On run M5's final netlist: VIRUS PASS, every lag unit 0.31 to 0.33 toggles per net per cycle, strip reader 0.27, capture 0.22, normalizer 0.068, peak finder 0.0039, estimator 0.024 and iterating (17 operation steps, 172 divider steps); 5 of the 12 strip SRAMs write or read in the window (strip writes 1.0 a cycle, reads 0.28), as much as function allows (design review R3); the deflection unit and the beam table are nearly idle and MBIST is idle by design | |
-| IR drop per rail, maps before and after | `scripts/ir_drop.tcl` (`make ir-drop`) on J1 (before), J7 (after), L4 (release 1.0) and M5 (release 1.1), and on J1 with the supply-stack trial | a fix of M5's VSS hot spot |
-| MBIST on the final netlist | sign-off's gate-level runs (`make gatesim`), `test=mbist` and `test=resets` among its 20, on M5's final netlist, pass | |
-| Hand-off views | `make views` and `make views-check` in M5's `make signoff` (see below) | |
-| Integration notes | `doc/integration.rst`: outline, pins, taps, chains and views as in J1 and M5, M5's clocks, power and drop, J1's port-register clock arrivals | the port-register arrivals of M5 |
+| IR drop per rail, maps before and after | `scripts/ir_drop.tcl` (`make ir-drop`) on J1 (before), J7 (after), L4 (release 1.0), M5 (release 1.1, VSS over its limit) and N3 (release 1.2, after the clock-buffer move), and on J1 and M5 with the supply-stack trial | |
+| MBIST on the final netlist | sign-off's gate-level runs (`make gatesim`), `test=mbist` and `test=resets` among its 20, on N3's final netlist, pass | |
+| Hand-off views | `make views` and `make views-check` in N3's `make signoff` (see below) | |
+| Integration notes | `doc/integration.rst`: outline, pins, taps, chains and views as in J1 and M5, M5's clocks, power and drop, J1's port-register clock arrivals | the figures of N3 (release 1.2) in the integration notes; they stay M5's |
 
-`make views` writes into `build/views/` the GDS, the LEF abstract, a Liberty model of mode func for each corner, the netlist with and without supply pins, sign-off's SPEF of each corner beside the flow's nominal one, and stand-alone SDC files for each mode and corner, whose port budgets hold the routed tree's clock arrival as numbers. `make views-check` reads each back: the LEF in OpenROAD and KLayout, the GDS in KLayout, each model in OpenSTA, the netlist with supplies in OpenROAD, and the netlist with the SPEF and each stand-alone SDC in OpenSTA. On run M5 the check passes: 243 pins with five USE POWER and five USE GROUND taps on TopMetal2, the outline equal to the die in the LEF and the GDS, three models of 243 pins, and timing from the netlist, the nominal SPEF and each stand-alone SDC of -1.234 ns setup and +0.073 ns hold at the slow corner and +0.022 ns hold at the fast corner in mode func (sign-off: -1.41, +0.065 and +0.041 ns). The views' timing rests on the nominal extraction, not sign-off's, and the models have no on-chip variation.
+`make views` writes into `build/views/` the GDS, the LEF abstract, a Liberty model of mode func for each corner, the netlist with and without supply pins, sign-off's SPEF of each corner beside the flow's nominal one, and stand-alone SDC files for each mode and corner, whose port budgets hold the routed tree's clock arrival as numbers. `make views-check` reads each back: the LEF in OpenROAD and KLayout, the GDS in KLayout, each model in OpenSTA, the netlist with supplies in OpenROAD, and the netlist with the SPEF and each stand-alone SDC in OpenSTA. On run N3 the check passes: 243 pins with five USE POWER and five USE GROUND taps on TopMetal2, the outline equal to the die in the LEF and the GDS, three models of 243 pins, and timing from the netlist, the nominal SPEF and each stand-alone SDC of -1.031 ns setup and +0.070 ns hold at the slow corner and -0.014 ns hold at the fast corner in mode func (sign-off: -1.36, +0.062 and +0.006 ns); the fast model thus shows a hold miss of 14 ps that sign-off's extraction does not. The views' timing rests on the nominal extraction, not sign-off's, and the models have no on-chip variation.
 
 ## Building and testing
 
@@ -99,13 +99,12 @@ Stages rerun only when the content of their inputs changes. The stamps hold path
 
 The open items with their figures are in `signoff/pending`. In short:
 
-- Timing. In M5, setup misses by 1.41 ns on 293 endpoints (TNS -79.3 ns); hold, recovery and output hold are met. The worst path runs from the input `dfl_ready` through long wires to the deflection unit's clock-gate enable, whose clock arrives 1.88 ns after the edge, 1.33 ns before the arrival at the reference register that the port's input delay counts from (3.21 ns), since the gate sits above its registers in a tree that reaches 4.04 ns of insertion; next come the strip reader's registers at the end of their gated tree into SRAM control inputs. The second repair round's own figure on sign-off's extraction was -1.38 ns; the routed block reads -1.26 ns on the flow's extraction and -1.41 ns at sign-off. Making the SRAM clock buffers delay cells took the worst path from -2.01 ns (L4) to -1.47 ns (M1), and splitting the nets whose extracted wire breaks a limit to -1.41 ns and TNS from -137.7 to -79.3 ns (M5). The rest is the clock tree's insertion and the deflection unit's placement, which need the tree and placement stages and a full routing (runs/r17_second_repair_round.rst, runs/r18_repair_on_extraction.rst).
-- IR drop. VSS drops 24.69 mV at 1.25 times the virus power against 24 mV, at a balance buffer in the bottom row of the west stack's lowest channel, beside the two strip-reader clock leaves (`sg13g2_buf_16`) that drive ten `pair_meta` registers placed south of the stack over long wires. The same spot read 24.37 (K4), 19.88 (L4), 24.70 (M1) and 20.89 mV (M4, where the far registers had buffers of their own, which the routing could not keep off the SRAM). Sign-off's own drop check passes (0.58%).
-- Electrical and clock-pin slew. One SRAM output, the offset table's `A_DOUT[43]`, drives 64.8 fF against 64 fF. Ten clock pins see 222 ps against 150 ps at the typical corner: the same ten `pair_meta` registers, 300 to 400 um from their leaf buffer across an SRAM; the second round leaves clock pins beyond an SRAM unsplit, since in M4 their new nets were guided across the SRAM into its supply pins.
-- Clock budget. Insertion 4.04 ns against 2.0 ns: every leaf is balanced to the deepest gated leaf. The skew figure (1,735 ps) is an SRAM clock pin against the strip reader's registers.
-- Congestion and the column's density. Global routing overflows by 389 at the routing stage, and by 568 and 686 at the two repair rounds' global routes. The placer of this OpenROAD release diverges with region groups, and a scripted placement into the planned regions gave 50% more wire (run H2), so the units stay where the placer puts them.
-- Routing and LVS. The router leaves 18 markers, all shorts of signal wires with the supplies: 14 on Metal4 at the west stack's channels and 4 on Metal2 at x 876 um in the estimator's logic; LVS shows 1 short. The Metal4 shorts lie on nets whose global route crosses an SRAM of the west stack (`net3653` on Metal2 from y 425 to 569 um across the lowest search SRAM), where no vertical wire can pass: the SRAM's supply pins and bands close the gaps of its Metal4 obstructions, while the global router counts part of its Metal2 and Metal4 as free. Neither a region adjustment nor obstructions over the SRAMs changed the second round's guides (scratch); the fix belongs in the routing stage's global route, and needs a full routing.
-- Release run. M5 is `make signoff` in a clean checkout whose build folder began as L4's, with every stage up to the second repair round found up to date by content; the last run from an empty build folder is C2, of commit b24a52f, before the repair rounds (runs/r16_routed_eco.rst).
+- Timing. In N3, setup misses by 1.36 ns on 227 endpoints (TNS -66.1 ns); hold, recovery and output hold are met, hold at the fast corner by only 6 ps. The worst paths run from the clock-domain bridge's write-data registers into the seven clock-gate enables of the deflection unit, whose clocks arrive about 1.3 ns before their launching registers', since the gates sit above their registers in a tree that reaches 4.07 ns of insertion; next come `u_strip_capture.beat_tag` into SRAM bit-mask inputs (-0.92 ns) and the normalizer. The third repair round's own figure was -0.64 ns after its repair and -0.97 ns on the legal places; the routed block reads -1.03 ns on the flow's extraction and -1.36 ns at sign-off. Its detour moves took the `dfl_ready` paths (-1.41 ns in M5) off the top of the list. Making the SRAM clock buffers delay cells took the worst path from -2.01 ns (L4) to -1.47 ns (M1), splitting the nets whose extracted wire breaks a limit to -1.41 ns (M5), and the third round to -1.36 ns with TNS from -79.3 to -66.1 ns (N3). The rest is the clock tree's insertion and the gates' early clocks, and the placement, which need the tree and placement stages and a full routing (runs/r17_second_repair_round.rst to runs/r19_third_repair_round.rst).
+- Electrical and clock-pin slew. One SRAM output, the offset table's `A_DOUT[43]`, drives 64.88 fF against 64 fF. Ten clock pins see 224 ps against 150 ps at the typical corner: the same ten `pair_meta` registers, 300 to 400 um from their leaf buffer across an SRAM; the repair rounds leave clock pins beyond an SRAM unsplit, since in M4 their new nets were guided across the SRAM into its supply pins.
+- Clock budget. Insertion 4.07 ns against 2.0 ns: every leaf is balanced to the deepest gated leaf. The skew figure (1,739 ps) is an SRAM clock pin against the strip reader's registers.
+- Congestion and the column's density. Global routing overflows by 389 at the routing stage, and by 568, 686 and 360 at the three repair rounds' global routes. The placer of this OpenROAD release diverges with region groups, and a scripted placement into the planned regions gave 50% more wire (run H2), so the units stay where the placer puts them.
+- Routing and LVS. The router leaves 17 markers, all shorts of signal wires with the supplies: 13 on Metal4 at the west stack's channels and 4 on Metal2 at x 877 um in the estimator's logic; LVS shows 2 shorts. The Metal4 shorts lie on nets whose global route crosses an SRAM of the west stack (`net3653` on Metal2 from y 425 to 569 um across the lowest search SRAM), where no vertical wire can pass: the SRAM's supply pins and bands close the gaps of its Metal4 obstructions, while the global router counts part of its Metal2 and Metal4 as free. Neither a region adjustment nor obstructions over the SRAMs changed the second round's guides (scratch), and the third round leaves those nets' wires in place; the fix belongs in the routing stage's global route, and needs a full routing.
+- Release run. N3 is `make signoff` in a clean checkout whose build folder began as M5's, with every stage up to the second repair round's routing found up to date by content; the last run from an empty build folder is C2, of commit b24a52f, before the repair rounds (runs/r16_routed_eco.rst). Timing-driven global placement (trial T1) halves the TNS at the routing stage's global route but not its worst slack or overflow; it was not routed, since a chain from placement takes about seven hours at six threads.
 - Interface weaknesses W1 to W6 in the design review, one of them (a re-run lost beside `EST_CLEAR`) shown by simulation. The RTL is unchanged for them.
 - Three mutants survive. The design review argues each equivalent, and sign-off still counts them.
 
