@@ -58,7 +58,7 @@ Figures are run N3's (commit 66c203e) unless the row names another run.
 | Deliverable | What was run | What was not |
 |---|---|---|
 | Routed database, GDS, sign-off | run N3, `make NUM_CORES=6 signoff` in a clean checkout of 66c203e (build folder begun from M5's, stages found up to date by content), then `signoff run --only slack,power,bench,size,placement,parasitics,design --record` for runs/signoff.csv | a `make signoff` from an empty build folder of this commit (the last one, run C2, was of b24a52f, before the repair rounds) |
-| Virus window and its activity | `make virus-activity` simulates the final netlist with the kit's cell and SRAM models, dumps the window (271,797 to 276,517 ns) to `build/virus/virus.vcd` and writes each unit's toggle rate and each SRAM's reads and writes to `build/virus/toggle_rates.tsv`. On run M5's final netlist: VIRUS PASS, every lag unit 0.31 to 0.33 toggles per net per cycle, strip reader 0.27, capture 0.22, normalizer 0.068, peak finder 0.0039, estimator 0.024 and iterating (17 operation steps, 172 divider steps); 5 of the 12 strip SRAMs write or read in the window (strip writes 1.0 a cycle, reads 0.28), as much as function allows (design review R3); the deflection unit and the beam table are nearly idle and MBIST is idle by design | |
+| Virus window and its activity | `make virus-activity` simulates the final netlist with the kit's cell and SRAM models, dumps the window (271,797 to 276,517 ns) to `build/virus/virus.vcd` and writes each unit's toggle rate and each SRAM's reads and writes to `build/virus/toggle_rates.tsv`. On run N3's final netlist: VIRUS PASS, every lag unit 0.31 to 0.33 toggles per net per cycle, strip reader 0.27, capture 0.22, normalizer 0.068, peak finder 0.0039, estimator 0.024 and iterating (17 operation steps, 172 divider steps); 5 of the 12 strip SRAMs write or read in the window (strip writes 1.0 a cycle, reads 0.28), as much as function allows (design review R3); the deflection unit and the beam table are nearly idle and MBIST is idle by design | |
 | IR drop per rail, maps before and after | `scripts/ir_drop.tcl` (`make ir-drop`) on J1 (before), J7 (after), L4 (release 1.0), M5 (release 1.1, VSS over its limit) and N3 (release 1.2, after the clock-buffer move), and on J1 and M5 with the supply-stack trial | |
 | MBIST on the final netlist | sign-off's gate-level runs (`make gatesim`), `test=mbist` and `test=resets` among its 20, on N3's final netlist, pass | |
 | Hand-off views | `make views` and `make views-check` in N3's `make signoff` (see below) | |
