@@ -12,7 +12,7 @@ The layout above is run N3's final database. The congestion map below is N3's gl
 
 ![Congestion at global routing](doc/congestion.png)
 
-The drop maps at 1.25 times the virus power, before and after the hot-spot fix, and on the two releases (blue none, red at the 24 mV limit, white over it):
+The drop maps at 1.25 times the virus power, before and after the hot-spot fixes, and on the three releases (blue none, red at the 24 mV limit, white over it):
 
 | Rail | Before: run J1, channels fed from their far end | After: run J7, channel stacks at every eighth stripe | Release 1.0: run L4 | Release 1.1: run M5 | Release 1.2: run N3, clock buffers off the SRAM-edge rows |
 |---|---|---|---|---|---|
