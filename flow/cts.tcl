@@ -50,6 +50,68 @@ foreach inst [$block getInsts] {
 }
 puts "Took [expr {[llength $sram_clocks] / 2}] SRAMs off the clock net"
 
+# Clone each clock gate so that every copy drives one cluster of its registers
+# With one gate per enable, a gate's registers hung on a tree of their own below it, up to four
+# levels deep (630 registers on the lag array's chain gate), and every other leaf was balanced to
+# the deepest such branch: on run N3 delay cells made up 1.2 to 1.6 ns of the 4.07 ns insertion
+# delay, and the deflection unit's gates, clocked a whole gated tree before their registers' and
+# their launching registers', missed their enable checks by up to 1.36 ns. Here a gate's
+# registers are cut into clusters of at most 8 within 80 um, each with a copy of the gate at its
+# middle driving an sg13g2_buf_8 beside it, which drives the cluster. Every gate then sits one
+# buffer above its registers, at the depth of the tree's leaf buffers, and the tree below the
+# taps takes the copies as its sinks. Each copy has the gate's enable and test inputs.
+proc clone_clock_gates {extent} {
+  global block db
+  set gates 0
+  set copies 0
+  foreach inst [$block getInsts] {
+    if {![string match *slgcp* [[$inst getMaster] getName]]} continue
+    set gclk [[$inst findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$gclk getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] == 0} continue
+    set index 0
+    foreach group [split_groups $loads $extent] {
+      set location [sink_centroid $group]
+      if {$index == 0} {
+        set gate $inst
+        set gate_net $gclk
+      } else {
+        set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy_$index"]
+        foreach pin {CLK GATE SCE} {
+          [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        set gate_net [odb::dbNet_create $block "[$gclk getName]_copy_$index"]
+        $gate_net setSigType CLOCK
+        [$gate findITerm GCLK] connect $gate_net
+        incr copies
+      }
+      $gate setLocation {*}$location
+      $gate setPlacementStatus PLACED
+      set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] "clkbuf_gate_[$gate getName]"]
+      $buffer setLocation {*}$location
+      $buffer setPlacementStatus PLACED
+      set leaf [odb::dbNet_create $block "[$gate_net getName]_leaf"]
+      $leaf setSigType CLOCK
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $leaf
+      }
+      [$buffer findITerm A] connect $gate_net
+      [$buffer findITerm X] connect $leaf
+      incr index
+    }
+    incr gates
+  }
+  puts "Cloned $gates clock gates into [expr {$gates + $copies}] gates of one cluster each"
+}
+clone_clock_gates [dbu 80]
+detailed_placement
+
 # Build the core clock trunk (flow/trees.tcl)
 set tap_nets [build_clock_trunk]
 detailed_placement
@@ -62,17 +124,12 @@ foreach inst [$block getInsts] {
 # Build the local trees below the taps, the gated branches and the fabric tree
 # The kit's fanout limit of 8 binds the clock tree too, so clusters hold 8 sinks at most.
 # Clock gates count as macro sinks for the tree builder, and are clustered like registers.
-# Only the listed nets get a tree, so every gate's output is listed too.
+# Only the listed nets get a tree; the gates' clusters have their buffers already.
 set tree_roots {}
 foreach net $tap_nets {
   lappend tree_roots [$net getName]
 }
 lappend tree_roots [[[$block findBTerm fab_clk] getNet] getName]
-foreach inst [$block getInsts] {
-  if {[string match *slgcp* [[$inst getMaster] getName]]} {
-    lappend tree_roots [[[$inst findITerm GCLK] getNet] getName]
-  }
-}
 puts "Building trees below [llength $tree_roots] nets"
 estimate_parasitics -placement
 set_wire_rc -clock -layer Metal4
@@ -330,10 +387,71 @@ proc balance_leaves {rounds tolerance} {
   }
 }
 
+# Bring every tap of the trunk to the latest tap's latency with one chain at its input
+# The taps' latencies differ by the trunk's lengths and their trees' depths: the channel mouths'
+# taps lie up to 0.7 ns after the south taps (run N3), and with the gates cloned, balancing the
+# gates alone put a chain in front of 1,553 of the 1,560 gates (4,918 cells, run R1's cts). One
+# chain at a tap serves its whole tree, so the gates and leaves below are only trimmed.
+proc subtree_nets {net} {
+  set result {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend result $current
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_tree_buffer $inst]} {
+        lappend pending [[$inst findITerm X] getNet]
+      } elseif {[string match *slgcp* [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm GCLK] getNet]
+      }
+    }
+  }
+  return $result
+}
+
+proc balance_taps {tap_nets tolerance} {
+  set latency {}
+  dict for {net items} [dict get [leaf_latencies] core_clk] {
+    foreach item $items {
+      set value [lindex $item 1]
+      if {![dict exists $latency $net] || $value > [dict get $latency $net]} {
+        dict set latency $net $value
+      }
+    }
+  }
+  set latest {}
+  foreach tap $tap_nets {
+    set value 0
+    foreach net [subtree_nets $tap] {
+      if {[dict exists $latency $net]} {
+        set value [expr {max($value, [dict get $latency $net])}]
+      }
+    }
+    dict set latest $tap $value
+  }
+  set target [tcl::mathfunc::max {*}[dict values $latest]]
+  set cells 0
+  set index 0
+  dict for {tap value} $latest {
+    set input [[$tap getFirstOutput] getInst]
+    puts [format "  tap %s: latest leaf %.3f ns" [$input getName] [expr {$value * 1e9}]]
+    if {$value > 0 && $value < $target - $tolerance} {
+      set pin [$input findITerm A]
+      incr cells [add_delay [$pin getNet] [list $pin] [expr {$target - $value}] "tap_$index"]
+      incr index
+    }
+  }
+  puts [format "Delayed %d taps with %d cells toward %.3f ns" $index $cells [expr {$target * 1e9}]]
+}
+
 split_clock_nets [dbu 150]
 detailed_placement
 set ::clock_tree_built 1
 read_sdc $project_root/constraints/bpt_func.sdc
+balance_taps $tap_nets 50e-12
 balance_gates 50e-12
 balance_leaves 4 50e-12
 

@@ -12,10 +12,13 @@ place_channels
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Place, with each unit in its planned region if UNIT_REGIONS is set (flow/regions.tcl)
+# The placer weights the nets of the worst paths: at the routing stage's global route of trial
+# T1 this took the total negative slack from -239 to -125 ns and the wire from 6.40 to 5.87 m
+# against the same flow placed without it (run N3's stages).
 if {$::env(UNIT_REGIONS)} {
   place_unit_regions $::env(PLACE_DENSITY)
 } else {
-  global_placement -density $::env(PLACE_DENSITY)
+  global_placement -density $::env(PLACE_DENSITY) -timing_driven
 }
 release_channels
 pull_trunk_drivers

@@ -81,6 +81,26 @@ set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
+
+# Keep vertical wires off the SRAMs
+# An SRAM leaves Metal4 free between its supply stripes, but the stripes and the obstructions
+# between them leave only a track or two in every 11.24 um: every Metal4 short of run N3 (13 of
+# its 17 markers, and one of its two LVS shorts) lay on a wire across an SRAM of the west stack,
+# over or beside its stripes. A routing obstruction on Metal4 over each SRAM keeps the detailed
+# router and every later round off it. The global router's Metal4 capacity at this stage is the
+# same with it (336,635 on runs R3 and R5), so the crossings came from the detailed router or the
+# repair rounds' routes of their touched nets. The SRAMs' pins are on Metal2 at their edges, and
+# the supply grid is built already. (The router's region adjustment was tried first, at a fifth
+# of the capacity, and raised the Metal4 capacity a thousandfold, run R4.)
+set metal4 [[$db getTech] findLayer Metal4]
+set obstructions 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  incr obstructions
+}
+puts "Put $obstructions Metal4 obstructions over the SRAMs"
 global_route -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS) -allow_congestion -verbose \
   -congestion_report_file $project_root/build/global_route/congestion.rpt
 

@@ -108,10 +108,12 @@ for {set i 0} {$i < $chain_count} {incr i} {
   lappend chains $segment
 }
 
-# Keep synchronizer first stages off the chain ends
-# The last flop drives scan_out, and a first stage there would take a foreign signal straight to a port.
-for {set i 0} {$i < $chain_count} {incr i} {
-  set segment [lindex $chains $i]
+# Keep synchronizer first stages off the chain ends and off the end of the fabric segment
+# The last flop drives scan_out, and a first stage there would take a foreign signal straight to a
+# port. The fabric segment's last flop drives the lock-up latch's data input, which no scan
+# multiplexer shuts off in mode func: with timing-driven placement the fabric reset
+# synchronizer's first stage came last there, and fed the latch beside its second stage.
+proc last_not_first_stage {segment} {
   set last [expr {[llength $segment] - 1}]
   set position $last
   while {[string match *stage1* [[lindex $segment $position] getName]]} {
@@ -121,10 +123,14 @@ for {set i 0} {$i < $chain_count} {incr i} {
     set flop [lindex $segment $position]
     set segment [lreplace $segment $position $position]
     lappend segment $flop
-    lset chains $i $segment
-    puts "Chain $i: moved [$flop getName] to the end"
+    puts "Moved [$flop getName] to the end of its segment"
   }
+  return $segment
 }
+for {set i 0} {$i < $chain_count} {incr i} {
+  lset chains $i [last_not_first_stage [lindex $chains $i]]
+}
+set fabric_order [last_not_first_stage $fabric_order]
 
 # Connect a scan input pin
 proc connect_scan {inst net} {
