@@ -9,7 +9,7 @@ file mkdir $project_root/build/eco
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $project_root/constraints/bpt_func.sdc
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
 
 # Report the worst slack of each corner and the electrical misses
 proc report_corners {} {

@@ -12,7 +12,7 @@ file mkdir $project_root/build/eco2
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $project_root/constraints/bpt_func.sdc
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
 
 proc report_corners {} {
   foreach corner {slow fast} {

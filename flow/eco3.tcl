@@ -17,7 +17,7 @@ set block [ord::get_db_block]
 set um [dbu 1]
 set ::clock_tree_built 1
 read_sdc $project_root/constraints/bpt_func.sdc
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
 
 proc report_corners {} {
   foreach corner {slow fast} {

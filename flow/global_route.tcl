@@ -76,7 +76,13 @@ puts "Took the non-default rule off $ndr_nets clock nets"
 
 # Route
 # Metal2 carries the cell pins and is reserved most.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# Clock nets route on Metal4 and Metal5 only. On all four layers the router, clearing overflow,
+# took them round the column on Metal2 and Metal3: on run R5 the guides of the high spine's net
+# were 3,946 um long for 895 um between its pins, the clock edge at the latest register came
+# 0.86 ns after a trunk repeater and 0.84 ns after a leaf buffer of the strip reader's tap, and
+# register clocks spread from 2.28 to 4.63 ns. With the clock layers set (run R7 against R5 at
+# this stage): setup -0.90 against -1.10 ns, hold -0.38 against -1.14 ns, TNS -125 against -144.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.15
