@@ -240,7 +240,7 @@ The modes are ``func`` (``test_mode`` and ``scan_en`` low) and ``scan_shift`` (b
 Test
 ----
 
-Every flop is a scan flop with reset. There are eight chains of equal length within one flop, stitched by location, from ``scan_in[7:0]`` to ``scan_out[7:0]`` on the south edge. The fabric domain fills one chain segment, which is joined to the core segment of the same chain by one lock-up latch (``sg13g2_dllrq_1``). No chain ends on the first stage of a synchronizer. In the RTL the scan outputs are tied low. The chains are added to the netlist after synthesis.
+Every flop is a scan flop with reset. There are eight chains of equal length within one flop, stitched by location, from ``scan_in[7:0]`` to ``scan_out[7:0]`` on the south edge. The fabric domain fills one chain segment, which is joined to the core segment of the same chain by one lock-up latch (``sg13g2_dllrq_1``). No chain ends on the first stage of a synchronizer, and neither does the fabric segment, whose last flop drives the lock-up latch's data input with no scan multiplexer between them (``flow/stitch.tcl``). In the RTL the scan outputs are tied low. The chains are added to the netlist after synthesis.
 
 Floorplan
 ---------
@@ -272,9 +272,9 @@ The core is a 3:2 rectangle of 2,167.2 x 1,443.96 um (3,129,350 um2), with the d
 Channel placement
 ~~~~~~~~~~~~~~~~~
 
-Each channel holds only its own pair's logic: the wrapper cells of its two SRAMs (read registers, read clock gate, BIST compare and fail bit, address and enable logic), found by name and by connectivity (combinational cells whose every load is already in the channel). Every net that crosses a channel's boundary gets a buffer just outside the channel's mouth, in the column, so that each net runs either inside one channel or outside all of them. The buffers of one signal sit at the same x at the three mouths of a stack, and the signals spread over a 200 um band of the column, so that each trunk is one straight vertical wire. The drivers of trunks that the global placer puts beside a stack move to the column's edge. ``flow/channels.tcl`` does this before and after global placement, and the global placer sees each channel as a soft blockage. Without it, wires from channel to channel and from the south-west to the channels crossed the SRAMs, where only part of Metal4 is free for vertical routing, and global routing overflowed by 29,000 to 67,000 (runs/r05_routing.rst).
+Each channel holds only its own pair's logic: the wrapper cells of its two SRAMs (read registers, read clock gate, BIST compare and fail bit, address and enable logic), found by name and by connectivity (combinational cells whose every load is already in the channel). Every net that crosses a channel's boundary gets a buffer just outside the channel's mouth, in the column, so that each net runs either inside one channel or outside all of them. The buffers of one signal sit at the same x at the three mouths of a stack, and the signals spread over a 200 um band of the column, so that each trunk is one straight vertical wire. The drivers of trunks that the global placer puts beside a stack move to the column's edge. ``flow/channels.tcl`` does this before and after global placement, and the global placer sees each channel as a soft blockage. The global placer is timing-driven: it weights the nets of the worst paths (trial T1: total negative slack at the routing stage's global route -125 ns against -239 ns, and 5.87 m of wire against 6.40 m). Without it, wires from channel to channel and from the south-west to the channels crossed the SRAMs, where only part of Metal4 is free for vertical routing, and global routing overflowed by 29,000 to 67,000 (runs/r05_routing.rst).
 
-Before global routing, every SRAM input gets an antenna diode (``sg13g2_antennanp``) 12 um into the channel at the pin's x, since the SRAM abstract gives the router's checker no gate area behind its inputs, and every ``sg13g2_buf_1`` or ``sg13g2_buf_2`` that drives an SRAM input is sized to ``sg13g2_buf_4``. The repair's fanout trees drive eight SRAM pins from the smallest buffer, which the placement estimate allows, but the diodes double those nets' loads and the channel routes run longer than estimated: at run J3's global route 1,779 of the 1,976 SRAM inputs over their 0.595 ns slew limit hung on such a buffer, and 197 were left with them sized (``flow/global_route.tcl``).
+Before global routing, every SRAM input gets an antenna diode (``sg13g2_antennanp``) 12 um into the channel at the pin's x, since the SRAM abstract gives the router's checker no gate area behind its inputs, and every ``sg13g2_buf_1`` or ``sg13g2_buf_2`` that drives an SRAM input is sized to ``sg13g2_buf_4``. A routing obstruction on Metal4 covers each SRAM: between its Metal4 supply stripes an SRAM leaves a track or two in every 11.24 um, and every Metal4 short of run N3 lay on a wire across an SRAM of the west stack. The global router's Metal4 capacity at this stage is the same with the obstruction (runs R3 and R5), so it binds the detailed router and the repair rounds' routes; the SRAM pins are on Metal2 at the SRAM edges. The repair's fanout trees drive eight SRAM pins from the smallest buffer, which the placement estimate allows, but the diodes double those nets' loads and the channel routes run longer than estimated: at run J3's global route 1,779 of the 1,976 SRAM inputs over their 0.595 ns slew limit hung on such a buffer, and 197 were left with them sized (``flow/global_route.tcl``).
 
 After detailed routing, the ECO stage (``flow/eco.tcl``) repairs the routed block on sign-off's own extraction of it, slow and fast. It takes out the fillers and every signal wire; repairs slew, capacitance and fanout to the kit's limits, as sign-off reads them, with the scan enable free, since mode func holds it constant and its fanout tree would otherwise never be repaired (the earlier stages repair slew to 0.6 ns everywhere, which here added 1,041 buffers and, with the rest of the repair, raised the global route's overflow from 389 to 598 in run K3, against 568 in run K4); strengthens each clock buffer that gives a register clock pin an edge slower than 0.15 ns at the slow corner by one size; repairs setup at the slow corner, and hold in both modes, with the procedures used after the trees; and legalizes only the cells that it added or resized. The block is then routed again, globally and in detail, with the routing stages' settings, antenna repair and fill. During its electrical and first setup repair, nets that it changed are timed on the placement estimate and the others on sign-off's extraction; the removal of chained rebuffer cells that follows estimates the whole block again on placement (``remove_buffer_chains`` in ``flow/repair.tcl``, shared with the stages before routing), so the rest of this round's setup repair, its hold repair and its closing figure rest on the placement estimate of every net (run K4: -1.33 ns before the removal on the extraction, -0.77 ns after it on the estimate). Routed wires left in place would be blockages to the global router: on run J1's database they sent the changed nets round them (overflow 8,045, and 66,321 markers in the router's first iteration). Started from the stored guides, the global router routed only the changed nets and counted no other net's demand, and the detailed routing that followed did not converge (run K1).
 
@@ -296,7 +296,7 @@ Inside the strip channels the grid is thinned to give the buses their tracks. Th
 Clock trees
 -----------
 
-The core clock enters on the south edge on the column's center line (x 1,083.8 um), where a root buffer (``sg13g2_buf_16``) drives a trunk of three spine buffers in the column, south, low and high. The spines drive a tap buffer at each of the six channel mouths, 60 um inside the column, and at the north part of the column and the three south regions; each register goes to its nearest tap, and each tap sits at the centroid of its registers (``flow/trees.tcl``). Every branch of the root and the spines that is longer than ``CLOCK_REPEATER_PITCH`` (300 um) gets a chain of ``sg13g2_buf_16`` repeaters at even steps along an L-shaped path to its load, on the side of the L that keeps more of them out of the SRAMs: 16 repeaters in all, three of them between the root and the high spine. Without them the router took the root net round the dense column (3,270 um of wire for 1,123 um of distance in run J1), and each spine buffer saw 1.28 to 1.35 ns at the slow corner against a placement estimate about a nanosecond shorter, by which the branches had been balanced. Below the taps the tool builds its trees with the kit's fanout limit of 8 on every net (clusters of 8 within 80 um, ``sg13g2_buf_4`` and ``sg13g2_buf_8``). The fabric clock is one tree from its pin. Clock gates are moved to the middle of their registers before the trees are built, and the SRAM clock pins hang on the free core tree through a buffer each, beside the clock pins, driven from the nearest net of the tool's trees (never from the trunk or from another SRAM's buffer). The synchronized core reset is distributed the same way, as a buffered tree of clusters (``sg13g2_buf_2`` leaves of about 60 um, ``sg13g2_buf_8`` above, each level doubling the extent) with the synchronizer at the centroid of its top. After the tree is built, delay cells in front of early gates and early leaves bring every register to within 50 ps of the latest leaf at the slow corner, so the registers of one clock see the same latency whether they are gated or not. The SRAM clock pins stay out of this balancing and keep the earlier latency of their tap's tree: an SRAM input needs 1.1 to 1.3 ns of hold at the slow corner and its read data arrives last at the read registers, while its address and write data have nanoseconds of setup to spare, so an early SRAM clock serves both. The constraints are read again with propagated clocks before timing repair, so that the port budgets count from the mean arrival at the registers.
+The core clock enters on the south edge on the column's center line (x 1,083.8 um), where a root buffer (``sg13g2_buf_16``) drives a trunk of three spine buffers in the column, south, low and high. The spines drive a tap buffer at each of the six channel mouths, 60 um inside the column, and at the north part of the column and the three south regions; each register goes to its nearest tap, and each tap sits at the centroid of its registers (``flow/trees.tcl``). Every branch of the root and the spines that is longer than ``CLOCK_REPEATER_PITCH`` (300 um) gets a chain of ``sg13g2_buf_16`` repeaters at even steps along an L-shaped path to its load, on the side of the L that keeps more of them out of the SRAMs: 16 repeaters in all, three of them between the root and the high spine. Without them the router took the root net round the dense column (3,270 um of wire for 1,123 um of distance in run J1), and each spine buffer saw 1.28 to 1.35 ns at the slow corner against a placement estimate about a nanosecond shorter, by which the branches had been balanced. Below the taps the tool builds its trees with the kit's fanout limit of 8 on every net (clusters of 8 within 80 um, ``sg13g2_buf_4`` and ``sg13g2_buf_8``). The fabric clock is one tree from its pin. Before the trees are built, each clock gate's registers are cut into clusters of at most 8 within 80 um, and each cluster gets a copy of the gate at its middle (with the gate's enable and test inputs) driving an ``sg13g2_buf_8`` beside it, which drives the cluster; the trees below the taps take the copies as their sinks, so that every gate stands one buffer above its registers at the depth of the leaf buffers (122 gates became 1,377 on run R5's placement). With one gate per enable, a gate's registers hung on a tree of their own up to four levels deep below it, every other leaf was delayed to the deepest such tree, and the deflection unit's gates, clocked a whole gated tree before their launching registers, missed their enable checks by up to 1.36 ns (run N3). The SRAM clock pins hang on the free core tree through a buffer each, beside the clock pins, driven from the nearest net of the tool's trees (never from the trunk or from another SRAM's buffer). The synchronized core reset is distributed the same way, as a buffered tree of clusters (``sg13g2_buf_2`` leaves of about 60 um, ``sg13g2_buf_8`` above, each level doubling the extent) with the synchronizer at the centroid of its top. After the trees are built, one delay chain at each tap's input brings the tap's latest leaf to the latest tap's, and delay cells in front of early gates and early leaves then bring every register to within 50 ps of the latest leaf at the slow corner, so the registers of one clock see the same latency whether they are gated or not (run R5: 21 cells at 9 taps, 1,709 at gates and 611 at leaves, against 2,700 balancing cells in all on run N3; without the tap chains 4,119 went in front of the gates). The SRAM clock pins stay out of this balancing and keep the earlier latency of their tap's tree: an SRAM input needs 1.1 to 1.3 ns of hold at the slow corner and its read data arrives last at the read registers, so an early SRAM clock serves both (on run R7's global route the SRAM clocks arrive 0.5 to 0.8 ns before the median register clock, the read data has 1.45 ns of setup to spare and the SRAM inputs -0.32 ns at worst, before repair). Clock nets are routed on Metal4 and Metal5 only (``flow/global_route.tcl`` and every repair round's global route): with all four layers open, the global router took them round the column on Metal2 and Metal3 while it cleared overflow, and register clocks spread from 2.28 to 4.63 ns on run R5's global route against 2.19 to 3.20 ns on run R7's. The constraints are read again with propagated clocks before timing repair, so that the port budgets count from the mean arrival at the registers.
 
 The block is flat. There is no hierarchy of hardened partitions, so no timing across a hierarchy is checked beyond the flat sign-off timing of the whole block.
 

@@ -656,3 +656,43 @@ Each row is one run of the flow or of sign-off that decided something. Timing is
      - not run
      - 
      - r19_third_repair_round.rst
+   * - R2, clock gates copied to their clusters, on T1's placement
+     - scratch, on 27243dd
+     - global route of the routing stage
+     - -0.02 after the trees; -1.52 global route
+     - -0.06; -168.36
+     - -0.99
+     - 706
+     - not run
+     - 2,256,527
+     - r20_gate_copies.rst
+   * - R3, R2 with one delay chain per tap
+     - scratch, on 27243dd
+     - global route of the routing stage
+     - +0.06 after the trees; -1.34 global route
+     - 0.00; -148.05
+     - -0.78
+     - 252
+     - not run
+     - 2,210,365
+     - r20_gate_copies.rst
+   * - R5, R3 with the fabric segment's end fixed and Metal4 obstructions over the SRAMs
+     - scratch; stages as 59518cd, comments aside
+     - global route of the routing stage
+     - +0.06 after the trees; -1.10 global route
+     - 0.00; -144.22
+     - -1.14
+     - 233
+     - not run
+     - 2,210,382
+     - r20_gate_copies.rst
+   * - R7, R5 with clock nets on Metal4 and Metal5
+     - scratch; stages as ac6f02c, comments aside
+     - global route of the routing stage
+     - -0.90 global route
+     - -125.30
+     - -0.38
+     - 253
+     - not run
+     - 2,210,382
+     - r20_gate_copies.rst

@@ -2,9 +2,11 @@
 
 Chautauqua-BPT is the beam pitch and rotation tracker of a 91-beam scanning electron microscope. It matches the overlap strips of all 240 neighbor pairs of the beam array, finds each pair's offset to 1/256 pixel, fits the 2x2 placement matrix of the array by recursive least squares, and sends a correction for every beam to the deflection sequencer. It is one flat IHP SG13G2 block, top module `bpt`, with 14 SRAMs, a 137 MHz core clock and a 75 MHz AHB-Lite fabric clock.
 
-**Release 1.2. The block is not signed off.** Release 1.2 is the repository at the commit that carries this text. Its figures come from run N3: `make NUM_CORES=6 signoff` in a clean checkout of commit 66c203e, the flow of this release (later commits change documents, records and pictures only, no input of a stage), whose build folder began as release 1.1's run M5. Every stage up to the second repair round's routing has the same inputs in 66c203e as in M5's commit bf0aca4, so make found them up to date by content and ran the rest: sign-off's extraction of the second round's routed block, the third repair round and its routing, the final database, the GDS, one whole `signoff run` and every own check. Sign-off gives SIGNOFF OPEN, with no failing check outside the pending rows: slack (setup only), clocks (clock-pin slew on 10 pins), electrical (one pin 0.88 fF over), routing (17 markers) and LVS (2 shorts) stay open; DRC, antennas, hold, recovery, power, sign-off's IR, the gate-level runs, equivalence and the record check pass. Of the own checks, scan shift, the four-state check, the gated share, throughput, the IR drop at 1.25 times the virus power, the views and the virus window pass, and the clock budget and the global-route overflow fail. Each miss is listed in `signoff/pending` with its figure and cause. Against release 1.1 (run M5, in the runs table) N3 is better in setup (-1.36 against -1.41 ns, TNS -66.1 against -79.3 ns, 227 against 293 endpoints), in the VSS drop (22.25 against 24.69 mV, now a pass) and in the router's markers (17 against 18), equal in DRC, antennas, capacitance (1 pin) and clock-pin slew (10 pins), and worse in LVS (2 shorts against 1) and in the fast corner's hold margin (+0.006 against +0.041 ns, met).
+**The block is not signed off.** The latest release, 1.2, is commit 27243dd; its figures, which this page gives unless it says otherwise, come from run N3: `make NUM_CORES=6 signoff` in a clean checkout of commit 66c203e, the flow of this release (later commits change documents, records and pictures only, no input of a stage), whose build folder began as release 1.1's run M5. Every stage up to the second repair round's routing has the same inputs in 66c203e as in M5's commit bf0aca4, so make found them up to date by content and ran the rest: sign-off's extraction of the second round's routed block, the third repair round and its routing, the final database, the GDS, one whole `signoff run` and every own check. Sign-off gives SIGNOFF OPEN, with no failing check outside the pending rows: slack (setup only), clocks (clock-pin slew on 10 pins), electrical (one pin 0.88 fF over), routing (17 markers) and LVS (2 shorts) stay open; DRC, antennas, hold, recovery, power, sign-off's IR, the gate-level runs, equivalence and the record check pass. Of the own checks, scan shift, the four-state check, the gated share, throughput, the IR drop at 1.25 times the virus power, the views and the virus window pass, and the clock budget and the global-route overflow fail. Each miss is listed in `signoff/pending` with its figure and cause. Against release 1.1 (run M5, in the runs table) N3 is better in setup (-1.36 against -1.41 ns, TNS -66.1 against -79.3 ns, 227 against 293 endpoints), in the VSS drop (22.25 against 24.69 mV, now a pass) and in the router's markers (17 against 18), equal in DRC, antennas, capacitance (1 pin) and clock-pin slew (10 pins), and worse in LVS (2 shorts against 1) and in the fast corner's hold margin (+0.006 against +0.041 ns, met).
 
 The RTL is frozen (see the specification; three changes since, each with its reason) and passes its bench, mutants and coverage. The floorplan holds each SRAM pair's logic in its channel and runs every bus between the channels in the center column, on an outline fixed at 2,167.2 x 1,443.96 um. The core clock is a designed trunk from a pin on the column's center line, with repeaters on every branch longer than 300 um (flow/trees.tcl); the SRAM clocks stay at their tap tree's latency, ahead of the registers, until the second repair round delays them; the synchronized core reset is a buffered tree of clusters. After detailed routing, three rounds of repair on sign-off's extraction of the routed block run in the chain to the GDS: the first routes the whole block again, the second keeps every wire it need not change, makes the SRAM clock buffers delay cells, splits the nets whose extracted wire breaks a slew or capacitance limit, and routes only the nets it touched; the third, on the second's routed block, moves the clock buffers of the rows beside an SRAM into the channels, takes the gates of failing paths off their detours, repairs and routes only the nets it touched.
+
+**Since release 1.2** the stages from global placement on have changed (commits 59518cd and ac6f02c, runs/r20_gate_copies.rst): each clock gate is copied so that every copy drives one cluster of at most 8 registers, with one delay chain per tap ahead of the finer balancing; global placement is timing-driven; the fabric scan segment no longer ends on a synchronizer's first stage; a routing obstruction on Metal4 covers each SRAM; and clock nets route on Metal4 and Metal5 only. Judged at the routing stage's global route against N3's stages, these took setup from -1.40 to -0.90 ns, TNS from -239 to -125 ns, hold from -0.62 to -0.38 ns and overflow from 389 to 253 (trials R1 to R7, before any repair on routed wires). They have not been through detailed routing, the repair rounds or sign-off: run R6, `make signoff` from an empty build folder at the default 8 threads on ac6f02c, was started for that and had not finished when this page was written. So `make signoff` on the current commit builds a design that differs from release 1.2's and is not yet measured; the release's figures stay N3's until a run of the new flow replaces them.
 
 ![Routed layout, run N3](doc/layout.png)
 
