@@ -91,46 +91,46 @@ eco_input: detail_route
 # The repair reads sign-off's extraction; every signal wire is then taken out and the block is
 # routed again globally (flow/eco.tcl).
 eco: eco_input
-	flow/stage.sh eco $(ECO) "$(DETAIL_ROUTE) $(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_PARASITICS)/fast_1p32V_m40C.spef $(SDC_FILES) $(FLOW_TCL) flow/repair.tcl flow/eco.tcl" \
+	flow/stage.sh eco $(ECO) "$(DETAIL_ROUTE) $(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_PARASITICS)/fast_1p32V_m40C.spef $(SDC_FILES) $(FLOW_TCL) flow/repair.tcl flow/round.tcl flow/eco.tcl" \
 	  $(OPENROAD) flow/eco.tcl
 
-# Detailed routing of the ECO, in an OpenROAD session of its own (flow/eco_route.tcl)
+# Detailed routing of the ECO, in an OpenROAD session of its own (flow/round_route.tcl)
 eco_route: eco
-	flow/stage.sh eco_route $(ECO_ROUTE) "$(ECO) $(FLOW_TCL) flow/eco_route.tcl" \
-	  $(OPENROAD) flow/eco_route.tcl
+	flow/stage.sh eco_route $(ECO_ROUTE) "$(ECO) $(FLOW_TCL) flow/round_route.tcl" \
+	  env ROUND=eco ANTENNA_ITERATIONS=3 $(OPENROAD) flow/round_route.tcl
 
 # Second round of the routing repair on the first round's routed wires
 # It reads sign-off's extraction of the first round's routed database, repairs on it, and takes
 # out and routes again only the wires of the nets that it touched (flow/eco2.tcl); their
-# detailed routing is a session of its own (flow/eco2_route.tcl).
+# detailed routing is a session of its own (flow/round_route.tcl).
 ECO2_PARASITICS := build/eco2_input/signoff/parasitics
 eco2_input: eco_route
 	flow/stage.sh eco2_input $(ECO2_PARASITICS)/slow_1p08V_125C.spef "$(ECO_ROUTE) signoff/bpt.toml signoff/bpt.limits.toml" \
 	  signoff run signoff/bpt.toml --only parasitics -D stage=eco_route --out build/eco2_input/signoff
 
 eco2: eco2_input
-	flow/stage.sh eco2 $(ECO2) "$(ECO_ROUTE) $(ECO2_PARASITICS)/slow_1p08V_125C.spef $(ECO2_PARASITICS)/fast_1p32V_m40C.spef $(SDC_FILES) $(FLOW_TCL) flow/repair.tcl flow/eco2.tcl" \
+	flow/stage.sh eco2 $(ECO2) "$(ECO_ROUTE) $(ECO2_PARASITICS)/slow_1p08V_125C.spef $(ECO2_PARASITICS)/fast_1p32V_m40C.spef $(SDC_FILES) $(FLOW_TCL) flow/repair.tcl flow/round.tcl flow/eco2.tcl" \
 	  $(OPENROAD) flow/eco2.tcl
 
 eco2_route: eco2
-	flow/stage.sh eco2_route $(ECO2_ROUTE) "$(ECO2) $(FLOW_TCL) flow/eco2_route.tcl" \
-	  $(OPENROAD) flow/eco2_route.tcl
+	flow/stage.sh eco2_route $(ECO2_ROUTE) "$(ECO2) $(FLOW_TCL) flow/round_route.tcl" \
+	  env ROUND=eco2 ANTENNA_ITERATIONS=1 $(OPENROAD) flow/round_route.tcl
 
 # Third round on the second round's routed block: sign-off's extraction of that block, the
 # repair that takes the worst paths' gates off their detours and repairs on the extraction
-# (flow/eco3.tcl), and the detailed routing of the nets that it touched (flow/eco3_route.tcl)
+# (flow/eco3.tcl), and the detailed routing of the nets that it touched (flow/round_route.tcl)
 ECO3_PARASITICS := build/eco3_input/signoff/parasitics
 eco3_input: eco2_route
 	flow/stage.sh eco3_input $(ECO3_PARASITICS)/slow_1p08V_125C.spef "$(ECO2_ROUTE) signoff/bpt.toml signoff/bpt.limits.toml" \
 	  signoff run signoff/bpt.toml --only parasitics -D stage=eco2_route --out build/eco3_input/signoff
 
 eco3: eco3_input
-	flow/stage.sh eco3 $(ECO3) "$(ECO2_ROUTE) $(ECO3_PARASITICS)/slow_1p08V_125C.spef $(ECO3_PARASITICS)/fast_1p32V_m40C.spef $(SDC_FILES) $(FLOW_TCL) flow/repair.tcl flow/eco3.tcl" \
+	flow/stage.sh eco3 $(ECO3) "$(ECO2_ROUTE) $(ECO3_PARASITICS)/slow_1p08V_125C.spef $(ECO3_PARASITICS)/fast_1p32V_m40C.spef $(SDC_FILES) $(FLOW_TCL) flow/repair.tcl flow/round.tcl flow/eco3.tcl" \
 	  $(OPENROAD) flow/eco3.tcl
 
 eco3_route: eco3
-	flow/stage.sh eco3_route $(ECO3_ROUTE) "$(ECO3) $(FLOW_TCL) flow/eco3_route.tcl" \
-	  $(OPENROAD) flow/eco3_route.tcl
+	flow/stage.sh eco3_route $(ECO3_ROUTE) "$(ECO3) $(FLOW_TCL) flow/round_route.tcl" \
+	  env ROUND=eco3 ANTENNA_ITERATIONS=1 $(OPENROAD) flow/round_route.tcl
 
 # Final database, netlist and GDS
 final: eco3_route

@@ -278,11 +278,11 @@ Before global routing, every SRAM input gets an antenna diode (``sg13g2_antennan
 
 After detailed routing, the ECO stage (``flow/eco.tcl``) repairs the routed block on sign-off's own extraction of it, slow and fast. It takes out the fillers and every signal wire; repairs slew, capacitance and fanout to the kit's limits, as sign-off reads them, with the scan enable free, since mode func holds it constant and its fanout tree would otherwise never be repaired (the earlier stages repair slew to 0.6 ns everywhere, which here added 1,041 buffers and, with the rest of the repair, raised the global route's overflow from 389 to 598 in run K3, against 568 in run K4); strengthens each clock buffer that gives a register clock pin an edge slower than 0.15 ns at the slow corner by one size; repairs setup at the slow corner, and hold in both modes, with the procedures used after the trees; and legalizes only the cells that it added or resized. The block is then routed again, globally and in detail, with the routing stages' settings, antenna repair and fill. During its electrical and first setup repair, nets that it changed are timed on the placement estimate and the others on sign-off's extraction; the removal of chained rebuffer cells that follows estimates the whole block again on placement (``remove_buffer_chains`` in ``flow/repair.tcl``, shared with the stages before routing), so the rest of this round's setup repair, its hold repair and its closing figure rest on the placement estimate of every net (run K4: -1.33 ns before the removal on the extraction, -0.77 ns after it on the estimate). Routed wires left in place would be blockages to the global router: on run J1's database they sent the changed nets round them (overflow 8,045, and 66,321 markers in the router's first iteration). Started from the stored guides, the global router routed only the changed nets and counted no other net's demand, and the detailed routing that followed did not converge (run K1).
 
-A second round (``flow/eco2.tcl``, ``make eco2``) then repairs the first round's routed block on sign-off's extraction of it (``make eco2_input``) and keeps every wire that it need not change. It repairs slew, capacitance and fanout with the scan enable free, then setup, removes chained rebuffer cells without estimating the block again, and repairs hold in both modes; it legalizes only the cells that it added or resized, takes out the wires of every net whose pins changed or that touches a new, resized or moved cell, and routes those nets globally around the wires that stay. The router counts each stored wire as a blockage of its tracks, so the routing stage's layer adjustments, which stand in for wires not yet routed, are off here, and it runs three congestion iterations instead of 30: with 30 it took touched nets out of the full column to the die's west edge and back (run L1: 516,348 um of guides for 2,340 nets, 85 nets over 100 fF at double their earlier load, setup -6.73 ns on the routed block), and with 3 the guides are 320,047 um long and overflow by 471, which the detailed router clears locally by moving kept wires from its fourth iteration on (run L3). The detailed routing, antenna repair and fill of the touched nets run in a session of their own (``flow/eco2_route.tcl``, ``make eco2_route``).
+A second round (``flow/eco2.tcl``, ``make eco2``) then repairs the first round's routed block on sign-off's extraction of it (``make eco2_input``) and keeps every wire that it need not change. It repairs slew, capacitance and fanout with the scan enable free, then setup, removes chained rebuffer cells without estimating the block again, and repairs hold in both modes; it legalizes only the cells that it added or resized, takes out the wires of every net whose pins changed or that touches a new, resized or moved cell, and routes those nets globally around the wires that stay. The router counts each stored wire as a blockage of its tracks, so the routing stage's layer adjustments, which stand in for wires not yet routed, are off here, and it runs three congestion iterations instead of 30: with 30 it took touched nets out of the full column to the die's west edge and back (run L1: 516,348 um of guides for 2,340 nets, 85 nets over 100 fF at double their earlier load, setup -6.73 ns on the routed block), and with 3 the guides are 320,047 um long and overflow by 471, which the detailed router clears locally by moving kept wires from its fourth iteration on (run L3). The detailed routing, antenna repair and fill of the touched nets run in a session of their own (``flow/round_route.tcl``, ``make eco2_route``).
 
 Before its repair the second round makes three changes that the placement estimate cannot see (runs/r18_repair_on_extraction.rst). The 14 SRAM clock buffers become delay cells (``sg13g2_dlygate4sd3_1``), about half a nanosecond, so that the SRAM clocks come later against the strip reader's gated tree and the hold repair buffers the SRAM inputs that this makes too early (run L4 to M1: setup -2.01 to -1.47 ns at sign-off, hold met). Every net that sign-off's extraction finds over a slew or capacitance limit at the slow corner is split where its wire is: a net with an SRAM input over the limit, a channel net whose routed wire runs two to four times its placement length, gets an ``sg13g2_buf_4`` at the middle of its SRAM pins, which then drives those pins and their diodes; on any other net the driver moves to a new net into an ``sg13g2_buf_8`` beside it, which drives the net, so that the net keeps its extracted wire in the repair's timing; the one buffer of an input port over a limit moves beside its port and becomes an ``sg13g2_buf_8``. Register clock pins over 0.17 ns at the slow corner (about 0.138 ns at the typical, where sign-off reads them against 150 ps) move in groups to an ``sg13g2_buf_8`` of their own, unless the group lies beyond an SRAM from its driver: the global route of the touched nets then guides the new net across the SRAM, where no vertical wire passes, and the detailed router runs it into the SRAM's supply pins (run M4: 61 Metal4 shorts and 6 DRC markers).
 
-A third round (``flow/eco3.tcl``, ``make eco3``) repairs the second round's routed block on sign-off's extraction of it (``make eco3_input``) in the same way, with four changes (runs/r19_third_repair_round.rst). Clock buffers in the two rows beside an SRAM edge, the worst fed rows of the rails, move four to seven rows into their channel, in turn along the edge, unless a sink lies beyond an SRAM. A gate of a failing path whose distance to its logic neighbours on the path exceeds their direct distance by more than 400 um moves onto the line between them, wired to them directly, or is copied there where it drives other loads too; repeaters left without a load go, and an input of the moved gate whose wire now runs over 200 um gets an ``sg13g2_buf_8`` beside its driver. A move is taken only where the timer's arrivals, less 1 ps/um on the new lengths, gain at least 0.2 ns and no other input or load ends worse than it is or below zero. Nets whose pins the round changed are left out of the SPEF that it reads, so that they keep their placement estimate. After the setup repair it removes chained rebuffer cells as the second round does, and after legalization it reads the timer on the legal places and repairs hold once more. Its touched nets are routed globally around the kept wires as in the second round, then in detail in a session of their own (``flow/eco3_route.tcl``, ``make eco3_route``), and the final stage opens that database.
+A third round (``flow/eco3.tcl``, ``make eco3``) repairs the second round's routed block on sign-off's extraction of it (``make eco3_input``) in the same way, with four changes (runs/r19_third_repair_round.rst). Clock buffers in the two rows beside an SRAM edge, the worst fed rows of the rails, move four to seven rows into their channel, in turn along the edge, unless a sink lies beyond an SRAM. A gate of a failing path whose distance to its logic neighbours on the path exceeds their direct distance by more than 400 um moves onto the line between them, wired to them directly, or is copied there where it drives other loads too; repeaters left without a load go, and an input of the moved gate whose wire now runs over 200 um gets an ``sg13g2_buf_8`` beside its driver. A move is taken only where the timer's arrivals, less 1 ps/um on the new lengths, gain at least 0.2 ns and no other input or load ends worse than it is or below zero. Nets whose pins the round changed are left out of the SPEF that it reads, so that they keep their placement estimate. After the setup repair it removes chained rebuffer cells as the second round does, and after legalization it reads the timer on the legal places and repairs hold once more. Its touched nets are routed globally around the kept wires as in the second round, then in detail in a session of their own (``flow/round_route.tcl``, ``make eco3_route``), and the final stage opens that database.
 
 Rows stop 2 um short of each SRAM pin edge, because a rail that touches the macro gets no via stacks from the grid. Pins sit on the edge nearest their logic: pixel inputs west, deflection outputs east, AHB, test, scan, clocks and resets south. The south pins keep 1 um clear of each TopMetal1 stripe, since the stripe's via stack reaches the Metal1 rail at the die edge and its Metal2 pad would short a pin there. Signals route on Metal2 to Metal5.
 

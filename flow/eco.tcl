@@ -1,29 +1,11 @@
 # Timing and electrical ECO on the routed database
 # The repair reads sign-off's extraction of the routed database. Every signal wire is then taken
 # out, and the block is routed again globally here and in detail in the next stage
-# (flow/eco_route.tcl).
+# (flow/round_route.tcl).
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/repair.tcl
-open_stage detail_route
-file mkdir $project_root/build/eco
-set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_sdc $project_root/constraints/bpt_func.sdc
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
-
-# Report the worst slack of each corner and the electrical misses
-proc report_corners {} {
-  foreach corner {slow fast} {
-    puts "Corner $corner:"
-    report_checks -path_delay max -scenes $corner -format slack_only
-    report_checks -path_delay min -scenes $corner -format slack_only
-  }
-  report_tns
-  puts "Slew misses: [sta::max_slew_violation_count], capacitance misses: [sta::max_capacitance_violation_count]"
-}
-
-# Take out the fillers
-remove_fillers
+source [file dirname [info script]]/round.tcl
+open_round detail_route eco
 
 # Take out every signal wire
 # Routed wires that stay are blockages to the global router, which then sent the changed nets
@@ -40,27 +22,16 @@ foreach net [$block getNets] {
 }
 puts "Took out the wires of $destroyed nets"
 
-
 # Read the sign-off parasitics
 # Never run extract_parasitics before routing here: it rewrites every stored wire without the
 # router's patches, and its result does not reach the timer. The placement estimate gives the
 # repairer a model for the nets that it changes, and the SPEF then replaces it on every routed net.
-proc read_signoff_parasitics {} {
-  global project_root
-  set parasitics_dir $project_root/build/eco_input/signoff/parasitics
-  estimate_parasitics -placement
-  read_spef -corner slow $parasitics_dir/slow_1p08V_125C.spef
-  read_spef -corner fast $parasitics_dir/fast_1p32V_m40C.spef
-}
-read_signoff_parasitics
+read_input_parasitics eco_input
 puts "Before the ECO:"
 report_corners
 
-# Remember every cell's master, place and status
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-}
+# Remember every cell's master, place and status (flow/round.tcl)
+record_design
 
 # Strengthen the clock buffers whose register clock pins see a slow edge
 # The tree builder sizes its leaf and balance buffers on placement estimates. On run C2's routed
@@ -95,53 +66,21 @@ proc strengthen_clock_drivers {limit} {
 strengthen_clock_drivers 0.15
 # A cell swapped outside the repairer leaves the estimator's state stale, so the parasitics are
 # read again.
-read_signoff_parasitics
+read_input_parasitics eco_input
 
-# Repair slew, capacitance and fanout in both modes
-# Mode func holds the scan enable at 0, so its fanout tree has no slew there and was never
-# repaired; sign-off times it in scan shift (run J7: 5.20 ns at its worst pin).
-# The limits are the kit's, as sign-off reads them (2.5 ns at most cell inputs, 0.595 ns at the
-# SRAM pins). The stages before the routing repair to 0.6 ns everywhere, which here found 1,390
-# nets over and added 1,041 buffers, and with the ECO's 1,422 new cells and 1,228 larger ones
-# the global route's overflow rose from 389 to 598 (run K3).
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
-read_sdc $project_root/constraints/bpt_func.sdc
-puts "After the electrical repair:"
-report_corners
-
-# Repair setup, then hold in both modes (flow/repair.tcl)
-repair_timing -setup -skip_buffer_removal -setup_margin 0.02 -skip_pin_swap -repair_tns 100 -max_passes 100
+# Repair slew, capacitance and fanout, then setup (flow/round.tcl), and hold in both modes
+# (flow/repair.tcl)
+# The stages before the routing repair slew to 0.6 ns everywhere, which here found 1,390 nets
+# over and added 1,041 buffers, and with the ECO's 1,422 new cells and 1,228 larger ones the
+# global route's overflow rose from 389 to 598 (run K3).
+repair_electrical_and_setup
 remove_buffer_chains
 repair_hold_both_modes
 puts "After the timing repair:"
 report_corners
 
-# Legalize only what repair added or resized
-set locked 0
-set added 0
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    incr added
-  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    incr resized
-  } else {
-    $inst setPlacementStatus LOCKED
-    incr locked
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    $inst setPlacementStatus [lindex [dict get $before $name] 2]
-  }
-}
-connect_supplies
-puts "Added $added cells, resized $resized and kept $locked in place"
+# Legalize only what repair added or resized (flow/round.tcl)
+legalize_changed
 
 # Route the block globally, as the routing stage does
 # Started from the stored guides, the global router routed only the changed nets and counted no

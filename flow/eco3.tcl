@@ -8,28 +8,12 @@
 # buffers out of the rows beside the SRAMs, takes the gates of the worst paths off their
 # detours, repairs on that extraction, legalizes only what it changed,
 # takes out the wires of the nets that it touched and routes them globally around the wires that
-# stay. Their detailed routing is the next stage (flow/eco3_route.tcl).
+# stay. Their detailed routing is the next stage (flow/round_route.tcl).
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/repair.tcl
-open_stage eco2_route
-file mkdir $project_root/build/eco3
-set block [ord::get_db_block]
+source [file dirname [info script]]/round.tcl
+open_round eco2_route eco3
 set um [dbu 1]
-set ::clock_tree_built 1
-read_sdc $project_root/constraints/bpt_func.sdc
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
-
-proc report_corners {} {
-  foreach corner {slow fast} {
-    puts "Corner $corner:"
-    report_checks -path_delay max -scenes $corner -format slack_only
-    report_checks -path_delay min -scenes $corner -format slack_only
-  }
-  report_tns
-  puts "Slew misses: [sta::max_slew_violation_count], capacitance misses: [sta::max_capacitance_violation_count]"
-}
-
-remove_fillers
 
 # Sign-off's extraction of the routed database, less the nets that this round has changed
 # The placement estimate goes first, as the model of the nets that repair changes; the SPEF then
@@ -109,26 +93,8 @@ read_round_parasitics {}
 puts "Before the third round:"
 report_corners
 
-# Every cell's master, place and status, and every signal net's pins
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-}
-set pins_before {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  dict set pins_before [$net getName] [net_pins $net]
-}
+# Every cell's master, place and status, and every signal net's pins (flow/round.tcl)
+record_design
 
 # Clock buffers off the rows beside an SRAM
 # The two rows next to an SRAM edge are the worst fed of the rails: on run M5 the VSS drop at 1.25
@@ -601,92 +567,23 @@ read_round_parasitics $changed_nets
 puts "After the moves of clock buffers and gates:"
 report_corners
 
-# Repair slew, capacitance and fanout with the scan enable free, then setup and hold
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
-read_sdc $project_root/constraints/bpt_func.sdc
-puts "After the electrical repair:"
-report_corners
-repair_timing -setup -skip_buffer_removal -setup_margin 0.02 -skip_pin_swap -repair_tns 100 -max_passes 100
-puts "After the setup repair:"
-report_corners
+# Repair slew, capacitance and fanout with the scan enable free, then setup (flow/round.tcl)
+repair_electrical_and_setup
 
-# Remove chains of single-fanout rebuffer cells, as the second round does
-# The setup repair leaves strings of sg13g2_buf_1 rebuffer cells, inserted at one point, that
-# legalization then spreads: on run N1, where this round had no such step, 36 of them in a row
-# within 50 um of the normalizer took a path that the repair read at -0.66 ns to -3.31 ns on the
-# routed block.
-set chain {}
-foreach inst [get_cells -quiet rebuffer*] {
-  set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -of_objects $inst -filter "direction == output"]] -filter "direction == input"]
-  if {[llength $loads] == 1 && [string match rebuffer* [get_full_name [get_cells -of_objects $loads]]]} {
-    lappend chain [get_full_name $inst]
-  }
-}
-puts "Removing [llength $chain] chained buffers"
-if {[llength $chain] > 0} {
-  remove_buffers {*}$chain
-  repair_timing -setup -skip_buffer_removal -skip_pin_swap -skip_buffering -repair_tns 50 -max_passes 100
-}
+# Remove chains of single-fanout rebuffer cells with the extraction kept (flow/round.tcl)
+remove_rebuffer_chains
+
+# Hold in both modes (flow/repair.tcl)
 repair_hold_both_modes
 puts "After the timing repair:"
 report_corners
 
-# Legalize only what this round added, resized or moved
-proc legalize_changed {} {
-  global block before
-  set added 0
-  set resized 0
-  set moved 0
-  set locked 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} {
-      incr added
-    } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-      incr resized
-    } elseif {[lindex [dict get $before $name] 1] ne [$inst getLocation]} {
-      incr moved
-    } else {
-      $inst setPlacementStatus LOCKED
-      incr locked
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name]} {
-      $inst setPlacementStatus [lindex [dict get $before $name] 2]
-    }
-  }
-  connect_supplies
-  puts "Added $added cells, resized $resized, moved $moved and kept $locked in place"
-}
-
 # The timer's figure on the legal places, every net that this round changed or added on its
 # placement estimate
 proc read_legal_parasitics {} {
-  global block before pins_before
   set changed {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-      dict set changed [plain_name $name] 1
-    }
-  }
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name]} {
-      lassign [dict get $before $name] master location
-      if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
-        dict set changed [plain_name [[$iterm getNet] getName]] 1
-      }
-    }
+  dict for {name net} [touched_nets] {
+    dict set changed [plain_name $name] 1
   }
   read_round_parasitics $changed
 }
@@ -705,44 +602,7 @@ read_legal_parasitics
 puts "After the hold repair on the legal places:"
 report_corners
 
-# Take out the wires of every net whose pins changed, and of every net on a new, resized or
-# moved cell
-set touched {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-    dict set touched $name $net
-  }
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    lassign [dict get $before $name] master location
-    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-set destroyed 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts "Took out the wires of $destroyed of [dict size $touched] touched nets"
-save_stage eco3_repaired
-
-# Route the touched nets globally around the wires that stay, as the second round does
-foreach layer {Metal2 Metal3 Metal4 Metal5} {
-  set_global_routing_layer_adjustment $layer 0
-}
-global_route -congestion_iterations 3 -allow_congestion -verbose \
-  -congestion_report_file $project_root/build/eco3/congestion.rpt
+# Take out the wires of every touched net and route those nets globally around the wires that
+# stay, as the second round does (flow/round.tcl)
+route_touched_nets eco3
 save_stage eco3
