@@ -161,12 +161,15 @@ proc tree_nets {net} {
 
 # Hang each SRAM on the nearest tree net with room for one more load
 # A buffer of its own beside the pins drives both clock pins. The balancing below leaves it
-# at its tree's latency.
+# at its tree's latency. As with the taps (flow/trees.tcl), a tree net whose driver reaches the
+# clock pins without crossing an SRAM comes first.
 set index 0
+set boxes [macro_boxes]
 foreach {inst root} $sram_clocks {
   lassign [[$inst findITerm A_CLK] getAvgXY] found pin_x pin_y
   set best ""
   set best_distance 0
+  set best_reached 0
   foreach net [tree_nets $root] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} continue
@@ -175,13 +178,18 @@ foreach {inst root} $sram_clocks {
     if {[llength [$net getITerms]] > 8 || [regexp {^clkbuf_(root|spine|repeat|tap|sram)} [[$driver getInst] getName]]} continue
     lassign [$driver getAvgXY] found x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
+    set reached [l_path_clear $x $y $pin_x $pin_y $boxes]
+    if {$best eq "" || $reached > $best_reached || ($reached == $best_reached && $distance < $best_distance)} {
       set best $net
       set best_distance $distance
+      set best_reached $reached
     }
   }
   if {$best eq ""} {
     error "no tree net for [$inst getName]"
+  }
+  if {!$best_reached} {
+    puts "[$inst getName]: no tree net reaches its clock pins without crossing an SRAM"
   }
   set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] "clkbuf_sram_$index"]
   $buffer setLocation $pin_x $pin_y

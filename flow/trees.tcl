@@ -157,6 +157,46 @@ proc clock_taps {} {
   return $taps
 }
 
+# The boxes of the SRAMs, 1 um inside their edges
+# An SRAM's pins lie within 0.26 um of its edge, so a path that ends on a pin does not count as
+# crossing its SRAM.
+proc macro_boxes {} {
+  set boxes {}
+  set inset [dbu 1]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
+        [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]]
+    }
+  }
+  return $boxes
+}
+
+# Whether a horizontal or vertical segment crosses a box
+proc segment_crosses {x1 y1 x2 y2 box} {
+  lassign $box bx1 by1 bx2 by2
+  return [expr {min($x1, $x2) < $bx2 && max($x1, $x2) > $bx1 && min($y1, $y2) < $by2 && max($y1, $y2) > $by1}]
+}
+
+# 1 if one of the two L-shaped paths between two points crosses none of the boxes
+proc l_path_clear {x1 y1 x2 y2 boxes} {
+  foreach corner [list [list $x1 $y2] [list $x2 $y1]] {
+    lassign $corner cx cy
+    set clear 1
+    foreach box $boxes {
+      if {[segment_crosses $x1 $y1 $cx $cy $box] || [segment_crosses $cx $cy $x2 $y2 $box]} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Build the core clock trunk
 # The root buffer sits at the clock pin. It drives two spine buffers in the column, which drive
 # the taps of the channel mouths and the normalizer's region, and a south spine buffer, which
@@ -173,18 +213,27 @@ proc build_clock_trunk {} {
     }
   }
 
-  # Join each sink to its nearest tap
+  # Join each sink to its nearest tap that it reaches without crossing an SRAM
+  # By distance alone, registers in the west stack's lowest channel joined the south-west tap
+  # below the lowest SRAM, and the tap's tree ran a clock net across that SRAM, where the
+  # detailed router left it over the SRAM's supply stripes (run R6: 9 of its 18 markers). A
+  # sink reaches a tap if one of the two L-shaped paths between them crosses no SRAM; a sink
+  # that reaches none joins its nearest tap.
   set taps [clock_taps]
+  set boxes [macro_boxes]
   set members {}
   foreach iterm $sinks {
     lassign [[$iterm getInst] getLocation] x y
     set best ""
+    set best_reached 0
     foreach {name location} $taps {
       lassign $location tap_x tap_y
       set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
-      if {$best eq "" || $distance < $best_distance} {
+      set reached [l_path_clear $x $y $tap_x $tap_y $boxes]
+      if {$best eq "" || $reached > $best_reached || ($reached == $best_reached && $distance < $best_distance)} {
         set best $name
         set best_distance $distance
+        set best_reached $reached
       }
     }
     dict lappend members $best $iterm
