@@ -696,3 +696,23 @@ Each row is one run of the flow or of sign-off that decided something. Timing is
      - not run
      - 2,210,382
      - r20_gate_copies.rst
+   * - R6, ``make signoff`` from an empty build folder, stopped in the first repair round
+     - ac6f02c, repair rounds as 74b22d2
+     - first repair round, before its global route
+     - -0.90 global route; -1.67 on sign-off's extraction of the routed block; +0.01 after the round's repair
+     - -125.30; -146.82; 0.00
+     - -0.38; -0.55; +0.05
+     - 253
+     - 18 router markers on two nets across an SRAM
+     - 2,210,382
+     - r20_gate_copies.rst
+   * - R8, R6 with clock sinks joined to taps that they reach clear of the SRAMs
+     - 98a01b7
+     - running (detailed routing) when recorded
+     - +0.05 after the trees; -2.92 global route
+     - 0.00; -147.32
+     - +0.04; -0.27
+     - 242
+     - not yet
+     - not read
+     - r20_gate_copies.rst

@@ -1,12 +1,11 @@
-Runs R1 to R7: clock gates copied to their clusters, timing-driven placement, clock layers
+Runs R1 to R8: clock gates copied to their clusters, timing-driven placement, clock layers
 ========================================================================================
 
 Trials R1 to R5 and R7 are ``make NUM_CORES=6 global_route`` in fresh clones of 27243dd with the
 changes named, whose build folders began as copies of run N3's stages (R1) or of trial T1's
 (the others, timing-driven global placement). Each stops at the routing stage's global route,
-where ideas are judged. R6 is ``make signoff`` (8 threads) in a fresh clone of ac6f02c from an
-empty build folder, the chain that the next release is to come from; it was still running when
-this record was written, so it has no figures here. Timing is the flow's own ``report_checks`` at
+where ideas are judged. R6 and R8 are ``make NUM_CORES=8 signoff``, the chains that the next
+release is to come from (below). Timing is the flow's own ``report_checks`` at
 the slow corner in mode ``func``: after the trees on the placement estimate, and at the global
 route on the global router's parasitics, before any repair on routed wires.
 
@@ -136,6 +135,44 @@ slack is -0.32 to +3.25 ns, their hold slack -0.38 to +0.28 ns, and the read dat
 1.75 ns of setup to spare. On R5's the registers ran from 2.28 to 4.63 ns and the SRAM inputs'
 hold slack reached -0.78 ns.
 
+Run R6, stopped after the first repair round's repair
+-----------------------------------------------------
+
+R6 is ``make NUM_CORES=8 signoff`` from an empty build folder on ac6f02c (its repair rounds' files
+were brought to 74b22d2 before they ran, which changes no figure: on N3's databases the first
+round's repair and the second and third rounds up to their global route print the same figures
+with either). Its global route equals R7's (the same figures at 8 threads as at 6). Its detailed
+routing went from 40,393 markers after the first iteration to 884 after the fourth and 18 after
+the twentieth (N3's stages: 44,555, 1,931 and 23). All 18 lie on two nets across the lowest
+search SRAM of the west stack at y 525 to 549 um, now also against the Metal4 obstruction:
+
+- ``clknet_2_2_0_clkbuf_tap_south_west_net_regs``, a net of the south-west tap's tree from
+  (443, 406) um below the SRAM to a split buffer at (405, 599) um in the channel above it: 17
+  registers of the channel had joined the south-west tap by distance. Commit 98a01b7 joins each
+  sink to the nearest tap that it reaches by an L-shaped path clear of the SRAMs.
+- ``channel_net_1110``, a mouth buffer at (865, 599) um driving two SRAM data inputs at x 193 um
+  in the same channel: the global router left it on gcells of no capacity over the SRAM. The
+  congestion report has 165 overflowing gcells of no capacity, 109 of them with one net each;
+  after detailed routing only these two nets were left as markers.
+
+On sign-off's extraction of R6's routed block (``make eco_input``) the first repair round read
+-1.67 ns setup at the slow corner (TNS -146.8 ns), -0.55 ns hold at the fast corner, 863 slew and
+10 capacitance misses; after its electrical, setup and hold repair, on the same extraction with
+changed nets on their placement estimate, +0.01 ns setup (TNS 0.00), +0.05 ns hold, 135 slew and
+9 capacitance misses (N3's first round: -0.77 ns after its repair). R6 was stopped in that
+round's global route, for R8.
+
+Run R8
+------
+
+R8 is R6's chain on 98a01b7 (``make NUM_CORES=8 signoff``; its stages up to the grid are R6's,
+found up to date, and global placement and detailed placement came out byte for byte equal to
+R6's). After the trees: +0.05 ns setup, +0.04 ns hold, TNS 0.00. No SRAM was left without a tree
+net that reaches its clock pins. Global route: setup -2.92 ns, hold -0.27 ns, TNS -147.3 ns,
+overflow 242, 6.04 m of wire. The worst path there is one net of the normalizer, an
+``sg13g2_a221oi_1`` into 0.17 pF of global route (2.55 ns), which the first repair round sizes or
+buffers; the rest of the list is R7's. R8 was still running when this record was written.
+
 What is left
 ------------
 
@@ -147,5 +184,5 @@ What is left
   through the same decode cone as N3's deflection gate enables, behind long wires on small
   drivers (an ``sg13g2_buf_4`` into 0.40 pF, an ``sg13g2_buf_2`` into 0.31 pF), and the
   normalizer (130 endpoints, -0.95 ns).
-- R6 must still show that the routing and the three repair rounds keep the gain; its figures
+- R8 must still show that the routing and the three repair rounds keep the gain; its figures
   belong in the runs table once it is signed off.
