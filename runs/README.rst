@@ -708,11 +708,11 @@ Each row is one run of the flow or of sign-off that decided something. Timing is
      - r20_gate_copies.rst
    * - R8, R6 with clock sinks joined to taps that they reach clear of the SRAMs
      - 98a01b7
-     - running (detailed routing) when recorded
-     - +0.05 after the trees; -2.92 global route
-     - 0.00; -147.32
-     - +0.04; -0.27
+     - first repair round's routing, running when recorded
+     - +0.05 after the trees; -2.92 global route; -2.00 on sign-off's extraction of the routed block; +0.03 after the round's repair
+     - 0.00; -147.32; -164.79; 0.00
+     - +0.04; -0.27; -0.41; +0.05
      - 242
-     - not yet
+     - 12 router markers on one net across an SRAM edge
      - not read
      - r20_gate_copies.rst

@@ -171,7 +171,25 @@ R6's). After the trees: +0.05 ns setup, +0.04 ns hold, TNS 0.00. No SRAM was lef
 net that reaches its clock pins. Global route: setup -2.92 ns, hold -0.27 ns, TNS -147.3 ns,
 overflow 242, 6.04 m of wire. The worst path there is one net of the normalizer, an
 ``sg13g2_a221oi_1`` into 0.17 pF of global route (2.55 ns), which the first repair round sizes or
-buffers; the rest of the list is R7's. R8 was still running when this record was written.
+buffers; the rest of the list is R7's.
+
+Its detailed routing went from 39,402 markers after the first iteration to 976 after the fourth
+and 6 after the twentieth, all on one net; the antenna repair's second routing (160 antenna nets
+before it) left 12, on the same net. No clock net is among them. The net, ``net14319``, runs from
+a slew repair buffer at (480.5, 603.0) um in the west stack's lowest channel to the channel's
+mouth buffer at (989.8, 606.5) um, yet its wire reaches y 545 to 549 um at x 637.5 um, inside the
+SRAM below the channel: the global router took it over the SRAM's top edge on Metal5, where the
+vertical pieces that join Metal5 to the channel meet the SRAM's stripes and the obstruction. The
+global route's overflow lies mostly in the west stack (164 of the 215 in its congestion report,
+74 of them on gcells of no capacity), in the gcells along the SRAM edges of its channels.
+
+On sign-off's extraction of R8's routed block the first repair round read -2.00 ns setup at the
+slow corner (TNS -164.8 ns) and -0.41 ns hold; after its repair, with the changed nets on their
+placement estimate, +0.03 ns setup (TNS 0.00), hold +0.21 ns at the slow and +0.05 ns at the fast
+corner, 137 slew and 5 capacitance misses. R8 was in that round's routing and had not reached the
+second and third rounds, the final database or sign-off when this record was written; its stages
+are in its build folder, found up to date by content when ``make NUM_CORES=8 signoff`` runs again
+on the same commit.
 
 What is left
 ------------
@@ -186,3 +204,6 @@ What is left
   normalizer (130 endpoints, -0.95 ns).
 - R8 must still show that the routing and the three repair rounds keep the gain; its figures
   belong in the runs table once it is signed off.
+- One net of R8 crosses an SRAM edge on Metal5 and shorts to its supply (12 markers). Closing
+  Metal5 over the SRAMs' interiors as well would keep the global router in the channels; it
+  changes the routing stage and was not tried.
