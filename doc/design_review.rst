@@ -143,7 +143,7 @@ The plan was reviewed against the requirements by reviewers who had no part in i
    * - G2
      - The clock tree is not designed: the pin sits at the column's corner, the root is driven unbuffered, insertion reaches 4.8 ns and balancing uses delay cells.
      - Pin on the column's centre line, root buffer at the pin, spine buffers, a tap at each mouth and unit region, the tool's trees below the taps (flow/trees.tcl). ``scripts/clock_budget.tcl`` measures insertion and skew for each clock and mode, and fails on G4.
-     - ``make clock-budget`` (fails on G4: 4.71 ns, 1,292 ps; on J1: 4.48 ns, 1,258 ps; on J7: 3.83 ns, 1,578 ps; on L4: 4.09 ns, 2,272 ps, 933 ps between registers alone; on M5: 4.04 ns, 1,735 ps), runs H2 to H4, J1 and J4 to J7. Repeaters on every trunk branch over 300 um (J4) took the root-to-spine delay from 1.6 to 1.95 ns to 0.84 ns at global route. Still open: insertion 3.83 ns, since balancing brings every leaf to the deepest gated leaf; the skew figure of J7 is an SRAM clock kept early on purpose (G6), and J6, with the SRAM clocks balanced, gave 929 ps; the trunk's non-default rule comes off before global routing.
+     - ``make clock-budget`` (fails on G4: 4.71 ns, 1,292 ps; on J1: 4.48 ns, 1,258 ps; on J7: 3.83 ns, 1,578 ps; on L4: 4.09 ns, 2,272 ps, 933 ps between registers alone; on M5: 4.04 ns, 1,735 ps), runs H2 to H4, J1 and J4 to J7. Repeaters on every trunk branch over 300 um (J4) took the root-to-spine delay from 1.6 to 1.95 ns to 0.84 ns at global route. Still open: insertion 3.83 ns, since balancing brings every leaf to the deepest gated leaf; the skew figure of J7 is an SRAM clock kept early on purpose (G6), and J6, with the SRAM clocks balanced, gave 929 ps; the trunk's non-default rule comes off before global routing. Since 59518cd each clock gate is copied so that every copy drives one cluster of its registers through a buffer beside it, at the depth of the leaf buffers, and each tap gets one delay chain before the finer balancing (balancing cells 2,350 against N3's 2,700; latest leaf 2.16 ns at the trees' estimate against 2.48 ns); since ac6f02c clock nets route on Metal4 and Metal5 only (register clocks 2.19 to 3.20 ns at run R7's global route, against 2.28 to 4.63 ns with all layers, R5); since 98a01b7 a sink joins only a tap that it reaches without crossing an SRAM (runs/r20_gate_copies.rst). Still open: insertion about 2.2 ns at the trees' estimate, over the 2.0 ns budget, and not yet measured by ``make clock-budget`` on a routed block of this flow.
    * - G3
      - Recovery fails by 2.18 ns on the core reset tree.
      - A buffered tree of clusters with the synchronizer at its middle (flow/trees.tcl), without an RTL change.
