@@ -95,7 +95,7 @@ You need the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME
 | `make vectors` | Regenerates the bench's vectors in `tests/cases` from the reference model |
 | `make picture`, `make layout-picture` | Draws `doc/placement.png` and `doc/layout.png` |
 
-Stages rerun only when the content of their inputs changes. The stamps hold paths relative to the checkout, so that a checkout whose `build/` points elsewhere finds the same stamps. The thread count defaults to 8 (`NUM_CORES` in `flow/settings.mk`; the release runs set 6), and it is part of every stage's stamp: a target run with another `NUM_CORES` in the same build folder runs every stage before it again at that count and overwrites their databases. Keep `build/` as a link to a folder outside the checkout if you want results to survive a fresh checkout.
+Stages rerun only when the content of their inputs changes. The stamps hold paths relative to the checkout, so that a checkout whose `build/` points elsewhere finds the same stamps. The thread count defaults to 8 (`NUM_CORES` in `flow/settings.mk`; the runs of releases 1.0 to 1.2 set 6, run R8 of the current flow uses the default), and it is part of every stage's stamp: a target run with another `NUM_CORES` in the same build folder runs every stage before it again at that count and overwrites their databases. Keep `build/` as a link to a folder outside the checkout if you want results to survive a fresh checkout.
 
 ## Open items
 
