@@ -78,6 +78,12 @@ set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency 13.333 -from [get_ports fab_rst_n]
 set_false_path -hold -from [get_ports fab_rst_n]
 
+# A fabric reset can clear part of the request bundle just before the core edge that captures
+# it. The bridge drops such a write only if the core-side copy of the fabric reset has fallen
+# by the next core edge, so that path gets 4 ns, which leaves 3.3 ns of the core period for
+# the first stage's setup and settling even when the bundle clears with the reset's own edge.
+set_max_delay -ignore_clock_latency 4.0 -from [get_ports fab_rst_n] -to [get_pins u_cdc_bridge.u_fab_reset_sync.stage1*/D]
+
 # Bridge crossings
 # The two clocks are asynchronous and meet only in the AHB bridge, whose request and response
 # bundles are held stable under a synchronized handshake. Bound every crossing by the period of

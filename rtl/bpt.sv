@@ -93,7 +93,6 @@ module bpt #(
   logic        capture_busy;
   logic [7:0]  capture_index;
   logic        tag_error_pulse;
-  logic        update_begin;
 
   // Pair results
   logic        res_valid;
@@ -101,7 +100,16 @@ module bpt #(
   logic [63:0] res_entry;
   logic [7:0]  res_index;
   logic        res_update_start;
+  logic [2:0]  res_slot;
   logic        correlator_busy;
+
+  // Base matrix reads and slot hand-back
+  logic        base_req;
+  logic [2:0]  base_slot;
+  logic        base_rvalid;
+  logic        base_rword;
+  logic        pair_retire;
+  logic [2:0]  retire_slot;
 
   // Offset table ports
   logic        est_tbl_req;
@@ -198,6 +206,7 @@ module bpt #(
     .pix_tag         (pix_tag),
     .capture_en      (capture_en),
     .capture_block   (capture_block),
+    .applied         (applied),
     .wr_en           (wr_en),
     .wr_half         (wr_half),
     .wr_slot         (wr_slot),
@@ -210,8 +219,7 @@ module bpt #(
     .capture_seek    (capture_seek),
     .capture_busy    (capture_busy),
     .capture_index   (capture_index),
-    .tag_error_pulse (tag_error_pulse),
-    .update_begin    (update_begin)
+    .tag_error_pulse (tag_error_pulse)
   );
 
   strip_buffer u_strip_buffer (
@@ -266,6 +274,13 @@ module bpt #(
     .res_entry        (res_entry),
     .res_index        (res_index),
     .res_update_start (res_update_start),
+    .res_slot         (res_slot),
+    .base_req         (base_req),
+    .base_slot        (base_slot),
+    .base_rvalid      (base_rvalid),
+    .base_rword       (base_rword),
+    .pair_retire      (pair_retire),
+    .retire_slot      (retire_slot),
     .busy             (correlator_busy)
   );
 
@@ -307,8 +322,14 @@ module bpt #(
     .res_entry        (res_entry),
     .res_index        (res_index),
     .res_update_start (res_update_start),
-    .update_begin     (update_begin),
-    .applied          (applied),
+    .res_slot         (res_slot),
+    .base_req         (base_req),
+    .base_slot        (base_slot),
+    .base_rvalid      (base_rvalid),
+    .base_rword       (base_rword),
+    .base_rdata       (ref_rd_data),
+    .pair_retire      (pair_retire),
+    .retire_slot      (retire_slot),
     .pitch            (pitch),
     .forget           (forget),
     .p_init           (p_init),

@@ -26,6 +26,15 @@ module correlator #(
   output logic [63:0]  res_entry,
   output logic [7:0]   res_index,
   output logic         res_update_start,
+  output logic [2:0]   res_slot,
+
+  input  logic         base_req,
+  input  logic [2:0]   base_slot,
+  output logic         base_rvalid,
+  output logic         base_rword,
+  input  logic         pair_retire,
+  input  logic [2:0]   retire_slot,
+
   output logic         busy
 );
 
@@ -41,7 +50,7 @@ module correlator #(
   logic [1:0]              pass_rows;
   logic [17:0]             pair_sr;
   logic [25:0]             pair_srr;
-  logic [19:0]             pair_meta;
+  logic [22:0]             pair_meta;
   logic                    chain_free;
   logic                    reader_busy;
 
@@ -51,7 +60,7 @@ module correlator #(
   logic        pop;
   logic [17:0] chain_sr;
   logic [25:0] chain_srr;
-  logic [19:0] chain_meta;
+  logic [22:0] chain_meta;
   logic        array_busy;
 
   // Normalizer to peak finder
@@ -90,6 +99,12 @@ module correlator #(
     .pair_srr       (pair_srr),
     .pair_meta      (pair_meta),
     .chain_free     (chain_free),
+    .base_req       (base_req),
+    .base_slot      (base_slot),
+    .base_rvalid    (base_rvalid),
+    .base_rword     (base_rword),
+    .pair_retire    (pair_retire),
+    .retire_slot    (retire_slot),
     .busy           (reader_busy)
   );
 
@@ -150,6 +165,7 @@ module correlator #(
     .res_entry        (res_entry),
     .res_index        (res_index),
     .res_update_start (res_update_start),
+    .res_slot         (res_slot),
     .busy             (peak_busy)
   );
 

@@ -9,8 +9,15 @@ module estimator (
   input  logic [63:0]  res_entry,
   input  logic [7:0]   res_index,
   input  logic         res_update_start,
-  input  logic         update_begin,
-  input  logic [127:0] applied,
+  input  logic [2:0]   res_slot,
+
+  output logic         base_req,
+  output logic [2:0]   base_slot,
+  input  logic         base_rvalid,
+  input  logic         base_rword,
+  input  logic [63:0]  base_rdata,
+  output logic         pair_retire,
+  output logic [2:0]   retire_slot,
 
   input  logic [15:0]  pitch,
   input  logic [15:0]  forget,
@@ -41,6 +48,7 @@ module estimator (
 
   typedef enum logic [3:0] {
     IDLE,
+    BASE,
     FETCH,
     WAIT_ENTRY,
     DECIDE,
@@ -94,7 +102,6 @@ module estimator (
   logic signed [31:0] t11, t12, t21, t22;
   logic signed [31:0] p11, p12, p22;
   logic signed [31:0] b11, b12, b21, b22;
-  logic [127:0]       pending_base;
   logic signed [31:0] mag;
   logic signed [31:0] rot;
   logic [15:0]        pest;
@@ -131,11 +138,9 @@ module estimator (
 
   // Handshake decode
   logic take;
-  logic take_base;
   logic rerun_start;
 
   assign take = res_valid & ready;
-  assign take_base = take & res_update_start;
   assign rerun_start = (state == IDLE) & !take & cmd_rerun;
 
   // Gate the unit clock while idle
@@ -776,7 +781,7 @@ module estimator (
   logic restart;
 
   assign finish = ((state == NEXT_PAIR) & (index != LAST_INDEX) & !rerun_active) | (state == DONE);
-  assign restart = finish & rerun_pending;
+  assign restart = finish & (rerun_pending | cmd_rerun);
 
   logic index_load;
   logic index_clk;
@@ -813,7 +818,7 @@ module estimator (
       case (state)
         IDLE: begin
           if (take) begin
-            state <= DECIDE;
+            state <= res_update_start ? BASE : DECIDE;
             ready <= 1'b0;
             busy <= 1'b1;
             rerun_pending <= cmd_rerun;
@@ -823,6 +828,9 @@ module estimator (
             busy <= 1'b1;
             rerun_active <= 1'b1;
           end
+        end
+        BASE: begin
+          if (base_rvalid & base_rword) state <= DECIDE;
         end
         FETCH: begin
           if (tbl_gnt) state <= WAIT_ENTRY;
@@ -896,6 +904,11 @@ module estimator (
           state <= IDLE;
         end
       endcase
+
+      // Keep a RERUN that arrives while the estimator works, as the later bit of a command write
+      if ((state != IDLE) & cmd_rerun) begin
+        rerun_pending <= 1'b1;
+      end
 
       // End a pair or an update, or start the re-run asked for meanwhile
       if (restart) begin
@@ -1007,15 +1020,21 @@ module estimator (
     else p22 <= wr_data;
   end
 
-  // Base matrix of the update, and the one pending for the next update
+  // Base matrix of the update
   logic [3:0] base_load;
   logic [3:0] base_clk;
-  logic       pending_clk;
+
+  logic base_low;
+  logic base_high;
+
+  assign base_low  = (state == BASE) & base_rvalid & !base_rword;
+  assign base_high = (state == BASE) & base_rvalid & base_rword;
 
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      base_load[i] = take_base | (wr_en & (wr_sel == 4'(7 + i)));
-    end
+    base_load[0] = base_low | (wr_en & (wr_sel == 4'd7));
+    base_load[1] = base_low | (wr_en & (wr_sel == 4'd8));
+    base_load[2] = base_high | (wr_en & (wr_sel == 4'd9));
+    base_load[3] = base_high | (wr_en & (wr_sel == 4'd10));
   end
 
   clock_gate u_b11_gate (.clk(clk), .enable(base_load[0]), .scan_en(scan_en), .gclk(base_clk[0]));
@@ -1025,33 +1044,48 @@ module estimator (
 
   always_ff @(posedge base_clk[0] or negedge rst_n) begin
     if (!rst_n) b11 <= '0;
-    else if (take_base) b11 <= pending_base[31:0];
+    else if (base_low) b11 <= base_rdata[31:0];
     else b11 <= wr_data;
   end
 
   always_ff @(posedge base_clk[1] or negedge rst_n) begin
     if (!rst_n) b12 <= '0;
-    else if (take_base) b12 <= pending_base[63:32];
+    else if (base_low) b12 <= base_rdata[63:32];
     else b12 <= wr_data;
   end
 
   always_ff @(posedge base_clk[2] or negedge rst_n) begin
     if (!rst_n) b21 <= '0;
-    else if (take_base) b21 <= pending_base[95:64];
+    else if (base_high) b21 <= base_rdata[31:0];
     else b21 <= wr_data;
   end
 
   always_ff @(posedge base_clk[3] or negedge rst_n) begin
     if (!rst_n) b22 <= '0;
-    else if (take_base) b22 <= pending_base[127:96];
+    else if (base_high) b22 <= base_rdata[63:32];
     else b22 <= wr_data;
   end
 
-  clock_gate u_pending_gate (.clk(clk), .enable(update_begin), .scan_en(scan_en), .gclk(pending_clk));
+  // Fetch the base matrix that capture stored with the update's first pair
+  logic [2:0] pair_slot;
 
-  always_ff @(posedge pending_clk or negedge rst_n) begin
-    if (!rst_n) pending_base <= '0;
-    else pending_base <= applied;
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) pair_slot <= '0;
+    else if (take) pair_slot <= res_slot;
+  end
+
+  assign base_req = (state == BASE);
+  assign base_slot = pair_slot;
+
+  // Hand each pair's slot back once its entry and base are read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_retire <= 1'b0;
+      retire_slot <= '0;
+    end else begin
+      pair_retire <= (take & !res_update_start) | base_high;
+      retire_slot <= take ? res_slot : pair_slot;
+    end
   end
 
   // Update results
@@ -1087,5 +1121,11 @@ module estimator (
   assign mag_delta = mag;
   assign rotation = rot;
   assign pitch_est = pest;
+
+  // Command checks
+  a_rerun_kept: assert property (@(posedge clk) disable iff (!rst_n)
+    (cmd_rerun && (state != IDLE)) |=> (rerun_pending || rerun_active));
+  a_base_fetch: assert property (@(posedge clk) disable iff (!rst_n)
+    base_rvalid |-> (state == BASE));
 
 endmodule

@@ -15,7 +15,7 @@ module lag_array #(
   input  logic [1:0]                pass_rows,
   input  logic [17:0]               pair_sr,
   input  logic [25:0]               pair_srr,
-  input  logic [19:0]               pair_meta,
+  input  logic [22:0]               pair_meta,
   output logic                      chain_free,
 
   output logic                      head_valid,
@@ -23,7 +23,7 @@ module lag_array #(
   input  logic                      pop,
   output logic [17:0]               chain_sr,
   output logic [25:0]               chain_srr,
-  output logic [19:0]               chain_meta,
+  output logic [22:0]               chain_meta,
   output logic                      busy
 );
 

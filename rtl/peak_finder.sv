@@ -8,7 +8,7 @@ module peak_finder (
   output logic        score_ready,
   input  logic [15:0] score,
   input  logic        zero_variance,
-  input  logic [19:0] pair_meta,
+  input  logic [22:0] pair_meta,
   input  logic [15:0] threshold,
 
   output logic        res_valid,
@@ -16,6 +16,7 @@ module peak_finder (
   output logic [63:0] res_entry,
   output logic [7:0]  res_index,
   output logic        res_update_start,
+  output logic [2:0]  res_slot,
   output logic        busy
 );
 
@@ -37,7 +38,7 @@ module peak_finder (
   logic [15:0]      up;
   logic [15:0]      right;
   logic [15:0]      down;
-  logic [19:0]      meta;
+  logic [22:0]      meta;
   logic             axis;
   logic [3:0]       fit_step;
   logic [17:0]      remainder;
@@ -302,5 +303,6 @@ module peak_finder (
   assign res_entry        = {2'b00, meta[18], best_zero, low_score, edge_peak, meta[10:8], meta[17:11], best, offset_y, offset_x};
   assign res_index        = meta[7:0];
   assign res_update_start = meta[19];
+  assign res_slot         = meta[22:20];
 
 endmodule

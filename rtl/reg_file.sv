@@ -145,7 +145,10 @@ module reg_file (
   // Command acceptance
   // Bits act in the order EST_CLEAR, RERUN, SEND_SET, MBIST_START. An
   // MBIST_START is refused beside RERUN or SEND_SET because those leave the
-  // estimator or the deflection unit busy when its turn comes.
+  // estimator or the deflection unit busy when its turn comes. An update that
+  // ends in the cycle of the check starts a set, so a SEND_SET behind another
+  // bit and an MBIST_START are refused then too. A RERUN behind EST_CLEAR can
+  // meet a pair taken in the cycle of the check, and the estimator keeps it.
   logic       pipeline_busy;
   logic [3:0] command_bits;
   logic       command_refused;
@@ -169,8 +172,8 @@ module reg_file (
   assign command_refused =
       (req_wdata[2] & est_busy)
     | (req_wdata[0] & (est_busy | mbist_active))
-    | (req_wdata[1] & (set_active | mbist_active))
-    | (req_wdata[3] & (mbist_active | pipeline_busy | capture_en | set_active | req_wdata[0] | req_wdata[1]));
+    | (req_wdata[1] & (set_active | mbist_active | (update_done & (req_wdata[0] | req_wdata[2]))))
+    | (req_wdata[3] & (mbist_active | pipeline_busy | capture_en | set_active | update_done | req_wdata[0] | req_wdata[1]));
 
   // Write refusals
   logic write_refused;
@@ -516,6 +519,10 @@ module reg_file (
   a_restore_blocks: assert property (@(posedge clk) disable iff (!rst_n)
     !restore_needed || capture_block);
   a_estimator_idle: assert property (@(posedge clk) disable iff (!rst_n)
-    !((cmd_rerun || cmd_clear) && est_busy));
+    !(cmd_clear && est_busy));
+  a_set_free: assert property (@(posedge clk) disable iff (!rst_n)
+    !(cmd_send_set && set_active));
+  a_mbist_free: assert property (@(posedge clk) disable iff (!rst_n)
+    !(mbist_start && (set_active || est_busy || update_done)));
 
 endmodule

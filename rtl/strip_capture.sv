@@ -11,6 +11,7 @@ module strip_capture (
 
   input  logic         capture_en,
   input  logic         capture_block,
+  input  logic [127:0] applied,
 
   output logic         wr_en,
   output logic         wr_half,
@@ -26,8 +27,7 @@ module strip_capture (
   output logic         capture_seek,
   output logic         capture_busy,
   output logic [7:0]   capture_index,
-  output logic         tag_error_pulse,
-  output logic         update_begin
+  output logic         tag_error_pulse
 );
 
   localparam int LastAddr = 215;
@@ -146,13 +146,37 @@ module strip_capture (
     end
   end
 
+  // Base matrix of the pair
+  // The applied matrix at the first beat goes over reference row 0, words 1 and 2, which the
+  // reader never reads, so that it stays with the pair until the estimator has read it.
+  logic         base_clk;
+  logic [127:0] base;
+  logic         base_word;
+
+  clock_gate u_base_gate (
+    .clk     (clk),
+    .enable  (write & first_beat),
+    .scan_en (scan_en),
+    .gclk    (base_clk)
+  );
+
+  always_ff @(posedge base_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      base <= '0;
+    end else begin
+      base <= applied;
+    end
+  end
+
   // Write port
+  assign base_word = !strip && ((addr == 8'd1) || (addr == 8'd2));
+
   assign wr_en     = write;
   assign wr_half   = fill_half;
   assign wr_slot   = fill_slot;
   assign wr_search = strip;
   assign wr_addr   = addr;
-  assign wr_data   = beat_data;
+  assign wr_data   = !base_word ? beat_data : (addr[1] ? base[127:64] : base[63:0]);
 
   // Pair index
   logic [7:0] pair_index;
@@ -258,10 +282,8 @@ module strip_capture (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_error_pulse <= 1'b0;
-      update_begin    <= 1'b0;
     end else begin
       tag_error_pulse <= write && pair_end && (pair_meta[18] || beat_error);
-      update_begin    <= write && first_beat && beat_tag[15];
     end
   end
 

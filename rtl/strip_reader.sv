@@ -28,17 +28,28 @@ module strip_reader #(
   output logic [1:0]         pass_rows,
   output logic [17:0]        pair_sr,
   output logic [25:0]        pair_srr,
-  output logic [19:0]        pair_meta,
+  output logic [22:0]        pair_meta,
   input  logic               chain_free,
+
+  input  logic               base_req,
+  input  logic [2:0]         base_slot,
+  output logic               base_rvalid,
+  output logic               base_rword,
+  input  logic               pair_retire,
+  input  logic [2:0]         retire_slot,
+
   output logic               busy
 );
 
   localparam int PASSES = (9 + ROWS - 1) / ROWS;
 
   // Row period: cycles 0 to 63 stream pixels, cycle 64 changes rows
+  // Row j's shadow word lands at the end of cycle T_SHADOW + 2 + j, and the squares read the
+  // shadow from cycle T_SQUARE - 1 on, so T_SQUARE waits for the last row's shadow.
+  localparam int         SquareStart = (ROWS + 47 > 49) ? ROWS + 47 : 49;
   localparam logic [6:0] T_DECIDE  = 7'd43;
   localparam logic [6:0] T_SHADOW  = 7'd44;
-  localparam logic [6:0] T_SQUARE  = 7'd49;
+  localparam logic [6:0] T_SQUARE  = 7'(SquareStart);
   localparam logic [6:0] T_SECOND  = 7'd59;
   localparam logic [6:0] T_CHANGE  = 7'd64;
 
@@ -85,7 +96,8 @@ module strip_reader #(
 
   // Coarse gate of the reader
   logic reader_enable;
-  assign reader_enable = active | start | tail;
+  logic base_busy;
+  assign reader_enable = active | start | tail | base_busy;
   clock_gate u_reader_gate (
     .clk     (clk),
     .enable  (reader_enable),
@@ -109,17 +121,13 @@ module strip_reader #(
       pf_p         <= '0;
       pf_h         <= 1'b0;
       pf_s         <= '0;
-      half_release <= '0;
     end else begin
       tail         <= active;
-      half_release <= '0;
       if (start) begin
         priming     <= 1'b1;
         prefetch_go <= 1'b1;
         t           <= T_SHADOW;
       end else if (row_change) begin
-        if (streaming && pair_end && (cur_s == 2'd2))
-          half_release[cur_h] <= 1'b1;
         priming <= 1'b0;
         if (prefetch_go) begin
           streaming <= 1'b1;
@@ -158,7 +166,19 @@ module strip_reader #(
     if (!rst_n)
       pair_meta <= '0;
     else if (meta_load)
-      pair_meta <= slot_meta[(32'(pf_h) * 3 + 32'(pf_s)) * 20 +: 20];
+      pair_meta <= {pf_h, pf_s, slot_meta[(32'(pf_h) * 3 + 32'(pf_s)) * 20 +: 20]};
+  end
+
+  // Release a half once the estimator is done with its last pair
+  // The pair's base matrix lies in its slot until the estimator has read it, so capture
+  // must not refill the half before then.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      half_release <= '0;
+    end else begin
+      half_release[0] <= pair_retire && (retire_slot == 3'b0_10);
+      half_release[1] <= pair_retire && (retire_slot == 3'b1_10);
+    end
   end
 
   // Read schedule
@@ -204,12 +224,33 @@ module strip_reader #(
     end
   end
 
-  assign rd_half        = (pf_first || pf_second) ? pf_h : cur_h;
-  assign rd_slot        = (pf_first || pf_second) ? pf_s : cur_s;
+  // Read the base words of a pair for the estimator in cycles free of strip reads
+  // Capture writes them over the unread reference row 0, words 1 and 2.
+  logic       strip_read;
+  logic       base_read;
+  logic [1:0] base_issued;
+  logic [1:0] base_tag_valid;
+  logic [1:0] base_tag_word;
+
+  assign strip_read = search_cur | search_pf | ref_cur | ref_pf;
+  assign base_read  = base_req && (base_issued != 2'd2) && !strip_read;
+  assign base_busy  = base_req | (|base_issued) | (|base_tag_valid);
+
+  always_ff @(posedge reader_clk or negedge rst_n) begin
+    if (!rst_n)
+      base_issued <= '0;
+    else if (!base_req)
+      base_issued <= '0;
+    else if (base_read)
+      base_issued <= base_issued + 2'd1;
+  end
+
+  assign rd_half        = base_read ? base_slot[2] : (pf_first || pf_second) ? pf_h : cur_h;
+  assign rd_slot        = base_read ? base_slot[1:0] : (pf_first || pf_second) ? pf_s : cur_s;
   assign search_rd_en   = search_cur | search_pf;
   assign search_rd_addr = {search_row, 3'b000} + 8'(search_row) + 8'(search_word);
-  assign ref_rd_en      = ref_cur | ref_pf;
-  assign ref_rd_addr    = {ref_row, 3'b000} + 8'(ref_row) + 8'(ref_word);
+  assign ref_rd_en      = ref_cur | ref_pf | base_read;
+  assign ref_rd_addr    = base_read ? 8'(base_issued) + 8'd1 : {ref_row, 3'b000} + 8'(ref_row) + 8'(ref_word);
 
   // Read tags, two cycles to the read register
   logic [1:0] search_tag_valid;
@@ -226,15 +267,22 @@ module strip_reader #(
       search_tag_row[1] <= '0;
       ref_tag_valid     <= '0;
       ref_tag_shadow    <= '0;
+      base_tag_valid    <= '0;
+      base_tag_word     <= '0;
     end else begin
       search_tag_valid  <= {search_tag_valid[0], search_rd_en};
       search_tag_shadow <= {search_tag_shadow[0], search_pf & pf_first};
       search_tag_row[0] <= search_pf ? pf_row : cur_row;
       search_tag_row[1] <= search_tag_row[0];
-      ref_tag_valid     <= {ref_tag_valid[0], ref_rd_en};
+      ref_tag_valid     <= {ref_tag_valid[0], ref_cur | ref_pf};
       ref_tag_shadow    <= {ref_tag_shadow[0], ref_pf && (t == T_SHADOW)};
+      base_tag_valid    <= {base_tag_valid[0], base_read};
+      base_tag_word     <= {base_tag_word[0], base_issued[0]};
     end
   end
+
+  assign base_rvalid = base_tag_valid[1];
+  assign base_rword  = base_tag_word[1];
 
   // Window transfers
   logic window_load;
