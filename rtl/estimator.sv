@@ -818,7 +818,8 @@ module estimator (
       case (state)
         IDLE: begin
           if (take) begin
-            state <= res_update_start ? BASE : DECIDE;
+            if (res_update_start) state <= BASE;
+            else state <= DECIDE;
             ready <= 1'b0;
             busy <= 1'b1;
             rerun_pending <= cmd_rerun;
@@ -1123,9 +1124,16 @@ module estimator (
   assign pitch_est = pest;
 
   // Command checks
+  logic rerun_met;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) rerun_met <= 1'b0;
+    else rerun_met <= cmd_rerun && (state != IDLE);
+  end
+
   a_rerun_kept: assert property (@(posedge clk) disable iff (!rst_n)
-    (cmd_rerun && (state != IDLE)) |=> (rerun_pending || rerun_active));
+    !rerun_met || rerun_pending || rerun_active);
   a_base_fetch: assert property (@(posedge clk) disable iff (!rst_n)
-    base_rvalid |-> (state == BASE));
+    !base_rvalid || (state == BASE));
 
 endmodule
