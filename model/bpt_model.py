@@ -234,6 +234,11 @@ class Capture:
         self.tag_error = False
         self.strips = None
 
+    def stop(self):
+        # Drop a partly captured pair and seek, as clearing CTRL.CAPTURE_EN does
+        self.seek = True
+        self.beat = 0
+
     def accept(self, tag, data):
         if self.seek:
             if not (tag >> 15 & 1 and tag & 0x1F == 0):

@@ -173,6 +173,25 @@ def test_capture_flags_tag_errors():
     assert [(pair.index, pair.tag_error) for pair in pairs] == [(0, False), (1, True), (2, False)]
 
 
+def test_capture_stop_drops_partial_pair():
+    capture = model.Capture()
+    first = [[1] * model.STRIP_WIDTH for _ in range(model.STRIP_HEIGHT)]
+    second = [[2] * model.STRIP_WIDTH for _ in range(model.STRIP_HEIGHT)]
+    partial = scene.strip_beats(first, lambda row: scene.pair_tag(7, 3, row, True))[:100]
+    whole = scene.strip_beats(second, lambda row: scene.pair_tag(8, 4, row, True)) * 2
+    pairs = []
+    for tag, data in partial:
+        assert capture.accept(tag, data) is None
+    capture.stop()
+    for tag, data in whole:
+        pair = capture.accept(tag, data)
+        if pair:
+            pairs.append(pair)
+    assert len(pairs) == 1
+    assert (pairs[0].index, pairs[0].beam, pairs[0].edge, pairs[0].tag_error) == (0, 8, 4, False)
+    assert pairs[0].reference_strip == second
+
+
 def test_unexcited_p_saturates():
     estimator = model.Estimator(p_init=0x7F000000)
     estimator.clear()
