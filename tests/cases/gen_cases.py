@@ -80,7 +80,7 @@ def pair_beats(index, pair):
     return beats
 
 
-def run_pixel_case(name, pairs, settings, leading_beats=()):
+def run_pixel_case(name, pairs, settings, leading_beats=(), write_states=True):
     print(f"case {name}: {len(pairs)} pairs")
     values = dict(settings)
     estimator = model.Estimator(values["PITCH"], values["FORGET"], values["P_INIT"])
@@ -110,7 +110,8 @@ def run_pixel_case(name, pairs, settings, leading_beats=()):
     write_hex(f"{name}_pix.hex", [tag << 64 | data for tag, data in beats], 20)
     write_hex(f"{name}_entries.hex", block.entries, 16)
     write_hex(f"{name}_index.hex", [pair.index for pair in block.pairs], 2)
-    write_hex(f"{name}_est.hex", [pack_words(state) for state in block.states], 56)
+    if write_states:
+        write_hex(f"{name}_est.hex", [pack_words(state) for state in block.states], 56)
     write_hex(f"{name}_config.hex", config_lines(settings), 11)
     write_hex(f"{name}_beams.hex", BEAMS, 8)
     write_hex(f"{name}_dfl.hex", [word for words in block.sets for word in words], 10)
@@ -308,6 +309,215 @@ def closed_case():
         write_hex(f"closed_{k}_dfl.hex", step["set"], 10)
 
 
+# Offset table that a re-run skips except at the marker entry
+SENTINEL = (1 << 64) - 1
+MARKER_INDEX = 200
+MARKER_ENTRY = model.pack_entry(300, -200, 0xF000, 5, 1, 0)
+
+
+def estimator_from(settings):
+    values = dict(settings)
+    estimator = model.Estimator(values["PITCH"], values["FORGET"], values["P_INIT"])
+    estimator.terms = [values[key] for key in ("T11", "T12", "T21", "T22")]
+    estimator.p = [values[key] for key in ("P11", "P12", "P22")]
+    estimator.base = [values[key] for key in ("S11", "S12", "S21", "S22")]
+    return estimator
+
+
+def copy_estimator(estimator):
+    other = model.Estimator(estimator.pitch, estimator.forget, estimator.p_init)
+    other.terms = list(estimator.terms)
+    other.p = list(estimator.p)
+    other.base = list(estimator.base)
+    return other
+
+
+def commands_case():
+    """EST_CLEAR and RERUN in one write around the cycle in which the estimator takes each pair.
+
+    Before each pair the estimator is loaded with the config's terms and P. The table holds
+    sentinels, the marker entry and, from its take on, the pair's own entry. Each pair has
+    four states: the write refused, the clear before the take with the re-run after the pair,
+    the clear and re-run both before the take, and the clear alone.
+    """
+    rng = scene.new_rng(707)
+    applied = scene.terms_from_matrix(1.1e-3, -0.8e-3, 0.6e-3, 1.4e-3, model.RESET_PITCH)
+    pairs = [shifted_pair(rng, rng.uniform(-2.5, 2.5), rng.uniform(-2.5, 2.5), noise=2,
+                          update_start=index == 0) for index in range(6)]
+    settings = pixel_settings(0x4000, applied)
+    settings = [(name, value) for name, value in settings if not name.startswith("P1") and name != "P22"]
+    settings += [("P11", 0x00C00000), ("P12", 0x00180000), ("P22", 0x00A00000)]
+    block = run_pixel_case("commands", pairs, settings, write_states=False)
+    assert not any(model.unpack_entry(entry)["flags"] for entry in block.entries)
+
+    table = [SENTINEL] * model.PAIRS_PER_UPDATE
+    table[MARKER_INDEX] = MARKER_ENTRY
+    states = []
+    finals = []
+    for pair, entry in zip(block.pairs, block.entries):
+        start = estimator_from(settings)
+
+        refused = copy_estimator(start)
+        assert refused.take_entry(entry)
+
+        after = copy_estimator(start)
+        after.clear()
+        assert after.take_entry(entry)
+        with_entry = list(table)
+        with_entry[pair.index] = entry
+        after.rerun(with_entry)
+
+        before = copy_estimator(start)
+        before.clear()
+        before.rerun(table)
+        before_figures = before.figures()
+        assert before.take_entry(entry)
+
+        alone = copy_estimator(start)
+        alone.clear()
+        assert alone.take_entry(entry)
+
+        states += [refused.state(), after.state(), before.state(), alone.state()]
+        finals += [final_line(after), pack_words(before.terms + list(before_figures))]
+        print(f"  pair index {pair.index}: refused {refused.terms}, re-run after {after.terms},"
+              f" re-run before {before.terms}, clear alone {alone.terms}")
+        for estimator in (refused, after, before, alone):
+            assert not estimator.intermediate_overflow
+    write_hex("commands_est.hex", [pack_words(state) for state in states], 56)
+    write_hex("commands_final.hex", finals, 56)
+    write_hex("commands_table.hex", table, 16)
+
+
+BASES_PARTIAL_BEATS = 100
+
+
+def bases_case():
+    """Updates whose first pairs wait in the buffer while the applied matrix changes.
+
+    Half 0: update A of one pair, CAPTURE_EN cleared, a set, the first beats of an update E
+    that a second clear drops, a set, then update B of two pairs. Half 1, filled while the
+    reader works on half 0: a set, update C of two pairs, a set, update D of one pair.
+    Each set copies terms written just before it, so the estimator takes pair A from the last
+    of them. Between the pairs of B the base matrix is written.
+    """
+    print("case bases: 6 pairs and a dropped partial pair")
+    rng = scene.new_rng(808)
+    scale = model.RESET_PITCH
+    matrices = [scene.terms_from_matrix(*values, scale) for values in (
+        (0.9e-3, -0.7e-3, 0.5e-3, 1.2e-3),
+        (-1.6e-3, 0.4e-3, 1.3e-3, -0.6e-3),
+        (0.3e-3, 1.5e-3, -1.1e-3, 0.8e-3),
+        (1.8e-3, -1.2e-3, -0.4e-3, -1.5e-3),
+        (-0.5e-3, -1.7e-3, 0.9e-3, 0.2e-3),
+        (0.7e-3, 0.6e-3, -1.4e-3, 1.0e-3))]
+    first, written = matrices[0], matrices[5]
+    settings = pixel_settings(0x4000, first)
+    estimator = estimator_from(settings)
+
+    # Segments in send order, the third one cut short
+    starts = {"A1": True, "E1": True, "B1": True, "B2": False, "C1": True, "C2": False, "D1": True}
+    segments = []
+    for number, (name, update_start) in enumerate(starts.items()):
+        pair = shifted_pair(rng, rng.uniform(-2.5, 2.5), rng.uniform(-2.5, 2.5), noise=2,
+                            update_start=update_start)
+        beats = pair_beats(number, pair)
+        if name == "E1":
+            beats = beats[:BASES_PARTIAL_BEATS]
+        segments.append((name, beats))
+
+    # Capture, with the applied matrix of each moment and the drops
+    capture = model.Capture()
+    applied = first
+    pending = None
+    captured = []
+    applied_before = {"E1": matrices[1], "B1": matrices[2], "C1": matrices[3], "D1": matrices[4]}
+    for name, beats in segments:
+        if name in ("E1", "B1"):
+            capture.stop()
+        applied = applied_before.get(name, applied)
+        for tag, data in beats:
+            pair = capture.accept(tag, data)
+            if capture.beat == 1 and capture.first_tag >> 15 & 1:
+                pending = list(applied)
+            if pair is not None:
+                pair.base = list(pending) if pair.update_start else None
+                captured.append((name, pair))
+    assert [name for name, _ in captured] == ["A1", "B1", "B2", "C1", "C2", "D1"]
+
+    # Estimate in take order, from the terms written before the last set
+    estimator.terms = list(matrices[4])
+    entries = []
+    states = []
+    bases = []
+    for name, pair in captured:
+        entry = model.pair_entry(pair.reference_strip, pair.search_strip, 0x4000, pair.beam, pair.edge,
+                                 pair.tag_error)
+        assert not model.unpack_entry(entry)["flags"]
+        if pair.update_start:
+            estimator.base = list(pair.base)
+        if name == "B2":
+            estimator.base = list(written)
+        assert estimator.take_entry(entry)
+        entries.append(entry)
+        states.append(estimator.state())
+        bases.append(pack_words(estimator.base))
+        print(f"  {name} index {pair.index} base {estimator.base} terms {estimator.terms}")
+    assert not estimator.intermediate_overflow
+
+    beats = [beat for _, segment in segments for beat in segment]
+    write_hex("bases_pix.hex", [tag << 64 | data for tag, data in beats], 20)
+    write_hex("bases_entries.hex", entries, 16)
+    write_hex("bases_index.hex", [pair.index for _, pair in captured], 2)
+    write_hex("bases_est.hex", [pack_words(state) for state in states], 56)
+    write_hex("bases_config.hex", config_lines(settings), 11)
+    write_hex("bases_beams.hex", BEAMS, 8)
+    write_hex("bases_matrix.hex", [pack_words(matrix) for matrix in matrices], 32)
+    write_hex("bases_base.hex", bases, 32)
+
+
+# Pixels of the lag-unit case, which the lag-unit bench computes the same way
+def mix(a, b, c):
+    mask = 0xFFFFFFFF
+    value = (a * 0x9E3779B1 + b * 0x85EBCA77 + c * 0xC2B2AE3D + 0x27D4EB2F) & mask
+    value ^= value >> 15
+    value = (value * 0x2C1B3C6D) & mask
+    value ^= value >> 12
+    value = (value * 0x297A2D39) & mask
+    value ^= value >> 15
+    return value
+
+
+def lag_field(pair, x, y):
+    total = 0
+    for step_x, step_y in ((0, 0), (1, 0), (0, 1), (1, 1)):
+        total += mix(pair, x + step_x, y + step_y) & 0xFF
+    return total >> 2
+
+
+def lag_strips(pair, dx, dy):
+    reference = [[lag_field(pair, x, y) for x in range(model.STRIP_WIDTH)] for y in range(model.STRIP_HEIGHT)]
+    search = [[max(0, min(255, lag_field(pair, x - dx, y - dy) + (mix(pair + 1000, x, y) & 7) - 3))
+               for x in range(model.STRIP_WIDTH)] for y in range(model.STRIP_HEIGHT)]
+    return reference, search
+
+
+def lag_case():
+    """One pair for each offset, the first at (-4, 1), beam 20 and edge 2, THRESHOLD 0."""
+    print("case lag: 81 pairs")
+    order = [(-4, 1)] + [offset for offset in model.offsets() if offset != (-4, 1)]
+    entries = []
+    for pair, (dx, dy) in enumerate(order):
+        reference, search = lag_strips(pair, dx, dy)
+        score_map = model.scores(model.correlate(reference, search))
+        assert model.best_offset(score_map) == (dx, dy)
+        assert all(value < 65535 for value, _ in score_map.values())
+        entries.append(model.peak(score_map, 0, 20, 2))
+    fields = model.unpack_entry(entries[0])
+    print(f"  pair 0 at (-4, 1): score {fields['score']}, y fraction {fields['y_offset'] - 256}")
+    write_hex("lag_offsets.hex", [(dx + 4) << 4 | (dy + 4) for dx, dy in order], 2)
+    write_hex("lag_entries.hex", entries, 16)
+
+
 def main():
     corr_case()
     workload_case()
@@ -315,6 +525,9 @@ def main():
     tags_case()
     replay_case()
     closed_case()
+    commands_case()
+    bases_case()
+    lag_case()
     print("all cases written")
 
 
