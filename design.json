@@ -71,7 +71,8 @@
       "+test=tags",
       "+test=replay",
       "+test=closed",
-      "+test=corr"
+      "+test=corr",
+      "+test=commands"
     ]
   },
   "spec": "doc/specification.rst",

@@ -455,6 +455,33 @@ module bpt_tb;
   end
 
   // ------------------------------------------------------------------
+  // Core edges
+  // Processes on the falling edges read the count of the rising edge before them.
+
+  longint core_edges = 0;
+  realtime core_edge_time = 0;
+  realtime core_edge_period = 0;
+
+  always @(posedge core_clk) begin
+    if (core_edges > 0) begin
+      core_edge_period = $realtime - core_edge_time;
+    end
+    core_edges++;
+    core_edge_time = $realtime;
+  end
+
+  // Rising edges of pix_ready, by the core edge that raised it
+  longint ready_rises [$];
+  bit ready_seen_high = 1'b0;
+
+  always @(negedge core_clk) begin
+    if (pix_ready === 1'b1 && !ready_seen_high) begin
+      ready_rises.push_back(core_edges);
+    end
+    ready_seen_high = pix_ready === 1'b1;
+  end
+
+  // ------------------------------------------------------------------
   // Pixel source
 
   logic [79:0] source_queue [$];
@@ -464,6 +491,7 @@ module bpt_tb;
   bit source_withdrawn = 1'b0;
   int beats_accepted = 0;
   realtime beat_time [$];
+  longint beat_edge [$];
 
   always @(negedge core_clk) begin
     bit consumed;
@@ -471,6 +499,7 @@ module bpt_tb;
     if (consumed) begin
       void'(source_queue.pop_front());
       beat_time.push_back($realtime - core_period / 2.0);
+      beat_edge.push_back(core_edges);
       beats_accepted++;
     end
 
@@ -579,8 +608,10 @@ module bpt_tb;
   logic [31:0]  case_beams [0:255];
   logic [39:0]  case_dfl [0:2047];
   logic [63:0]  case_table [0:255];
-  logic [223:0] case_final [0:3];
+  logic [223:0] case_final [0:255];
   logic [7:0]   case_index [0:255];
+  logic [127:0] case_matrix [0:15];
+  logic [127:0] case_base [0:255];
   int case_beat_count;
   int case_lead;
   int case_pair_count;
@@ -591,6 +622,8 @@ module bpt_tb;
   int case_dfl_count;
   int case_table_count;
   int case_final_count;
+  int case_matrix_count;
+  int case_base_count;
 
   function automatic bit file_exists(input string path);
     int handle;
@@ -615,6 +648,8 @@ module bpt_tb;
     foreach (case_table[i]) case_table[i] = '1;
     foreach (case_final[i]) case_final[i] = '1;
     foreach (case_index[i]) case_index[i] = '1;
+    foreach (case_matrix[i]) case_matrix[i] = '1;
+    foreach (case_base[i]) case_base[i] = '1;
     if (file_exists({base, "_pix.hex"})) $readmemh({base, "_pix.hex"}, case_pix);
     if (file_exists({base, "_entries.hex"})) $readmemh({base, "_entries.hex"}, case_entries);
     if (file_exists({base, "_est.hex"})) $readmemh({base, "_est.hex"}, case_est);
@@ -624,6 +659,8 @@ module bpt_tb;
     if (file_exists({base, "_table.hex"})) $readmemh({base, "_table.hex"}, case_table);
     if (file_exists({base, "_final.hex"})) $readmemh({base, "_final.hex"}, case_final);
     if (file_exists({base, "_index.hex"})) $readmemh({base, "_index.hex"}, case_index);
+    if (file_exists({base, "_matrix.hex"})) $readmemh({base, "_matrix.hex"}, case_matrix);
+    if (file_exists({base, "_base.hex"})) $readmemh({base, "_base.hex"}, case_base);
     case_beat_count = 0;
     while (case_beat_count < MAX_BEATS && case_pix[case_beat_count] !== '1) case_beat_count++;
     case_entry_count = 0;
@@ -639,7 +676,11 @@ module bpt_tb;
     case_table_count = 0;
     while (case_table_count < 256 && case_table[case_table_count] !== '1) case_table_count++;
     case_final_count = 0;
-    while (case_final_count < 4 && case_final[case_final_count] !== '1) case_final_count++;
+    while (case_final_count < 256 && case_final[case_final_count] !== '1) case_final_count++;
+    case_matrix_count = 0;
+    while (case_matrix_count < 16 && case_matrix[case_matrix_count] !== '1) case_matrix_count++;
+    case_base_count = 0;
+    while (case_base_count < 256 && case_base[case_base_count] !== '1) case_base_count++;
     case_pair_count = case_beat_count / BEATS_PER_PAIR;
     case_lead = case_beat_count % BEATS_PER_PAIR;
     note($sformatf("case %s: %0d beats (%0d pairs), %0d entries, %0d estimator states, %0d config lines, %0d beam words, %0d dfl words, %0d table entries",
@@ -2166,6 +2207,288 @@ module bpt_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // commands: EST_CLEAR and RERUN in one write around the cycle of a take
+
+  // Latencies of the register path and the pipeline, in rising edges
+  // The register file acts on a write at the core edge REQUEST_CORE_EDGES after the first one
+  // that follows the fabric edge REQUEST_FAB_EDGES after the one that samples the address phase.
+  // With pairs back to back at 9 lag units, the estimator takes the first pair TAKE_AFTER_HALF
+  // edges after the last beat of half 0, the last pair of a half TAKE_AFTER_RELEASE edges after
+  // pix_ready rises as that half is released, and each further pair PAIR_CYCLES later.
+  localparam int REQUEST_FAB_EDGES  = 2;
+  localparam int REQUEST_CORE_EDGES = 4;
+  localparam int TAKE_AFTER_HALF    = 9684;
+  localparam int TAKE_AFTER_RELEASE = 299;
+  localparam int PAIR_CYCLES        = 9360;
+  localparam int SWEEP_LOW          = -2;
+  localparam int SWEEP_HIGH         = 2;
+
+  // Outcomes of one write
+  localparam int OUTCOME_REFUSED      = 0;
+  localparam int OUTCOME_RERUN_AFTER  = 1;
+  localparam int OUTCOME_RERUN_BEFORE = 2;
+  localparam int OUTCOME_CLEAR_ONLY   = 3;
+  localparam int OUTCOME_UNKNOWN      = 4;
+
+  function automatic string outcome_name(input int outcome);
+    case (outcome)
+      OUTCOME_REFUSED:      return "refused (the pair from the loaded state)";
+      OUTCOME_RERUN_AFTER:  return "clear, the pair, then the re-run";
+      OUTCOME_RERUN_BEFORE: return "clear and re-run, then the pair";
+      OUTCOME_CLEAR_ONLY:   return "clear and the pair, re-run lost";
+      default:              return "none of the model's states";
+    endcase
+  endfunction
+
+  // Core edge at which the register file acts on a transfer whose address phase starts a given
+  // number of fabric cycles after the present falling fabric edge, or -1 when the fabric edge
+  // that launches it lies within 2% of a core period of a core edge
+  function automatic longint request_edge(input int fab_cycles_ahead);
+    realtime fab_period;
+    realtime launch;
+    real ahead;
+    longint whole;
+    fab_period = fab_edge_last - fab_edge_before;
+    launch = fab_edge_last + real'(fab_cycles_ahead + 1 + REQUEST_FAB_EDGES) * fab_period;
+    ahead = (launch - core_edge_time) / core_edge_period;
+    whole = longint'($floor(ahead));
+    if (ahead - real'(whole) < 0.02 || ahead - real'(whole) > 0.98) begin
+      return -1;
+    end
+    return core_edges + whole + 1 + REQUEST_CORE_EDGES;
+  endfunction
+
+  task automatic wait_edge(input longint edge_count);
+    while (core_edges < edge_count) begin
+      @(negedge core_clk);
+    end
+  endtask
+
+  // Load the config's terms and P into the estimator
+  task automatic load_config_state();
+    for (int i = 0; i < case_config_count; i++) begin
+      logic [11:0] address;
+      address = case_config[i][43:32];
+      if ((address >= ADDR_T11 && address <= ADDR_T22) || (address >= ADDR_P11 && address <= ADDR_P22)) begin
+        ahb_write(address, case_config[i][31:0]);
+      end
+    end
+  endtask
+
+  int sweep_outcome [SWEEP_LOW:SWEEP_HIGH];
+
+  // Write EST_CLEAR and RERUN so that EST_CLEAR issues at an offset from a predicted take
+  // Returns the offset used, or SWEEP_HIGH + 1 when none of the wanted ones can be reached.
+  task automatic clear_rerun_attempt(input int pair, input longint take, input bit stall_allowed,
+                                     output int offset, output int outcome);
+    longint reach [SWEEP_LOW:SWEEP_HIGH];
+    int wait_fab_cycles [SWEEP_LOW:SWEEP_HIGH];
+    int preference [5];
+    int resp;
+    bit rerun_seen;
+    logic [31:0] status;
+    logic [223:0] state;
+    logic [63:0] entry;
+    int entry_resp;
+    string what;
+
+    // Find the fabric edges that reach each offset
+    foreach (reach[j]) reach[j] = -1;
+    @(negedge fab_clk);
+    for (int i = 0; i < 4000; i++) begin
+      longint edge_count;
+      edge_count = request_edge(i);
+      if (edge_count >= 0 && edge_count - take > SWEEP_HIGH) break;
+      if (edge_count >= 0 && edge_count - take >= SWEEP_LOW) begin
+        reach[int'(edge_count - take)] = edge_count;
+        wait_fab_cycles[int'(edge_count - take)] = i;
+      end
+    end
+    // Offsets that hold the pipeline come only where the next take is placed afresh
+    if (stall_allowed) begin
+      preference = '{-1, -2, 0, 1, 2};
+    end else begin
+      preference = '{0, 1, 2, 0, 0};
+    end
+    offset = SWEEP_HIGH + 1;
+    foreach (preference[n]) begin
+      int j;
+      j = preference[n];
+      if (offset > SWEEP_HIGH && reach[j] >= 0 && sweep_outcome[j] < 0) begin
+        offset = j;
+      end
+    end
+    if (offset > SWEEP_HIGH) begin
+      note($sformatf("commands: pair %0d, no wanted offset reachable, the pair passes", pair));
+      outcome = OUTCOME_UNKNOWN;
+      return;
+    end
+    what = $sformatf("commands: pair %0d, EST_CLEAR %0d cycles from its take", pair, offset);
+    note($sformatf("%s: take expected at core edge %0d, write placed for edge %0d", what, take, reach[offset]));
+
+    // Start the write on its fabric edge
+    repeat (wait_fab_cycles[offset]) @(negedge fab_clk);
+    if (request_edge(0) != reach[offset]) begin
+      fail($sformatf("%s: transfer placement moved from core edge %0d to %0d", what, reach[offset], request_edge(0)));
+    end
+    ahb_aligned = 1'b1;
+    ahb_write_resp(ADDR_COMMAND, CMD_EST_CLEAR | CMD_RERUN, resp);
+
+    // Watch for the re-run until the estimator is surely done with the pair
+    rerun_seen = 1'b0;
+    while (core_edges < take + 3500) begin
+      read_status(status);
+      rerun_seen |= status[RERUN_ACTIVE];
+    end
+    read_status(status);
+    if (status[RERUN_ACTIVE]) begin
+      fail($sformatf("%s: re-run still active 3,500 cycles after the take", what));
+      wait_status(RERUN_ACTIVE, 1'b0, 4000, what);
+    end
+
+    // Classify the outcome by the model's states
+    read_entry(pair_index[pair], entry, entry_resp);
+    if (entry !== case_entries[pair]) begin
+      fail($sformatf("%s: entry %0d is 0x%016h, expected 0x%016h", what, pair_index[pair], entry, case_entries[pair]));
+    end
+    read_state(state);
+    outcome = OUTCOME_UNKNOWN;
+    for (int n = 0; n < 4; n++) begin
+      if (outcome == OUTCOME_UNKNOWN && state === case_est[4 * pair + n]) outcome = n;
+    end
+    note($sformatf("%s: %s, STATUS.RERUN_ACTIVE %s, estimator: %s", what, resp_name(resp),
+                   rerun_seen ? "seen" : "never seen", outcome_name(outcome)));
+
+    // Judge it against the command rules
+    if (resp == RESP_ERROR) begin
+      if (outcome != OUTCOME_REFUSED || rerun_seen) begin
+        fail($sformatf("%s: write ended ERROR, yet a bit acted (%s, %s)", what, outcome_name(outcome),
+                       state_text(state)));
+      end
+    end else if (resp == RESP_OKAY) begin
+      if (!rerun_seen) begin
+        fail($sformatf("%s: write ended OKAY but STATUS.RERUN_ACTIVE never rose", what));
+      end
+      if (outcome == OUTCOME_RERUN_AFTER) begin
+        check_final_figures(case_final[2 * pair], what);
+      end else if (outcome == OUTCOME_RERUN_BEFORE) begin
+        check_final_figures(case_final[2 * pair + 1], what);
+      end else begin
+        fail($sformatf("%s: write ended OKAY, estimator %s (%s), expected %s or %s", what,
+                       outcome_name(outcome), state_text(state), state_text(case_est[4 * pair + 1]),
+                       state_text(case_est[4 * pair + 2])));
+      end
+    end else begin
+      fail($sformatf("%s: write ended %s", what, resp_name(resp)));
+    end
+    sweep_outcome[offset] = outcome;
+  endtask
+
+  // Whether the take of a pair follows the release of a half that capture waits for
+  function automatic bit released_before(input int pair);
+    return pair % 3 == 2 && (pair / 3 + 2) * BEATS_PER_HALF <= case_beat_count;
+  endfunction
+
+  task automatic test_commands();
+    longint take;
+    longint release_edge;
+    bit anchored;
+    int offset;
+    int outcome;
+    int take_offset;
+    bit found;
+    load_case("commands", 1'b1);
+    foreach (sweep_outcome[j]) sweep_outcome[j] = -1;
+    power_on_reset();
+    wait_core_visible("power-on");
+
+    // Sentinels everywhere but the marker
+    // A re-run reads the flags in the high half, so the low half is written only where the
+    // bench compares whole entries.
+    compute_pair_indices(0, case_pair_count, 0);
+    for (int n = 0; n < PAIRS_PER_UPDATE; n++) begin
+      if (case_table[n][61:58] == 4'b0000 || n < case_pair_count) begin
+        ahb_write(ADDR_ENTRIES + 12'(8 * n), case_table[n][31:0]);
+      end
+      ahb_write(ADDR_ENTRIES + 12'(8 * n + 4), case_table[n][63:32]);
+      table_prior[n] = case_table[n];
+    end
+    bring_up(CTRL_CAPTURE_EN, "commands");
+    push_case_beats(0, case_pair_count);
+
+    // Place each write from the stream's own timing
+    // The first take follows the fill of half 0, and the last take of a half follows the rise of
+    // pix_ready as the half is released. A re-run ahead of a pair holds the pipeline, so the
+    // takes after it are placed again only from the next release.
+    while (beat_edge.size() < BEATS_PER_HALF) @(negedge core_clk);
+    take = beat_edge[BEATS_PER_HALF - 1] + TAKE_AFTER_HALF;
+    anchored = 1'b1;
+    for (int pair = 0; pair < case_pair_count; pair++) begin
+      bit next_anchored;
+      if (released_before(pair)) begin
+        wait (beat_edge.size() >= (pair / 3 + 2) * BEATS_PER_HALF);
+        release_edge = -1;
+        while (release_edge < 0) begin
+          foreach (ready_rises[n]) begin
+            if (release_edge < 0 && ready_rises[n] > beat_edge[(pair / 3 + 2) * BEATS_PER_HALF - 1]) begin
+              release_edge = ready_rises[n];
+            end
+          end
+          if (release_edge < 0) @(negedge core_clk);
+        end
+        if (anchored && take != release_edge + TAKE_AFTER_RELEASE) begin
+          note($sformatf("commands: take of pair %0d predicted at edge %0d from the pair before, %0d from the release",
+                         pair, take, release_edge + TAKE_AFTER_RELEASE));
+        end
+        take = release_edge + TAKE_AFTER_RELEASE;
+        anchored = 1'b1;
+      end
+      offset = SWEEP_HIGH + 1;
+      if (anchored) begin
+        next_anchored = pair == case_pair_count - 1 || released_before(pair + 1);
+        wait_edge(take - 1200);
+        clear_rerun_attempt(pair, take, next_anchored, offset, outcome);
+      end
+      if (offset > SWEEP_HIGH) begin
+        if (!anchored) note($sformatf("commands: pair %0d passes, its take is not placed", pair));
+        watch_pair(pair, pair, 4 * pair, 60000, "commands: pair without a write");
+      end else begin
+        anchored = outcome == OUTCOME_REFUSED || outcome == OUTCOME_RERUN_AFTER || outcome == OUTCOME_CLEAR_ONLY;
+      end
+
+      // Restore the table and the estimator for the next pair
+      ahb_write(ADDR_ENTRIES + 12'(8 * pair_index[pair]), 32'hFFFFFFFF);
+      ahb_write(ADDR_ENTRIES + 12'(8 * pair_index[pair] + 4), 32'hFFFFFFFF);
+      table_prior[pair_index[pair]] = '1;
+      load_config_state();
+      take += PAIR_CYCLES;
+    end
+
+    // The take lies between the last offset that was accepted and the first that was refused
+    found = 1'b0;
+    for (int j = SWEEP_LOW; j < SWEEP_HIGH; j++) begin
+      if (sweep_outcome[j] >= 0 && sweep_outcome[j] != OUTCOME_REFUSED && sweep_outcome[j + 1] == OUTCOME_REFUSED) begin
+        found = 1'b1;
+        take_offset = j;
+      end
+      for (int k = j + 1; k <= SWEEP_HIGH; k++) begin
+        if (sweep_outcome[j] == OUTCOME_REFUSED && sweep_outcome[k] >= 0 && sweep_outcome[k] != OUTCOME_REFUSED) begin
+          fail($sformatf("commands: write refused at offset %0d but accepted at the later %0d", j, k));
+        end
+      end
+    end
+    for (int j = SWEEP_LOW; j <= SWEEP_HIGH; j++) begin
+      note($sformatf("commands: offset %0d: %s", j, sweep_outcome[j] < 0 ? "not tried" : outcome_name(sweep_outcome[j])));
+    end
+    if (!found) begin
+      fail("commands: no accepted write next to a refused one, so the sweep did not meet the take cycle");
+    end else begin
+      note($sformatf("commands: EST_CLEAR met the take at offset %0d", take_offset));
+    end
+    wait_idle("commands");
+  endtask
+
+  // ------------------------------------------------------------------
   // Run selection and watchdog
 
   bit run_ready = 1'b0;
@@ -2275,6 +2598,14 @@ module bpt_tb;
 
   initial begin
     wait (run_ready);
+    if (test_name == "commands") begin
+      test_commands();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
     if (test_name == "update") begin
       test_update();
       end_run();
@@ -2283,7 +2614,7 @@ module bpt_tb;
 
   initial begin
     wait (run_ready);
-    if (!(test_name inside {"workload", "virus", "mbist", "resets", "ahb", "stalls", "tags", "replay", "closed", "corr", "update"})) begin
+    if (!(test_name inside {"workload", "virus", "mbist", "resets", "ahb", "stalls", "tags", "replay", "closed", "corr", "commands", "update"})) begin
       fail($sformatf("unknown test %s", test_name));
       end_run();
     end
