@@ -72,7 +72,8 @@
       "+test=replay",
       "+test=closed",
       "+test=corr",
-      "+test=commands"
+      "+test=commands",
+      "+test=bases"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2489,6 +2489,122 @@ module bpt_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // bases: base matrices of updates whose pairs wait in the buffer
+
+  localparam int BASES_PARTIAL_BEATS = 100;
+
+  task automatic push_beats(input int first, input int count);
+    for (int i = first; i < first + count; i++) begin
+      source_queue.push_back(case_pix[i]);
+    end
+  endtask
+
+  task automatic read_base(output logic [127:0] base);
+    logic signed [31:0] matrix [4];
+    read_matrix(ADDR_B11, matrix);
+    base = {matrix[3], matrix[2], matrix[1], matrix[0]};
+  endtask
+
+  function automatic string matrix_text(input logic [127:0] matrix);
+    return $sformatf("%0d %0d %0d %0d", $signed(matrix[31:0]), $signed(matrix[63:32]),
+                     $signed(matrix[95:64]), $signed(matrix[127:96]));
+  endfunction
+
+  // Write the terms and send a set, which makes them the applied matrix
+  task automatic set_applied(input int line, input string what);
+    logic signed [31:0] applied [4];
+    for (int i = 0; i < 4; i++) begin
+      ahb_write(ADDR_T11 + 12'(4 * i), case_matrix[line][32 * i +: 32]);
+    end
+    send_set_checked(what, -1);
+    read_matrix(ADDR_S11, applied);
+    if ({applied[3], applied[2], applied[1], applied[0]} !== case_matrix[line]) begin
+      fail($sformatf("%s: S reads %0d %0d %0d %0d, expected %s", what, applied[0], applied[1], applied[2],
+                     applied[3], matrix_text(case_matrix[line])));
+    end
+  endtask
+
+  task automatic test_bases();
+    logic [127:0] base;
+    logic [63:0] entry;
+    int resp;
+    int first;
+    load_case("bases", 1'b1);
+    power_on_reset();
+    wait_core_visible("power-on");
+    bring_up(CTRL_CAPTURE_EN, "bases");
+    for (int pair = 0; pair < 6; pair++) begin
+      pair_index[pair] = case_index[pair];
+      ahb_write(ADDR_ENTRIES + 12'(8 * pair_index[pair]), 32'hFFFFFFFF);
+      ahb_write(ADDR_ENTRIES + 12'(8 * pair_index[pair] + 4), 32'hFFFFFFFF);
+      table_prior[pair_index[pair]] = '1;
+    end
+
+    // Update A: one pair waits in half 0, which is not full
+    first = 0;
+    push_beats(first, BEATS_PER_PAIR);
+    first += BEATS_PER_PAIR;
+    source_wait_empty(5000, "bases: update A");
+    ahb_write(ADDR_CTRL, 32'h0);
+    expect_status_bit(BUSY, 1'b1, "bases: pair A waits in the buffer");
+    set_applied(1, "bases: set after update A");
+
+    // Update E: its first pair is dropped part way
+    ahb_write(ADDR_CTRL, CTRL_CAPTURE_EN);
+    expect_status_bit(CAPTURE_SEEK, 1'b1, "bases: seek after CAPTURE_EN rose");
+    push_beats(first, BASES_PARTIAL_BEATS);
+    first += BASES_PARTIAL_BEATS;
+    source_wait_empty(5000, "bases: update E");
+    ahb_write(ADDR_CTRL, 32'h0);
+    set_applied(2, "bases: set after update E was dropped");
+
+    // Update B: two pairs fill half 0, so the reader starts
+    ahb_write(ADDR_CTRL, CTRL_CAPTURE_EN);
+    push_beats(first, 2 * BEATS_PER_PAIR);
+    first += 2 * BEATS_PER_PAIR;
+    source_wait_empty(5000, "bases: update B");
+
+    // Updates C and D in half 1, with a set between their first beats and no stop
+    set_applied(3, "bases: set before update C");
+    push_beats(first, 2 * BEATS_PER_PAIR);
+    first += 2 * BEATS_PER_PAIR;
+    source_wait_empty(5000, "bases: update C");
+    set_applied(4, "bases: set before update D");
+    push_beats(first, BEATS_PER_PAIR);
+    first += BEATS_PER_PAIR;
+    source_wait_empty(5000, "bases: update D");
+    read_entry(pair_index[0], entry, resp);
+    if (entry !== table_prior[pair_index[0]]) begin
+      fail("bases: pair A was taken before the last set, so the case does not hold");
+    end
+    note("bases: all beats sent, pair A not yet taken");
+
+    // Follow each pair's entry, terms and base matrix
+    for (int pair = 0; pair < 6; pair++) begin
+      watch_pair(pair, pair, pair, 60000, "bases");
+      read_base(base);
+      if (base !== case_base[pair]) begin
+        fail($sformatf("bases: B11 to B22 after pair %0d read %s, expected %s", pair, matrix_text(base),
+                       matrix_text(case_base[pair])));
+      end else begin
+        note($sformatf("bases: B11 to B22 after pair %0d read %s as expected", pair, matrix_text(base)));
+      end
+
+      // Write the base between the pairs of update B, for its second pair
+      if (pair == 1) begin
+        for (int i = 0; i < 4; i++) begin
+          ahb_write(ADDR_B11 + 12'(4 * i), case_matrix[5][32 * i +: 32]);
+        end
+      end
+      ahb_write(ADDR_ENTRIES + 12'(8 * pair_index[pair]), 32'hFFFFFFFF);
+      ahb_write(ADDR_ENTRIES + 12'(8 * pair_index[pair] + 4), 32'hFFFFFFFF);
+      table_prior[pair_index[pair]] = '1;
+    end
+    wait_idle("bases");
+    expect_status_bit(TAG_ERROR, 1'b0, "bases");
+  endtask
+
+  // ------------------------------------------------------------------
   // Run selection and watchdog
 
   bit run_ready = 1'b0;
@@ -2606,6 +2722,14 @@ module bpt_tb;
 
   initial begin
     wait (run_ready);
+    if (test_name == "bases") begin
+      test_bases();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
     if (test_name == "update") begin
       test_update();
       end_run();
@@ -2614,7 +2738,7 @@ module bpt_tb;
 
   initial begin
     wait (run_ready);
-    if (!(test_name inside {"workload", "virus", "mbist", "resets", "ahb", "stalls", "tags", "replay", "closed", "corr", "commands", "update"})) begin
+    if (!(test_name inside {"workload", "virus", "mbist", "resets", "ahb", "stalls", "tags", "replay", "closed", "corr", "commands", "bases", "update"})) begin
       fail($sformatf("unknown test %s", test_name));
       end_run();
     end
