@@ -32,7 +32,7 @@ ECO3_ROUTE := build/eco3_route/bpt.odb
 FINAL      := build/final/bpt.odb
 GDS        := build/final/bpt.gds
 
-.PHONY: all synth floorplan scan grid global_place place stitch cts global_route detail_route eco_input eco eco_route eco2_input eco2 eco2_route eco3_input eco3 eco3_route final gds check xcheck scan-sim gated-share throughput ir-drop clock-budget routing-overflow supply-vias routing-budget congestion-picture views views-check gatesim virus-activity signoff ci check_floorplan stitch outline clean layout-picture model-test vectors bench early picture lag-units
+.PHONY: all synth floorplan scan grid global_place place stitch cts global_route detail_route eco_input eco eco_route eco2_input eco2 eco2_route eco3_input eco3 eco3_route final gds check xcheck scan-sim gated-share throughput ir-drop clock-budget routing-overflow supply-vias routing-budget congestion-picture views views-check gatesim virus-activity signoff ci check_floorplan stitch outline clean layout-picture model-test vectors bench early picture lag-units update-commands
 
 all: place
 
@@ -208,6 +208,10 @@ throughput:
 lag-units:
 	scripts/lag_units.sh 18 27
 
+# Commands that meet the end of an update, two updates at 9 lag units
+update-commands:
+	scripts/update_commands.sh
+
 IR_ODB ?= $(FINAL)
 ir-drop:
 	POWER_FILE=$(VIRUS_POWER) ODB=$(IR_ODB) openroad -no_init -exit scripts/ir_drop.tcl
@@ -271,7 +275,7 @@ picture: place
 layout-picture: final
 	$(PYTHON_EXE) flow/picture.py build/final/bpt.def doc/layout.png
 
-ci: model-test bench lag-units check check_floorplan early
+ci: model-test bench lag-units update-commands check check_floorplan early
 
 
 # Outline from the measured cell area

@@ -2605,6 +2605,199 @@ module bpt_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // update_commands: command writes in the cycle an update ends
+
+  // The update ends UPDATE_END_AFTER_TAKE edges after the estimator takes its pair 239
+  localparam int UPDATE_END_AFTER_TAKE = 610;
+
+  // First rising edges of dfl_valid after a given core edge
+  longint dfl_rises [$];
+  bit dfl_seen_high = 1'b0;
+
+  always @(negedge core_clk) begin
+    if (dfl_valid === 1'b1 && !dfl_seen_high) begin
+      dfl_rises.push_back(core_edges);
+    end
+    dfl_seen_high = dfl_valid === 1'b1;
+  end
+
+  function automatic longint first_dfl_rise(input longint after_edge);
+    foreach (dfl_rises[n]) begin
+      if (dfl_rises[n] > after_edge) return dfl_rises[n];
+    end
+    return -1;
+  endfunction
+
+  // Send the restoring set from a known core edge, which gives the delay to its first word
+  task automatic placed_set(output longint set_latency);
+    logic signed [31:0] applied [4];
+    longint issue;
+    int resp;
+    issue = -1;
+    while (issue < 0) begin
+      @(negedge fab_clk);
+      issue = request_edge(0);
+    end
+    ahb_aligned = 1'b1;
+    ahb_write_resp(ADDR_COMMAND, CMD_SEND_SET, resp);
+    read_matrix(ADDR_S11, applied);
+    check_set(applied, 20000, "update_commands: restoring set", -1);
+    wait_status(SET_ACTIVE, 1'b0, 2000, "update_commands");
+    set_latency = first_dfl_rise(issue - 1) - issue;
+    note($sformatf("update_commands: SEND_SET at core edge %0d, first word %0d edges later", issue, set_latency));
+  endtask
+
+  // Feed the pairs of an update and hold back its last beat
+  task automatic feed_update(output logic [79:0] last_beat);
+    for (int pair = 0; pair < PAIRS_PER_UPDATE; pair++) begin
+      while (source_queue.size() > BEATS_PER_PAIR) @(negedge core_clk);
+      push_update_pair(pair);
+      if (pair % 60 == 59) begin
+        note($sformatf("update_commands: %0d pairs queued, %0d beats accepted", pair + 1, beats_accepted));
+      end
+    end
+    last_beat = source_queue.pop_back();
+  endtask
+
+  // Write a command so that its first bit issues in the cycle in which an update ends
+  // The last beat of the update is held until the reader has left the half before, and is then
+  // sent in the cycle that makes the update end on a core edge that a fabric edge reaches.
+  task automatic command_at_update_end(input int update, input logic [31:0] command, input longint set_latency,
+                                       inout longint end_latency, output int resp, output bit hit);
+    logic [79:0] last_beat;
+    longint half_end;
+    longint release_edge;
+    longint earliest;
+    longint issue;
+    longint last_edge;
+    longint update_end;
+    realtime plan_time;
+    realtime fab_period;
+    int ahead;
+    string what;
+    what = $sformatf("update_commands: update %0d, COMMAND 0x%0h", update, command);
+    feed_update(last_beat);
+    source_wait_empty(3000000, what);
+
+    // The reader leaves half 78 three pairs after pix_ready rises as half 77 is released
+    // The last beat comes 600 edges later, once the results of pair 236 have left the lag
+    // array, so that the reader starts half 79 as it started half 0.
+    half_end = beat_edge[(80 * update + 79) * BEATS_PER_HALF - 1];
+    release_edge = -1;
+    while (release_edge < 0) begin
+      foreach (ready_rises[n]) begin
+        if (release_edge < 0 && ready_rises[n] > half_end) release_edge = ready_rises[n];
+      end
+      if (release_edge < 0) @(negedge core_clk);
+    end
+    earliest = release_edge + 3 * PAIR_CYCLES + 600;
+    wait_edge(earliest - 3000);
+
+    // Pick the fabric edge, then the last beat's edge that ends the update there
+    @(negedge fab_clk);
+    plan_time = $realtime;
+    fab_period = fab_edge_last - fab_edge_before;
+    ahead = 0;
+    issue = request_edge(ahead);
+    while (issue < 0 || issue - end_latency < earliest) begin
+      ahead++;
+      issue = request_edge(ahead);
+    end
+    last_edge = issue - end_latency;
+    note($sformatf("%s: last beat at core edge %0d, update end and the first bit at edge %0d", what, last_edge, issue));
+
+    // Send the last beat in its cycle
+    forever begin
+      @(posedge core_clk);
+      #0.1;
+      if (core_edges >= last_edge - 1) break;
+    end
+    if (core_edges != last_edge - 1) fail($sformatf("%s: last beat placed late", what));
+    source_queue.push_back(last_beat);
+    repeat (3) @(negedge core_clk);
+    if (beat_edge[beat_edge.size() - 1] != last_edge) begin
+      fail($sformatf("%s: last beat taken at edge %0d, planned %0d", what, beat_edge[beat_edge.size() - 1], last_edge));
+    end
+    if (update == 1) begin
+      ahb_write(ADDR_CTRL, 32'h0);
+    end
+
+    // Start the command on its fabric edge
+    while ($realtime < plan_time + real'(ahead) * fab_period - fab_period / 2.0) @(negedge fab_clk);
+    if (request_edge(0) != issue) fail($sformatf("%s: transfer placement moved to edge %0d", what, request_edge(0)));
+    ahb_aligned = 1'b1;
+    ahb_write_resp(ADDR_COMMAND, command, resp);
+
+    // The update's set starts where the update ends, so its first word dates the end
+    wait_edge(issue + set_latency + 2);
+    update_end = first_dfl_rise(issue - 100) - set_latency;
+    hit = update_end == issue;
+    if (!hit) begin
+      fail($sformatf("%s: update ended at core edge %0d, the first bit issued at %0d, so the case did not hold (UPDATE_END_AFTER_TAKE off by %0d)",
+                     what, update_end, issue, update_end - issue));
+    end else begin
+      note($sformatf("%s: the first bit issued in the cycle the update ended (edge %0d), write ended %s", what, issue,
+                     resp_name(resp)));
+    end
+    end_latency = update_end - last_edge;
+  endtask
+
+  task automatic test_update_commands();
+    logic signed [31:0] zero_matrix [4];
+    logic signed [31:0] terms [4];
+    logic signed [31:0] applied [4];
+    logic [31:0] status;
+    longint set_latency;
+    longint end_latency;
+    int resp;
+    bit hit;
+    bit mbist_seen;
+    power_on_reset();
+    wait_core_visible("power-on");
+    for (int w = 0; w < 182; w++) begin
+      ahb_write(ADDR_BEAMS + 12'(4 * w), {16'($urandom_range(24576) - 12288), 16'($urandom_range(24576) - 12288)});
+    end
+    placed_set(set_latency);
+    ahb_write(ADDR_CTRL, CTRL_CAPTURE_EN);
+    end_latency = TAKE_AFTER_HALF + 2 * PAIR_CYCLES + UPDATE_END_AFTER_TAKE;
+    zero_matrix = '{0, 0, 0, 0};
+
+    // EST_CLEAR and SEND_SET: the update's set sends the cleared terms, and SEND_SET a second set
+    command_at_update_end(0, CMD_EST_CLEAR | CMD_SEND_SET, set_latency, end_latency, resp, hit);
+    if (resp != RESP_OKAY) fail($sformatf("update_commands: EST_CLEAR and SEND_SET at an update end ended %s", resp_name(resp)));
+    check_set(zero_matrix, 20000, "update_commands: the update's set after EST_CLEAR", -1);
+    check_set(zero_matrix, 20000, "update_commands: the set of SEND_SET after the update's", -1);
+    wait_status(SET_ACTIVE, 1'b0, 4000, "update_commands");
+    read_status(status);
+    if (status[OVERRUN]) fail("update_commands: OVERRUN set by a SEND_SET that met an update end");
+    if (!status[UPDATE_DONE]) fail("update_commands: UPDATE_DONE not set after update 0");
+    ahb_write(ADDR_STATUS, 32'h1 << UPDATE_DONE);
+
+    // EST_CLEAR and MBIST_START: refused, so the update's set sends the update's terms
+    command_at_update_end(1, CMD_EST_CLEAR | CMD_MBIST_START, set_latency, end_latency, resp, hit);
+    mbist_seen = 1'b0;
+    repeat (20) begin
+      read_status(status);
+      mbist_seen |= status[MBIST_ACTIVE] | status[MBIST_DONE];
+    end
+    if (resp != RESP_ERROR) fail($sformatf("update_commands: EST_CLEAR and MBIST_START at an update end ended %s, expected ERROR", resp_name(resp)));
+    if (mbist_seen) fail("update_commands: MBIST ran after EST_CLEAR and MBIST_START met an update end");
+    wait_status(SET_ACTIVE, 1'b0, 4000, "update_commands");
+    read_matrix(ADDR_T11, terms);
+    read_matrix(ADDR_S11, applied);
+    if (terms == zero_matrix) fail("update_commands: EST_CLEAR acted although the write was refused");
+    if (applied != terms) begin
+      fail($sformatf("update_commands: S %0d %0d %0d %0d after the update's set, terms %0d %0d %0d %0d",
+                     applied[0], applied[1], applied[2], applied[3], terms[0], terms[1], terms[2], terms[3]));
+    end
+    check_set(terms, 20000, "update_commands: the update's set after the refused write", -1);
+    if (dfl_queue.size() != 0) fail($sformatf("update_commands: %0d words beyond the update's set", dfl_queue.size()));
+    read_status(status);
+    if (status[OVERRUN]) fail("update_commands: OVERRUN set after update 1");
+    wait_idle("update_commands");
+  endtask
+
+  // ------------------------------------------------------------------
   // Run selection and watchdog
 
   bit run_ready = 1'b0;
@@ -2618,7 +2811,7 @@ module bpt_tb;
     end
     void'($urandom(seed));
     foreach (beam_shadow[i]) beam_shadow[i] = '0;
-    limit_ns = test_name == "update" ? 20.0e6 : test_name == "closed" ? 7.0e6 : 3.0e6;
+    limit_ns = test_name == "update" ? 20.0e6 : test_name == "update_commands" ? 40.0e6 : test_name == "closed" ? 7.0e6 : 3.0e6;
     note($sformatf("run %s, seed %0d, core clock %0.3f ns, fabric clock %0.3f ns", test_name, seed, core_period, FAB_PERIOD));
     fork
       begin
@@ -2730,6 +2923,14 @@ module bpt_tb;
 
   initial begin
     wait (run_ready);
+    if (test_name == "update_commands") begin
+      test_update_commands();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
     if (test_name == "update") begin
       test_update();
       end_run();
@@ -2738,7 +2939,7 @@ module bpt_tb;
 
   initial begin
     wait (run_ready);
-    if (!(test_name inside {"workload", "virus", "mbist", "resets", "ahb", "stalls", "tags", "replay", "closed", "corr", "commands", "bases", "update"})) begin
+    if (!(test_name inside {"workload", "virus", "mbist", "resets", "ahb", "stalls", "tags", "replay", "closed", "corr", "commands", "bases", "update", "update_commands"})) begin
       fail($sformatf("unknown test %s", test_name));
       end_run();
     end

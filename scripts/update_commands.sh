@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+# Commands at the end of an update
+# Usage: scripts/update_commands.sh [--out DIR], from the repository root
+set -u -o pipefail
+
+output=build/update_commands
+while (( $# )); do
+  case $1 in
+    --out) output=$2; shift 2 ;;
+    *) echo "usage: $0 [--out DIR]"; exit 2 ;;
+  esac
+done
+sram_models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+threads=4
+
+fail() {
+  echo "update_commands: $*"
+  echo "UPDATE COMMANDS FAIL"
+  exit 1
+}
+
+# Model the two kit cells that the RTL instantiates
+# The kit's Verilog uses UDPs and specify blocks that Verilator does not take, so these follow
+# the Liberty functions instead.
+mkdir -p "$output"
+cat > "$output/cells.v" <<'CELLS'
+module sg13g2_slgcp_1 (output GCLK, input GATE, input SCE, input CLK);
+  reg enable;
+  always @(*) if (!CLK) enable = GATE | SCE;
+  assign GCLK = CLK & enable;
+endmodule
+
+module sg13g2_mux2_1 (output X, input A0, input A1, input S);
+  assign X = S ? A1 : A0;
+endmodule
+CELLS
+
+# Build the testbench
+echo "update_commands: building the testbench with Verilator in $output"
+verilator --binary --timing -Wno-fatal --top-module bpt_tb -Mdir "$output/obj" -j $threads +define+FUNCTIONAL \
+  rtl/*.sv tb/bpt_tb.sv \
+  "$sram_models/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
+  "$sram_models/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
+  "$sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+  "$output/cells.v" > "$output/build.log" 2>&1 || fail "Verilator build failed, see $output/build.log"
+
+# Run two updates of 240 pairs, about 33 ms of core time
+echo "update_commands: running +test=update_commands"
+"$output/obj/Vbpt_tb" +test=update_commands +period_ns=7.299 2>&1 | tee "$output/run.log" \
+  | grep --line-buffered -E 'update_commands:|BENCH|CHECK FAIL|Error'
+grep -q '^BENCH PASS' "$output/run.log" || fail "see $output/run.log"
+echo "UPDATE COMMANDS PASS"
