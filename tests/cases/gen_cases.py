@@ -347,6 +347,9 @@ def commands_case():
     settings = pixel_settings(0x4000, applied)
     settings = [(name, value) for name, value in settings if not name.startswith("P1") and name != "P22"]
     settings += [("P11", 0x00C00000), ("P12", 0x00180000), ("P22", 0x00A00000)]
+
+    # Base matrix ahead of the first take too, for a re-run that comes before it
+    settings += list(zip(("B11", "B12", "B21", "B22"), applied))
     block = run_pixel_case("commands", pairs, settings, write_states=False)
     assert not any(model.unpack_entry(entry)["flags"] for entry in block.entries)
 
