@@ -2640,6 +2640,7 @@ module bpt_tb;
     end
     ahb_aligned = 1'b1;
     ahb_write_resp(ADDR_COMMAND, CMD_SEND_SET, resp);
+    if (resp != RESP_OKAY) fail($sformatf("update_commands: restoring SEND_SET ended %s", resp_name(resp)));
     read_matrix(ADDR_S11, applied);
     check_set(applied, 20000, "update_commands: restoring set", -1);
     wait_status(SET_ACTIVE, 1'b0, 2000, "update_commands");
