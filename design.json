@@ -71,7 +71,9 @@
       "+test=tags",
       "+test=replay",
       "+test=closed",
-      "+test=corr"
+      "+test=corr",
+      "+test=commands",
+      "+test=bases"
     ]
   },
   "spec": "doc/specification.rst",

@@ -455,6 +455,33 @@ module bpt_tb;
   end
 
   // ------------------------------------------------------------------
+  // Core edges
+  // Processes on the falling edges read the count of the rising edge before them.
+
+  longint core_edges = 0;
+  realtime core_edge_time = 0;
+  realtime core_edge_period = 0;
+
+  always @(posedge core_clk) begin
+    if (core_edges > 0) begin
+      core_edge_period = $realtime - core_edge_time;
+    end
+    core_edges++;
+    core_edge_time = $realtime;
+  end
+
+  // Rising edges of pix_ready, by the core edge that raised it
+  longint ready_rises [$];
+  bit ready_seen_high = 1'b0;
+
+  always @(negedge core_clk) begin
+    if (pix_ready === 1'b1 && !ready_seen_high) begin
+      ready_rises.push_back(core_edges);
+    end
+    ready_seen_high = pix_ready === 1'b1;
+  end
+
+  // ------------------------------------------------------------------
   // Pixel source
 
   logic [79:0] source_queue [$];
@@ -464,6 +491,7 @@ module bpt_tb;
   bit source_withdrawn = 1'b0;
   int beats_accepted = 0;
   realtime beat_time [$];
+  longint beat_edge [$];
 
   always @(negedge core_clk) begin
     bit consumed;
@@ -471,6 +499,7 @@ module bpt_tb;
     if (consumed) begin
       void'(source_queue.pop_front());
       beat_time.push_back($realtime - core_period / 2.0);
+      beat_edge.push_back(core_edges);
       beats_accepted++;
     end
 
@@ -579,8 +608,10 @@ module bpt_tb;
   logic [31:0]  case_beams [0:255];
   logic [39:0]  case_dfl [0:2047];
   logic [63:0]  case_table [0:255];
-  logic [223:0] case_final [0:3];
+  logic [223:0] case_final [0:255];
   logic [7:0]   case_index [0:255];
+  logic [127:0] case_matrix [0:15];
+  logic [127:0] case_base [0:255];
   int case_beat_count;
   int case_lead;
   int case_pair_count;
@@ -591,6 +622,8 @@ module bpt_tb;
   int case_dfl_count;
   int case_table_count;
   int case_final_count;
+  int case_matrix_count;
+  int case_base_count;
 
   function automatic bit file_exists(input string path);
     int handle;
@@ -615,6 +648,8 @@ module bpt_tb;
     foreach (case_table[i]) case_table[i] = '1;
     foreach (case_final[i]) case_final[i] = '1;
     foreach (case_index[i]) case_index[i] = '1;
+    foreach (case_matrix[i]) case_matrix[i] = '1;
+    foreach (case_base[i]) case_base[i] = '1;
     if (file_exists({base, "_pix.hex"})) $readmemh({base, "_pix.hex"}, case_pix);
     if (file_exists({base, "_entries.hex"})) $readmemh({base, "_entries.hex"}, case_entries);
     if (file_exists({base, "_est.hex"})) $readmemh({base, "_est.hex"}, case_est);
@@ -624,6 +659,8 @@ module bpt_tb;
     if (file_exists({base, "_table.hex"})) $readmemh({base, "_table.hex"}, case_table);
     if (file_exists({base, "_final.hex"})) $readmemh({base, "_final.hex"}, case_final);
     if (file_exists({base, "_index.hex"})) $readmemh({base, "_index.hex"}, case_index);
+    if (file_exists({base, "_matrix.hex"})) $readmemh({base, "_matrix.hex"}, case_matrix);
+    if (file_exists({base, "_base.hex"})) $readmemh({base, "_base.hex"}, case_base);
     case_beat_count = 0;
     while (case_beat_count < MAX_BEATS && case_pix[case_beat_count] !== '1) case_beat_count++;
     case_entry_count = 0;
@@ -639,7 +676,11 @@ module bpt_tb;
     case_table_count = 0;
     while (case_table_count < 256 && case_table[case_table_count] !== '1) case_table_count++;
     case_final_count = 0;
-    while (case_final_count < 4 && case_final[case_final_count] !== '1) case_final_count++;
+    while (case_final_count < 256 && case_final[case_final_count] !== '1) case_final_count++;
+    case_matrix_count = 0;
+    while (case_matrix_count < 16 && case_matrix[case_matrix_count] !== '1) case_matrix_count++;
+    case_base_count = 0;
+    while (case_base_count < 256 && case_base[case_base_count] !== '1) case_base_count++;
     case_pair_count = case_beat_count / BEATS_PER_PAIR;
     case_lead = case_beat_count % BEATS_PER_PAIR;
     note($sformatf("case %s: %0d beats (%0d pairs), %0d entries, %0d estimator states, %0d config lines, %0d beam words, %0d dfl words, %0d table entries",
@@ -2166,6 +2207,598 @@ module bpt_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // commands: EST_CLEAR and RERUN in one write around the cycle of a take
+
+  // Latencies of the register path and the pipeline, in rising edges
+  // The register file acts on a write at the core edge REQUEST_CORE_EDGES after the first one
+  // that follows the fabric edge REQUEST_FAB_EDGES after the one that samples the address phase.
+  // With pairs back to back at 9 lag units, the estimator takes the first pair TAKE_AFTER_HALF
+  // edges after the last beat of half 0, the last pair of a half TAKE_AFTER_RELEASE edges after
+  // pix_ready rises as that half is released, and each further pair PAIR_CYCLES later.
+  localparam int REQUEST_FAB_EDGES  = 2;
+  localparam int REQUEST_CORE_EDGES = 4;
+  localparam int TAKE_AFTER_HALF    = 9684;
+  localparam int TAKE_AFTER_RELEASE = 299;
+  localparam int PAIR_CYCLES        = 9360;
+  localparam int SWEEP_LOW          = -2;
+  localparam int SWEEP_HIGH         = 2;
+
+  // Outcomes of one write
+  localparam int OUTCOME_REFUSED      = 0;
+  localparam int OUTCOME_RERUN_AFTER  = 1;
+  localparam int OUTCOME_RERUN_BEFORE = 2;
+  localparam int OUTCOME_CLEAR_ONLY   = 3;
+  localparam int OUTCOME_UNKNOWN      = 4;
+
+  function automatic string outcome_name(input int outcome);
+    case (outcome)
+      OUTCOME_REFUSED:      return "refused (the pair from the loaded state)";
+      OUTCOME_RERUN_AFTER:  return "clear, the pair, then the re-run";
+      OUTCOME_RERUN_BEFORE: return "clear and re-run, then the pair";
+      OUTCOME_CLEAR_ONLY:   return "clear and the pair, re-run lost";
+      default:              return "none of the model's states";
+    endcase
+  endfunction
+
+  // Core edge at which the register file acts on a transfer whose address phase starts a given
+  // number of fabric cycles after the present falling fabric edge, or -1 when the fabric edge
+  // that launches it lies within 2% of a core period of a core edge
+  function automatic longint request_edge(input int fab_cycles_ahead);
+    realtime fab_period;
+    realtime launch;
+    real ahead;
+    longint whole;
+    fab_period = fab_edge_last - fab_edge_before;
+    launch = fab_edge_last + real'(fab_cycles_ahead + 1 + REQUEST_FAB_EDGES) * fab_period;
+    ahead = (launch - core_edge_time) / core_edge_period;
+    whole = longint'($floor(ahead));
+    if (ahead - real'(whole) < 0.02 || ahead - real'(whole) > 0.98) begin
+      return -1;
+    end
+    return core_edges + whole + 1 + REQUEST_CORE_EDGES;
+  endfunction
+
+  task automatic wait_edge(input longint edge_count);
+    while (core_edges < edge_count) begin
+      @(negedge core_clk);
+    end
+  endtask
+
+  // Load the config's terms and P into the estimator
+  task automatic load_config_state();
+    for (int i = 0; i < case_config_count; i++) begin
+      logic [11:0] address;
+      address = case_config[i][43:32];
+      if ((address >= ADDR_T11 && address <= ADDR_T22) || (address >= ADDR_P11 && address <= ADDR_P22)) begin
+        ahb_write(address, case_config[i][31:0]);
+      end
+    end
+  endtask
+
+  int sweep_outcome [SWEEP_LOW:SWEEP_HIGH];
+
+  // Write EST_CLEAR and RERUN so that EST_CLEAR issues at an offset from a predicted take
+  // Returns the offset used, or SWEEP_HIGH + 1 when none of the wanted ones can be reached.
+  task automatic clear_rerun_attempt(input int pair, input longint take, input bit stall_allowed,
+                                     output int offset, output int outcome);
+    longint reach [SWEEP_LOW:SWEEP_HIGH];
+    int wait_fab_cycles [SWEEP_LOW:SWEEP_HIGH];
+    int preference [5];
+    int resp;
+    bit rerun_seen;
+    logic [31:0] status;
+    logic [223:0] state;
+    logic [63:0] entry;
+    int entry_resp;
+    string what;
+
+    // Find the fabric edges that reach each offset
+    foreach (reach[j]) reach[j] = -1;
+    @(negedge fab_clk);
+    for (int i = 0; i < 4000; i++) begin
+      longint edge_count;
+      edge_count = request_edge(i);
+      if (edge_count >= 0 && edge_count - take > SWEEP_HIGH) break;
+      if (edge_count >= 0 && edge_count - take >= SWEEP_LOW) begin
+        reach[int'(edge_count - take)] = edge_count;
+        wait_fab_cycles[int'(edge_count - take)] = i;
+      end
+    end
+    // Offsets that hold the pipeline come only where the next take is placed afresh
+    if (stall_allowed) begin
+      preference = '{-1, -2, 0, 1, 2};
+    end else begin
+      preference = '{0, 1, 2, 0, 0};
+    end
+    offset = SWEEP_HIGH + 1;
+    foreach (preference[n]) begin
+      int j;
+      j = preference[n];
+      if (offset > SWEEP_HIGH && reach[j] >= 0 && sweep_outcome[j] < 0) begin
+        offset = j;
+      end
+    end
+    if (offset > SWEEP_HIGH) begin
+      note($sformatf("commands: pair %0d, no wanted offset reachable, the pair passes", pair));
+      outcome = OUTCOME_UNKNOWN;
+      return;
+    end
+    what = $sformatf("commands: pair %0d, EST_CLEAR %0d cycles from its take", pair, offset);
+    note($sformatf("%s: take expected at core edge %0d, write placed for edge %0d", what, take, reach[offset]));
+
+    // Start the write on its fabric edge
+    repeat (wait_fab_cycles[offset]) @(negedge fab_clk);
+    if (request_edge(0) != reach[offset]) begin
+      fail($sformatf("%s: transfer placement moved from core edge %0d to %0d", what, reach[offset], request_edge(0)));
+    end
+    ahb_aligned = 1'b1;
+    ahb_write_resp(ADDR_COMMAND, CMD_EST_CLEAR | CMD_RERUN, resp);
+
+    // Watch for the re-run until the estimator is surely done with the pair
+    rerun_seen = 1'b0;
+    while (core_edges < take + 3500) begin
+      read_status(status);
+      rerun_seen |= status[RERUN_ACTIVE];
+    end
+    read_status(status);
+    if (status[RERUN_ACTIVE]) begin
+      fail($sformatf("%s: re-run still active 3,500 cycles after the take", what));
+      wait_status(RERUN_ACTIVE, 1'b0, 4000, what);
+    end
+
+    // Classify the outcome by the model's states
+    read_entry(pair_index[pair], entry, entry_resp);
+    if (entry !== case_entries[pair]) begin
+      fail($sformatf("%s: entry %0d is 0x%016h, expected 0x%016h", what, pair_index[pair], entry, case_entries[pair]));
+    end
+    read_state(state);
+    outcome = OUTCOME_UNKNOWN;
+    for (int n = 0; n < 4; n++) begin
+      if (outcome == OUTCOME_UNKNOWN && state === case_est[4 * pair + n]) outcome = n;
+    end
+    note($sformatf("%s: %s, STATUS.RERUN_ACTIVE %s, estimator: %s", what, resp_name(resp),
+                   rerun_seen ? "seen" : "never seen", outcome_name(outcome)));
+
+    // Judge it against the command rules
+    if (resp == RESP_ERROR) begin
+      if (outcome != OUTCOME_REFUSED || rerun_seen) begin
+        fail($sformatf("%s: write ended ERROR, yet a bit acted (%s, %s)", what, outcome_name(outcome),
+                       state_text(state)));
+      end
+    end else if (resp == RESP_OKAY) begin
+      if (!rerun_seen) begin
+        fail($sformatf("%s: write ended OKAY but STATUS.RERUN_ACTIVE never rose", what));
+      end
+      if (outcome == OUTCOME_RERUN_AFTER) begin
+        check_final_figures(case_final[2 * pair], what);
+      end else if (outcome == OUTCOME_RERUN_BEFORE) begin
+        check_final_figures(case_final[2 * pair + 1], what);
+      end else begin
+        fail($sformatf("%s: write ended OKAY, estimator %s (%s), expected %s or %s", what,
+                       outcome_name(outcome), state_text(state), state_text(case_est[4 * pair + 1]),
+                       state_text(case_est[4 * pair + 2])));
+      end
+    end else begin
+      fail($sformatf("%s: write ended %s", what, resp_name(resp)));
+    end
+    sweep_outcome[offset] = outcome;
+  endtask
+
+  // Whether the take of a pair follows the release of a half that capture waits for
+  function automatic bit released_before(input int pair);
+    return pair % 3 == 2 && (pair / 3 + 2) * BEATS_PER_HALF <= case_beat_count;
+  endfunction
+
+  task automatic test_commands();
+    longint take;
+    longint release_edge;
+    bit anchored;
+    int offset;
+    int outcome;
+    int take_offset;
+    bit found;
+    load_case("commands", 1'b1);
+    foreach (sweep_outcome[j]) sweep_outcome[j] = -1;
+    power_on_reset();
+    wait_core_visible("power-on");
+
+    // Sentinels everywhere but the marker
+    // A re-run reads the flags in the high half, so the low half is written only where the
+    // bench compares whole entries.
+    compute_pair_indices(0, case_pair_count, 0);
+    for (int n = 0; n < PAIRS_PER_UPDATE; n++) begin
+      if (case_table[n][61:58] == 4'b0000 || n < case_pair_count) begin
+        ahb_write(ADDR_ENTRIES + 12'(8 * n), case_table[n][31:0]);
+      end
+      ahb_write(ADDR_ENTRIES + 12'(8 * n + 4), case_table[n][63:32]);
+      table_prior[n] = case_table[n];
+    end
+    bring_up(CTRL_CAPTURE_EN, "commands");
+    push_case_beats(0, case_pair_count);
+
+    // Place each write from the stream's own timing
+    // The first take follows the fill of half 0, and the last take of a half follows the rise of
+    // pix_ready as the half is released. A re-run ahead of a pair holds the pipeline, so the
+    // takes after it are placed again only from the next release.
+    while (beat_edge.size() < BEATS_PER_HALF) @(negedge core_clk);
+    take = beat_edge[BEATS_PER_HALF - 1] + TAKE_AFTER_HALF;
+    anchored = 1'b1;
+    for (int pair = 0; pair < case_pair_count; pair++) begin
+      bit next_anchored;
+      if (released_before(pair)) begin
+        wait (beat_edge.size() >= (pair / 3 + 2) * BEATS_PER_HALF);
+        release_edge = -1;
+        while (release_edge < 0) begin
+          foreach (ready_rises[n]) begin
+            if (release_edge < 0 && ready_rises[n] > beat_edge[(pair / 3 + 2) * BEATS_PER_HALF - 1]) begin
+              release_edge = ready_rises[n];
+            end
+          end
+          if (release_edge < 0) @(negedge core_clk);
+        end
+        if (anchored && take != release_edge + TAKE_AFTER_RELEASE) begin
+          note($sformatf("commands: take of pair %0d predicted at edge %0d from the pair before, %0d from the release",
+                         pair, take, release_edge + TAKE_AFTER_RELEASE));
+        end
+        take = release_edge + TAKE_AFTER_RELEASE;
+        anchored = 1'b1;
+      end
+      offset = SWEEP_HIGH + 1;
+      if (anchored) begin
+        next_anchored = pair == case_pair_count - 1 || released_before(pair + 1);
+        wait_edge(take - 1200);
+        clear_rerun_attempt(pair, take, next_anchored, offset, outcome);
+      end
+      if (offset > SWEEP_HIGH) begin
+        if (!anchored) note($sformatf("commands: pair %0d passes, its take is not placed", pair));
+        watch_pair(pair, pair, 4 * pair, 60000, "commands: pair without a write");
+      end else begin
+        anchored = outcome == OUTCOME_REFUSED || outcome == OUTCOME_RERUN_AFTER || outcome == OUTCOME_CLEAR_ONLY;
+      end
+
+      // Restore the table and the estimator for the next pair
+      ahb_write(ADDR_ENTRIES + 12'(8 * pair_index[pair]), 32'hFFFFFFFF);
+      ahb_write(ADDR_ENTRIES + 12'(8 * pair_index[pair] + 4), 32'hFFFFFFFF);
+      table_prior[pair_index[pair]] = '1;
+      load_config_state();
+      take += PAIR_CYCLES;
+    end
+
+    // The take lies between the last offset that was accepted and the first that was refused
+    found = 1'b0;
+    for (int j = SWEEP_LOW; j < SWEEP_HIGH; j++) begin
+      if (sweep_outcome[j] >= 0 && sweep_outcome[j] != OUTCOME_REFUSED && sweep_outcome[j + 1] == OUTCOME_REFUSED) begin
+        found = 1'b1;
+        take_offset = j;
+      end
+      for (int k = j + 1; k <= SWEEP_HIGH; k++) begin
+        if (sweep_outcome[j] == OUTCOME_REFUSED && sweep_outcome[k] >= 0 && sweep_outcome[k] != OUTCOME_REFUSED) begin
+          fail($sformatf("commands: write refused at offset %0d but accepted at the later %0d", j, k));
+        end
+      end
+    end
+    for (int j = SWEEP_LOW; j <= SWEEP_HIGH; j++) begin
+      note($sformatf("commands: offset %0d: %s", j, sweep_outcome[j] < 0 ? "not tried" : outcome_name(sweep_outcome[j])));
+    end
+    if (!found) begin
+      fail("commands: no accepted write next to a refused one, so the sweep did not meet the take cycle");
+    end else begin
+      note($sformatf("commands: EST_CLEAR met the take at offset %0d", take_offset));
+    end
+    wait_idle("commands");
+  endtask
+
+  // ------------------------------------------------------------------
+  // bases: base matrices of updates whose pairs wait in the buffer
+
+  localparam int BASES_PARTIAL_BEATS = 100;
+
+  task automatic push_beats(input int first, input int count);
+    for (int i = first; i < first + count; i++) begin
+      source_queue.push_back(case_pix[i]);
+    end
+  endtask
+
+  task automatic read_base(output logic [127:0] base);
+    logic signed [31:0] matrix [4];
+    read_matrix(ADDR_B11, matrix);
+    base = {matrix[3], matrix[2], matrix[1], matrix[0]};
+  endtask
+
+  function automatic string matrix_text(input logic [127:0] matrix);
+    return $sformatf("%0d %0d %0d %0d", $signed(matrix[31:0]), $signed(matrix[63:32]),
+                     $signed(matrix[95:64]), $signed(matrix[127:96]));
+  endfunction
+
+  // Write the terms and send a set, which makes them the applied matrix
+  task automatic set_applied(input int line, input string what);
+    logic signed [31:0] applied [4];
+    for (int i = 0; i < 4; i++) begin
+      ahb_write(ADDR_T11 + 12'(4 * i), case_matrix[line][32 * i +: 32]);
+    end
+    send_set_checked(what, -1);
+    read_matrix(ADDR_S11, applied);
+    if ({applied[3], applied[2], applied[1], applied[0]} !== case_matrix[line]) begin
+      fail($sformatf("%s: S reads %0d %0d %0d %0d, expected %s", what, applied[0], applied[1], applied[2],
+                     applied[3], matrix_text(case_matrix[line])));
+    end
+  endtask
+
+  task automatic test_bases();
+    logic [127:0] base;
+    logic [63:0] entry;
+    int resp;
+    int first;
+    load_case("bases", 1'b1);
+    power_on_reset();
+    wait_core_visible("power-on");
+    bring_up(CTRL_CAPTURE_EN, "bases");
+    for (int pair = 0; pair < 6; pair++) begin
+      pair_index[pair] = case_index[pair];
+      ahb_write(ADDR_ENTRIES + 12'(8 * pair_index[pair]), 32'hFFFFFFFF);
+      ahb_write(ADDR_ENTRIES + 12'(8 * pair_index[pair] + 4), 32'hFFFFFFFF);
+      table_prior[pair_index[pair]] = '1;
+    end
+
+    // Update A: one pair waits in half 0, which is not full
+    first = 0;
+    push_beats(first, BEATS_PER_PAIR);
+    first += BEATS_PER_PAIR;
+    source_wait_empty(5000, "bases: update A");
+    ahb_write(ADDR_CTRL, 32'h0);
+    expect_status_bit(BUSY, 1'b1, "bases: pair A waits in the buffer");
+    set_applied(1, "bases: set after update A");
+
+    // Update E: its first pair is dropped part way
+    ahb_write(ADDR_CTRL, CTRL_CAPTURE_EN);
+    expect_status_bit(CAPTURE_SEEK, 1'b1, "bases: seek after CAPTURE_EN rose");
+    push_beats(first, BASES_PARTIAL_BEATS);
+    first += BASES_PARTIAL_BEATS;
+    source_wait_empty(5000, "bases: update E");
+    ahb_write(ADDR_CTRL, 32'h0);
+    set_applied(2, "bases: set after update E was dropped");
+
+    // Update B: two pairs fill half 0, so the reader starts
+    ahb_write(ADDR_CTRL, CTRL_CAPTURE_EN);
+    push_beats(first, 2 * BEATS_PER_PAIR);
+    first += 2 * BEATS_PER_PAIR;
+    source_wait_empty(5000, "bases: update B");
+
+    // Updates C and D in half 1, with a set between their first beats and no stop
+    set_applied(3, "bases: set before update C");
+    push_beats(first, 2 * BEATS_PER_PAIR);
+    first += 2 * BEATS_PER_PAIR;
+    source_wait_empty(5000, "bases: update C");
+    set_applied(4, "bases: set before update D");
+    push_beats(first, BEATS_PER_PAIR);
+    first += BEATS_PER_PAIR;
+    source_wait_empty(5000, "bases: update D");
+    read_entry(pair_index[0], entry, resp);
+    if (entry !== table_prior[pair_index[0]]) begin
+      fail("bases: pair A was taken before the last set, so the case does not hold");
+    end
+    note("bases: all beats sent, pair A not yet taken");
+
+    // Follow each pair's entry, terms and base matrix
+    for (int pair = 0; pair < 6; pair++) begin
+      watch_pair(pair, pair, pair, 60000, "bases");
+      read_base(base);
+      if (base !== case_base[pair]) begin
+        fail($sformatf("bases: B11 to B22 after pair %0d read %s, expected %s", pair, matrix_text(base),
+                       matrix_text(case_base[pair])));
+      end else begin
+        note($sformatf("bases: B11 to B22 after pair %0d read %s as expected", pair, matrix_text(base)));
+      end
+
+      // Write the base between the pairs of update B, for its second pair
+      if (pair == 1) begin
+        for (int i = 0; i < 4; i++) begin
+          ahb_write(ADDR_B11 + 12'(4 * i), case_matrix[5][32 * i +: 32]);
+        end
+      end
+      ahb_write(ADDR_ENTRIES + 12'(8 * pair_index[pair]), 32'hFFFFFFFF);
+      ahb_write(ADDR_ENTRIES + 12'(8 * pair_index[pair] + 4), 32'hFFFFFFFF);
+      table_prior[pair_index[pair]] = '1;
+    end
+    wait_idle("bases");
+    expect_status_bit(TAG_ERROR, 1'b0, "bases");
+  endtask
+
+  // ------------------------------------------------------------------
+  // update_commands: command writes in the cycle an update ends
+
+  // The update ends UPDATE_END_AFTER_TAKE edges after the estimator takes its pair 239
+  localparam int UPDATE_END_AFTER_TAKE = 610;
+
+  // First rising edges of dfl_valid after a given core edge
+  longint dfl_rises [$];
+  bit dfl_seen_high = 1'b0;
+
+  always @(negedge core_clk) begin
+    if (dfl_valid === 1'b1 && !dfl_seen_high) begin
+      dfl_rises.push_back(core_edges);
+    end
+    dfl_seen_high = dfl_valid === 1'b1;
+  end
+
+  function automatic longint first_dfl_rise(input longint after_edge);
+    foreach (dfl_rises[n]) begin
+      if (dfl_rises[n] > after_edge) return dfl_rises[n];
+    end
+    return -1;
+  endfunction
+
+  // Send the restoring set from a known core edge, which gives the delay to its first word
+  task automatic placed_set(output longint set_latency);
+    logic signed [31:0] applied [4];
+    longint issue;
+    int resp;
+    issue = -1;
+    while (issue < 0) begin
+      @(negedge fab_clk);
+      issue = request_edge(0);
+    end
+    ahb_aligned = 1'b1;
+    ahb_write_resp(ADDR_COMMAND, CMD_SEND_SET, resp);
+    if (resp != RESP_OKAY) fail($sformatf("update_commands: restoring SEND_SET ended %s", resp_name(resp)));
+    read_matrix(ADDR_S11, applied);
+    check_set(applied, 20000, "update_commands: restoring set", -1);
+    wait_status(SET_ACTIVE, 1'b0, 2000, "update_commands");
+    set_latency = first_dfl_rise(issue - 1) - issue;
+    note($sformatf("update_commands: SEND_SET at core edge %0d, first word %0d edges later", issue, set_latency));
+  endtask
+
+  // Feed the pairs of an update and hold back its last beat
+  task automatic feed_update(output logic [79:0] last_beat);
+    for (int pair = 0; pair < PAIRS_PER_UPDATE; pair++) begin
+      while (source_queue.size() > BEATS_PER_PAIR) @(negedge core_clk);
+      push_update_pair(pair);
+      if (pair % 60 == 59) begin
+        note($sformatf("update_commands: %0d pairs queued, %0d beats accepted", pair + 1, beats_accepted));
+      end
+    end
+    last_beat = source_queue.pop_back();
+  endtask
+
+  // Write a command so that its first bit issues in the cycle in which an update ends
+  // The last beat of the update is held until the reader has left the half before, and is then
+  // sent in the cycle that makes the update end on a core edge that a fabric edge reaches.
+  task automatic command_at_update_end(input int update, input logic [31:0] command, input longint set_latency,
+                                       inout longint end_latency, output int resp, output bit hit);
+    logic [79:0] last_beat;
+    longint half_end;
+    longint release_edge;
+    longint earliest;
+    longint issue;
+    longint last_edge;
+    longint update_end;
+    realtime plan_time;
+    realtime fab_period;
+    int ahead;
+    string what;
+    what = $sformatf("update_commands: update %0d, COMMAND 0x%0h", update, command);
+    feed_update(last_beat);
+    source_wait_empty(3000000, what);
+
+    // The reader leaves half 78 three pairs after pix_ready rises as half 77 is released
+    // The last beat comes 600 edges later, once the results of pair 236 have left the lag
+    // array, so that the reader starts half 79 as it started half 0.
+    half_end = beat_edge[(80 * update + 79) * BEATS_PER_HALF - 1];
+    release_edge = -1;
+    while (release_edge < 0) begin
+      foreach (ready_rises[n]) begin
+        if (release_edge < 0 && ready_rises[n] > half_end) release_edge = ready_rises[n];
+      end
+      if (release_edge < 0) @(negedge core_clk);
+    end
+    earliest = release_edge + 3 * PAIR_CYCLES + 600;
+    wait_edge(earliest - 3000);
+
+    // Pick the fabric edge, then the last beat's edge that ends the update there
+    @(negedge fab_clk);
+    plan_time = $realtime;
+    fab_period = fab_edge_last - fab_edge_before;
+    ahead = 0;
+    issue = request_edge(ahead);
+    while (issue < 0 || issue - end_latency < earliest) begin
+      ahead++;
+      issue = request_edge(ahead);
+    end
+    last_edge = issue - end_latency;
+    note($sformatf("%s: last beat at core edge %0d, update end and the first bit at edge %0d", what, last_edge, issue));
+
+    // Send the last beat in its cycle
+    forever begin
+      @(posedge core_clk);
+      #0.1;
+      if (core_edges >= last_edge - 1) break;
+    end
+    if (core_edges != last_edge - 1) fail($sformatf("%s: last beat placed late", what));
+    source_queue.push_back(last_beat);
+    repeat (3) @(negedge core_clk);
+    if (beat_edge[beat_edge.size() - 1] != last_edge) begin
+      fail($sformatf("%s: last beat taken at edge %0d, planned %0d", what, beat_edge[beat_edge.size() - 1], last_edge));
+    end
+    if (update == 1) begin
+      ahb_write(ADDR_CTRL, 32'h0);
+    end
+
+    // Start the command on its fabric edge
+    while ($realtime < plan_time + real'(ahead) * fab_period - fab_period / 2.0) @(negedge fab_clk);
+    if (request_edge(0) != issue) fail($sformatf("%s: transfer placement moved to edge %0d", what, request_edge(0)));
+    ahb_aligned = 1'b1;
+    ahb_write_resp(ADDR_COMMAND, command, resp);
+
+    // The update's set starts where the update ends, so its first word dates the end
+    wait_edge(issue + set_latency + 2);
+    update_end = first_dfl_rise(issue - 100) - set_latency;
+    hit = update_end == issue;
+    if (!hit) begin
+      fail($sformatf("%s: update ended at core edge %0d, the first bit issued at %0d, so the case did not hold (UPDATE_END_AFTER_TAKE off by %0d)",
+                     what, update_end, issue, update_end - issue));
+    end else begin
+      note($sformatf("%s: the first bit issued in the cycle the update ended (edge %0d), write ended %s", what, issue,
+                     resp_name(resp)));
+    end
+    end_latency = update_end - last_edge;
+  endtask
+
+  task automatic test_update_commands();
+    logic signed [31:0] zero_matrix [4];
+    logic signed [31:0] terms [4];
+    logic signed [31:0] applied [4];
+    logic [31:0] status;
+    longint set_latency;
+    longint end_latency;
+    int resp;
+    bit hit;
+    bit mbist_seen;
+    power_on_reset();
+    wait_core_visible("power-on");
+    for (int w = 0; w < 182; w++) begin
+      ahb_write(ADDR_BEAMS + 12'(4 * w), {16'($urandom_range(24576) - 12288), 16'($urandom_range(24576) - 12288)});
+    end
+    placed_set(set_latency);
+    ahb_write(ADDR_CTRL, CTRL_CAPTURE_EN);
+    end_latency = TAKE_AFTER_HALF + 2 * PAIR_CYCLES + UPDATE_END_AFTER_TAKE;
+    zero_matrix = '{0, 0, 0, 0};
+
+    // EST_CLEAR and SEND_SET: the update's set sends the cleared terms, and SEND_SET a second set
+    command_at_update_end(0, CMD_EST_CLEAR | CMD_SEND_SET, set_latency, end_latency, resp, hit);
+    if (resp != RESP_OKAY) fail($sformatf("update_commands: EST_CLEAR and SEND_SET at an update end ended %s", resp_name(resp)));
+    check_set(zero_matrix, 20000, "update_commands: the update's set after EST_CLEAR", -1);
+    check_set(zero_matrix, 20000, "update_commands: the set of SEND_SET after the update's", -1);
+    wait_status(SET_ACTIVE, 1'b0, 4000, "update_commands");
+    read_status(status);
+    if (status[OVERRUN]) fail("update_commands: OVERRUN set by a SEND_SET that met an update end");
+    if (!status[UPDATE_DONE]) fail("update_commands: UPDATE_DONE not set after update 0");
+    ahb_write(ADDR_STATUS, 32'h1 << UPDATE_DONE);
+
+    // EST_CLEAR and MBIST_START: refused, so the update's set sends the update's terms
+    command_at_update_end(1, CMD_EST_CLEAR | CMD_MBIST_START, set_latency, end_latency, resp, hit);
+    mbist_seen = 1'b0;
+    repeat (20) begin
+      read_status(status);
+      mbist_seen |= status[MBIST_ACTIVE] | status[MBIST_DONE];
+    end
+    if (resp != RESP_ERROR) fail($sformatf("update_commands: EST_CLEAR and MBIST_START at an update end ended %s, expected ERROR", resp_name(resp)));
+    if (mbist_seen) fail("update_commands: MBIST ran after EST_CLEAR and MBIST_START met an update end");
+    wait_status(SET_ACTIVE, 1'b0, 4000, "update_commands");
+    read_matrix(ADDR_T11, terms);
+    read_matrix(ADDR_S11, applied);
+    if (terms == zero_matrix) fail("update_commands: EST_CLEAR acted although the write was refused");
+    if (applied != terms) begin
+      fail($sformatf("update_commands: S %0d %0d %0d %0d after the update's set, terms %0d %0d %0d %0d",
+                     applied[0], applied[1], applied[2], applied[3], terms[0], terms[1], terms[2], terms[3]));
+    end
+    check_set(terms, 20000, "update_commands: the update's set after the refused write", -1);
+    if (dfl_queue.size() != 0) fail($sformatf("update_commands: %0d words beyond the update's set", dfl_queue.size()));
+    read_status(status);
+    if (status[OVERRUN]) fail("update_commands: OVERRUN set after update 1");
+    wait_idle("update_commands");
+  endtask
+
+  // ------------------------------------------------------------------
   // Run selection and watchdog
 
   bit run_ready = 1'b0;
@@ -2179,7 +2812,7 @@ module bpt_tb;
     end
     void'($urandom(seed));
     foreach (beam_shadow[i]) beam_shadow[i] = '0;
-    limit_ns = test_name == "update" ? 20.0e6 : test_name == "closed" ? 7.0e6 : 3.0e6;
+    limit_ns = test_name == "update" ? 20.0e6 : test_name == "update_commands" ? 40.0e6 : test_name == "closed" ? 7.0e6 : 3.0e6;
     note($sformatf("run %s, seed %0d, core clock %0.3f ns, fabric clock %0.3f ns", test_name, seed, core_period, FAB_PERIOD));
     fork
       begin
@@ -2275,6 +2908,30 @@ module bpt_tb;
 
   initial begin
     wait (run_ready);
+    if (test_name == "commands") begin
+      test_commands();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "bases") begin
+      test_bases();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
+    if (test_name == "update_commands") begin
+      test_update_commands();
+      end_run();
+    end
+  end
+
+  initial begin
+    wait (run_ready);
     if (test_name == "update") begin
       test_update();
       end_run();
@@ -2283,7 +2940,7 @@ module bpt_tb;
 
   initial begin
     wait (run_ready);
-    if (!(test_name inside {"workload", "virus", "mbist", "resets", "ahb", "stalls", "tags", "replay", "closed", "corr", "update"})) begin
+    if (!(test_name inside {"workload", "virus", "mbist", "resets", "ahb", "stalls", "tags", "replay", "closed", "corr", "commands", "bases", "update", "update_commands"})) begin
       fail($sformatf("unknown test %s", test_name));
       end_run();
     end
