@@ -44,7 +44,7 @@ verilator --binary --timing -Wno-fatal --top-module bpt_tb -Mdir "$output/obj" -
   "$sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$output/cells.v" > "$output/build.log" 2>&1 || fail "Verilator build failed, see $output/build.log"
 
-# Run two updates of 240 pairs, about 33 ms of core time
+# Run three updates of 240 pairs, about 50 ms of core time
 echo "update_commands: running +test=update_commands"
 "$output/obj/Vbpt_tb" +test=update_commands +period_ns=7.299 2>&1 | tee "$output/run.log" \
   | grep --line-buffered -E 'update_commands:|BENCH|CHECK FAIL|Error'

@@ -2087,6 +2087,21 @@ module bpt_tb;
     end
   endtask
 
+  // Fit the sent offsets by least squares
+  function automatic void offset_fit(output longint fit [4]);
+    for (int i = 0; i < 4; i++) fit[i] = 0;
+    for (int e = 0; e < 6; e++) begin
+      real u1;
+      real u2;
+      u1 = $cos(e * 3.14159265358979 / 3.0);
+      u2 = $sin(e * 3.14159265358979 / 3.0);
+      fit[0] += longint'(true_offset(e, 1'b0) * u1 * 65536.0 / 3.0);
+      fit[1] += longint'(true_offset(e, 1'b0) * u2 * 65536.0 / 3.0);
+      fit[2] += longint'(true_offset(e, 1'b1) * u1 * 65536.0 / 3.0);
+      fit[3] += longint'(true_offset(e, 1'b1) * u2 * 65536.0 / 3.0);
+    end
+  endfunction
+
   task automatic test_update();
     logic [63:0] entry;
     logic [31:0] value;
@@ -2157,17 +2172,7 @@ module bpt_tb;
     end
 
     // Terms near the least-squares fit of the offsets sent, with base matrix zero
-    for (int i = 0; i < 4; i++) expected_term[i] = 0;
-    for (int e = 0; e < 6; e++) begin
-      real u1;
-      real u2;
-      u1 = $cos(e * 3.14159265358979 / 3.0);
-      u2 = $sin(e * 3.14159265358979 / 3.0);
-      expected_term[0] += longint'(true_offset(e, 1'b0) * u1 * 65536.0 / 3.0);
-      expected_term[1] += longint'(true_offset(e, 1'b0) * u2 * 65536.0 / 3.0);
-      expected_term[2] += longint'(true_offset(e, 1'b1) * u1 * 65536.0 / 3.0);
-      expected_term[3] += longint'(true_offset(e, 1'b1) * u2 * 65536.0 / 3.0);
-    end
+    offset_fit(expected_term);
     for (int i = 0; i < 4; i++) begin
       if (terms[i] - expected_term[i] > 8192 || expected_term[i] - terms[i] > 8192) begin
         fail($sformatf("update: term %0d is %0d, the fit of the sent offsets gives about %0d", i, terms[i], expected_term[i]));
@@ -2743,11 +2748,64 @@ module bpt_tb;
     end_latency = update_end - last_edge;
   endtask
 
+  // A second set would start within a few hundred edges, so this window is generous
+  localparam int SECOND_SET_WINDOW = 20000;
+
+  // Check a write refused at an update end: no bit acts, and only the update's own set is sent
+  task automatic check_refused_at_end(input string what, input int resp, output logic [223:0] state);
+    logic signed [31:0] terms [4];
+    logic signed [31:0] applied [4];
+    logic [223:0] later;
+    logic [31:0] status;
+    bit rerun_seen;
+    if (resp != RESP_ERROR) fail($sformatf("%s: write ended %s, expected ERROR", what, resp_name(resp)));
+
+    // Watch for a re-run while the update's set goes out
+    rerun_seen = 1'b0;
+    repeat (20) begin
+      read_status(status);
+      rerun_seen |= status[RERUN_ACTIVE];
+    end
+    if (rerun_seen) fail($sformatf("%s: a re-run started although the write was refused", what));
+    wait_status(SET_ACTIVE, 1'b0, 4000, what);
+
+    // Check the one set against the terms
+    read_state(state);
+    for (int i = 0; i < 4; i++) terms[i] = state[32 * i +: 32];
+    read_matrix(ADDR_S11, applied);
+    if (applied != terms) begin
+      fail($sformatf("%s: S %0d %0d %0d %0d after the update's set, terms %0d %0d %0d %0d", what,
+                     applied[0], applied[1], applied[2], applied[3], terms[0], terms[1], terms[2], terms[3]));
+    end
+    check_set(terms, 20000, {what, ": the update's set"}, -1);
+
+    // Wait for a second set or a late action
+    repeat (SECOND_SET_WINDOW) @(negedge core_clk);
+    if (dfl_queue.size() != 0) begin
+      fail($sformatf("%s: %0d correction words within %0d cycles after the update's set", what, dfl_queue.size(),
+                     SECOND_SET_WINDOW));
+      dfl_queue.delete();
+    end
+    read_status(status);
+    if (status[SET_ACTIVE] || status[RERUN_ACTIVE] || status[OVERRUN]) begin
+      fail($sformatf("%s: STATUS 0x%08h after the window, expected SET_ACTIVE, RERUN_ACTIVE and OVERRUN clear", what, status));
+    end
+    read_state(later);
+    if (later !== state) begin
+      fail($sformatf("%s: estimator %s after the window, %s after the set", what, state_text(later), state_text(state)));
+    end
+    note($sformatf("%s: one set of the update's terms, nothing within %0d cycles after it, estimator %s", what,
+                   SECOND_SET_WINDOW, state_text(state)));
+  endtask
+
   task automatic test_update_commands();
     logic signed [31:0] zero_matrix [4];
     logic signed [31:0] terms [4];
     logic signed [31:0] applied [4];
+    logic [223:0] state;
     logic [31:0] status;
+    logic [31:0] p_init;
+    longint fit [4];
     longint set_latency;
     longint end_latency;
     int resp;
@@ -2763,14 +2821,26 @@ module bpt_tb;
     end_latency = TAKE_AFTER_HALF + 2 * PAIR_CYCLES + UPDATE_END_AFTER_TAKE;
     zero_matrix = '{0, 0, 0, 0};
 
-    // EST_CLEAR and SEND_SET: the update's set sends the cleared terms, and SEND_SET a second set
+    // EST_CLEAR and SEND_SET: refused, so the update's set sends the update's terms
     command_at_update_end(0, CMD_EST_CLEAR | CMD_SEND_SET, set_latency, end_latency, resp, hit);
-    if (resp != RESP_OKAY) fail($sformatf("update_commands: EST_CLEAR and SEND_SET at an update end ended %s", resp_name(resp)));
-    check_set(zero_matrix, 20000, "update_commands: the update's set after EST_CLEAR", -1);
-    check_set(zero_matrix, 20000, "update_commands: the set of SEND_SET after the update's", -1);
-    wait_status(SET_ACTIVE, 1'b0, 4000, "update_commands");
+    check_refused_at_end("update_commands: EST_CLEAR and SEND_SET at an update end", resp, state);
+
+    // Check that the clear did not act
+    // Update 0 starts from reset with base matrix zero, so its terms lie near the fit of the sent offsets.
+    ahb_read(ADDR_P_INIT, p_init);
+    if (state[223:128] === {p_init, 32'h0, p_init}) fail("update_commands: P holds the EST_CLEAR values after a refused write");
+    offset_fit(fit);
+    for (int i = 0; i < 4; i++) begin
+      longint term;
+      term = longint'($signed(state[32 * i +: 32]));
+      if (term - fit[i] > 8192 || fit[i] - term > 8192) begin
+        fail($sformatf("update_commands: term %0d is %0d after EST_CLEAR was refused, the fit of the sent offsets gives about %0d",
+                       i, term, fit[i]));
+      end
+    end
+    note($sformatf("update_commands: terms near the fit of the sent offsets (%0d %0d %0d %0d), P_INIT %0d", fit[0], fit[1],
+                   fit[2], fit[3], $signed(p_init)));
     read_status(status);
-    if (status[OVERRUN]) fail("update_commands: OVERRUN set by a SEND_SET that met an update end");
     if (!status[UPDATE_DONE]) fail("update_commands: UPDATE_DONE not set after update 0");
     ahb_write(ADDR_STATUS, 32'h1 << UPDATE_DONE);
 
@@ -2796,6 +2866,15 @@ module bpt_tb;
     read_status(status);
     if (status[OVERRUN]) fail("update_commands: OVERRUN set after update 1");
     wait_idle("update_commands");
+
+    // RERUN and SEND_SET: refused, so nothing re-runs and the update's set sends the update's terms
+    ahb_write(ADDR_STATUS, 32'h1 << UPDATE_DONE);
+    ahb_write(ADDR_CTRL, CTRL_CAPTURE_EN);
+    command_at_update_end(2, CMD_RERUN | CMD_SEND_SET, set_latency, end_latency, resp, hit);
+    check_refused_at_end("update_commands: RERUN and SEND_SET at an update end", resp, state);
+    read_status(status);
+    if (!status[UPDATE_DONE]) fail("update_commands: UPDATE_DONE not set after update 2");
+    wait_idle("update_commands");
   endtask
 
   // ------------------------------------------------------------------
@@ -2812,7 +2891,7 @@ module bpt_tb;
     end
     void'($urandom(seed));
     foreach (beam_shadow[i]) beam_shadow[i] = '0;
-    limit_ns = test_name == "update" ? 20.0e6 : test_name == "update_commands" ? 40.0e6 : test_name == "closed" ? 7.0e6 : 3.0e6;
+    limit_ns = test_name == "update" ? 20.0e6 : test_name == "update_commands" ? 60.0e6 : test_name == "closed" ? 7.0e6 : 3.0e6;
     note($sformatf("run %s, seed %0d, core clock %0.3f ns, fabric clock %0.3f ns", test_name, seed, core_period, FAB_PERIOD));
     fork
       begin
