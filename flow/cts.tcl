@@ -57,9 +57,12 @@ puts "Took [expr {[llength $sram_clocks] / 2}] SRAMs off the clock net"
 # delay, and the deflection unit's gates, clocked a whole gated tree before their registers' and
 # their launching registers', missed their enable checks by up to 1.36 ns. Here a gate's
 # registers are cut into clusters of at most 8 within 80 um, each with a copy of the gate at its
-# middle driving an sg13g2_buf_8 beside it, which drives the cluster. Every gate then sits one
+# middle driving an sg13g2_buf_2 beside it, which drives the cluster. Every gate then sits one
 # buffer above its registers, at the depth of the tree's leaf buffers, and the tree below the
 # taps takes the copies as its sinks. Each copy has the gate's enable and test inputs.
+# A cluster loads its buffer with about 30 to 45 fF, where the typical corner's table gives an
+# sg13g2_buf_2 an edge of 0.07 to 0.09 ns. An sg13g2_buf_8 would add about 17,000 um2 over the
+# 1,374 clusters, which the utilization bound of the floorplan does not leave.
 proc clone_clock_gates {extent} {
   global block db
   set gates 0
@@ -92,7 +95,7 @@ proc clone_clock_gates {extent} {
       }
       $gate setLocation {*}$location
       $gate setPlacementStatus PLACED
-      set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] "clkbuf_gate_[$gate getName]"]
+      set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "clkbuf_gate_[$gate getName]"]
       $buffer setLocation {*}$location
       $buffer setPlacementStatus PLACED
       set leaf [odb::dbNet_create $block "[$gate_net getName]_leaf"]
