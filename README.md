@@ -2,9 +2,9 @@
 
 Chautauqua-BPT is the beam pitch and rotation tracker of a 91-beam scanning electron microscope. It matches the overlap strips of all 240 neighbor pairs of the beam array, finds each pair's offset to 1/256 pixel, fits the 2x2 placement matrix of the array by recursive least squares, and sends a correction for every beam to the deflection sequencer. It is one flat IHP SG13G2 block, top module `bpt`, with 14 SRAMs, a 137 MHz core clock and a 75 MHz AHB-Lite fabric clock.
 
-**The block is not signed off.** The latest release, 1.2, is commit 27243dd; its figures, which this page gives unless it says otherwise, come from run N3: `make NUM_CORES=6 signoff` in a clean checkout of commit 66c203e, the flow of this release (later commits change documents, records and pictures only, no input of a stage), whose build folder began as release 1.1's run M5. Every stage up to the second repair round's routing has the same inputs in 66c203e as in M5's commit bf0aca4, so make found them up to date by content and ran the rest: sign-off's extraction of the second round's routed block, the third repair round and its routing, the final database, the GDS, one whole `signoff run` and every own check. Sign-off gives SIGNOFF OPEN, with no failing check outside the pending rows: slack (setup only), clocks (clock-pin slew on 10 pins), electrical (one pin 0.88 fF over), routing (17 markers) and LVS (2 shorts) stay open; DRC, antennas, hold, recovery, power, sign-off's IR, the gate-level runs, equivalence and the record check pass. Of the own checks, scan shift, the four-state check, the gated share, throughput, the IR drop at 1.25 times the virus power, the views and the virus window pass, and the clock budget and the global-route overflow fail. Each miss is listed in `signoff/pending` with its figure and cause. Against release 1.1 (run M5, in the runs table) N3 is better in setup (-1.36 against -1.41 ns, TNS -66.1 against -79.3 ns, 227 against 293 endpoints), in the VSS drop (22.25 against 24.69 mV, now a pass) and in the router's markers (17 against 18), equal in DRC, antennas, capacitance (1 pin) and clock-pin slew (10 pins), and worse in LVS (2 shorts against 1) and in the fast corner's hold margin (+0.006 against +0.041 ns, met).
+**The block is not signed off.** The latest release, 1.2, is commit 27243dd; its figures, which this page gives unless it says otherwise, come from run N3: `make NUM_CORES=6 signoff` in a clean checkout of commit 66c203e, the flow of this release (later commits change documents, records and pictures only, no input of a stage), whose build folder began as release 1.1's run M5. Every stage up to the second repair round's routing has the same inputs in 66c203e as in M5's commit bf0aca4, so make found them up to date by content and ran the rest: sign-off's extraction of the second round's routed block, the third repair round and its routing, the final database, the GDS, one whole `signoff run` and every own check. Sign-off gives SIGNOFF OPEN: slack (setup at the slow corner), clocks (clock-pin slew on 10 pins), electrical (one pin 0.88 fF over capacitance), routing (17 markers) and LVS (2 shorts) stay open; DRC, antennas, hold, recovery, power, sign-off's IR, the gate-level runs, equivalence and the record check pass. Of the own checks, scan shift, the four-state check, the gated share, throughput, the IR drop at 1.25 times the virus power, the views and the virus window pass, and the clock budget and the global-route overflow fail. Each miss is listed in `signoff/pending` with its figure and cause. Against release 1.1 (run M5, in the runs table) N3 is better in setup (-1.36 against -1.41 ns, TNS -66.1 against -79.3 ns, 227 against 293 endpoints), in the VSS drop (22.25 against 24.69 mV, now a pass) and in the router's markers (17 against 18), equal in DRC, antennas, capacitance (1 pin) and clock-pin slew (10 pins), and worse in LVS (2 shorts against 1) and in the fast corner's hold margin (+0.006 against +0.041 ns, met).
 
-The RTL is frozen (see the specification; three changes since, each with its reason) and passes its bench, mutants and coverage. The floorplan holds each SRAM pair's logic in its channel and runs every bus between the channels in the center column, on an outline fixed at 2,167.2 x 1,443.96 um. The core clock is a designed trunk from a pin on the column's center line, with repeaters on every branch longer than 300 um (flow/trees.tcl); the SRAM clocks stay at their tap tree's latency, ahead of the registers, until the second repair round delays them; the synchronized core reset is a buffered tree of clusters. After detailed routing, three rounds of repair on sign-off's extraction of the routed block run in the chain to the GDS: the first routes the whole block again, the second keeps every wire it need not change, makes the SRAM clock buffers delay cells, splits the nets whose extracted wire breaks a slew or capacitance limit, and routes only the nets it touched; the third, on the second's routed block, moves the clock buffers of the rows beside an SRAM into the channels, takes the gates of failing paths off their detours, repairs and routes only the nets it touched.
+The RTL is frozen (see the specification; six changes since, each with its reason) and passes its bench, mutants and coverage. The floorplan holds each SRAM pair's logic in its channel and runs every bus between the channels in the center column, on an outline fixed at 2,167.2 x 1,443.96 um. The core clock is a designed trunk from a pin on the column's center line, with repeaters on every branch longer than 300 um (flow/trees.tcl); the SRAM clocks stay at their tap tree's latency, ahead of the registers, until the second repair round delays them; the synchronized core reset is a buffered tree of clusters. After detailed routing, three rounds of repair on sign-off's extraction of the routed block run in the chain to the GDS: the first routes the whole block again, the second keeps every wire it need not change, makes the SRAM clock buffers delay cells, splits the nets whose extracted wire breaks a slew or capacitance limit, and routes only the nets it touched; the third, on the second's routed block, moves the clock buffers of the rows beside an SRAM into the channels, takes the gates of failing paths off their detours, repairs and routes only the nets it touched.
 
 **Since release 1.2** the stages from global placement on have changed (commits 59518cd, ac6f02c, 74b22d2 and 98a01b7; runs/r20_gate_copies.rst): each clock gate is copied so that every copy drives one cluster of at most 8 registers, with one delay chain per tap ahead of the finer balancing; each clock sink joins the nearest tap that it reaches without crossing an SRAM; global placement is timing-driven; the fabric scan segment no longer ends on a synchronizer's first stage; a routing obstruction on Metal4 covers each SRAM; clock nets route on Metal4 and Metal5 only; and the repair rounds share their steps (`flow/round.tcl`, `flow/round_route.tcl`). Judged at the routing stage's global route against N3's stages, the first five took setup from -1.40 to -0.90 ns, TNS from -239 to -125 ns, hold from -0.62 to -0.38 ns and overflow from 389 to 253 (trials R1 to R7, before any repair on routed wires). Run R6, `make signoff` from an empty build folder at the default 8 threads, routed the block with 18 router markers (N3's stages: 23), all on two nets across an SRAM, one of them a clock net that the tap rule of 98a01b7 now keeps off it; its first repair round took sign-off's extraction of the routed block from -1.67 ns to +0.01 ns setup with hold met, before routing again (N3's first round: -0.77 ns). R6 was stopped there for run R8 on 98a01b7: its detailed routing left 12 markers, all on one signal net that the global router took over an SRAM's top edge, and its first repair round took sign-off's extraction of its routed block from -2.00 ns to +0.03 ns setup with hold met at both corners (+0.05 ns fast), before routing again. R8 had not reached the second and third repair rounds, the final database or sign-off when this page was written. So `make signoff` on the current commit builds a design that differs from release 1.2's and is not yet measured; the release's figures stay N3's until a run of the new flow replaces them.
 
@@ -74,9 +74,11 @@ You need the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command of CI: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow to detailed placement with the design checks in both modes, scan stitching with the floorplan and scan check, and `signoff run --early` on the placed database |
+| `make ci` | The test command of CI: model tests, `signoff run --only lock,design,bench,coverage,mutants`, `make lag-units`, `make update-commands`, the flow to detailed placement with the design checks in both modes, scan stitching with the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make place`, `make cts`, `make gds` | Synthesis and the flow's own stages to a placed database, to the clock trees, and on through routing and the routing repair to `build/final/bpt.gds` |
 | `make signoff` | Everything from a clean checkout to the GDS, then `signoff run signoff/bpt.toml` and the own checks below |
+| `make lag-units` | One pair for each of the 81 offsets at 18 and 27 lag units, checked against the reference model (the bench runs at the 9 units of the block and may not set parameters) |
+| `make update-commands` | Three full updates, each with a `COMMAND` write whose first bit meets the update's end: `EST_CLEAR` with `SEND_SET`, `EST_CLEAR` with `MBIST_START` and `RERUN` with `SEND_SET`, each refused with only the update's own set sent |
 | `make xcheck` | Four-state simulation in Icarus of the RTL and the netlist: no control output unknown after reset |
 | `make scan-sim` | Shift simulation of a flush pattern through all eight chains |
 | `make gated-share` | Share of flops behind a clock gate |
@@ -99,7 +101,7 @@ Stages rerun only when the content of their inputs changes. The stamps hold path
 
 ## Open items
 
-The open items with their figures are in `signoff/pending`. In short:
+The open items with their figures are in `signoff/pending`. Each row names the items that it covers, so that any other failing item fails sign-off: setup in mode func at the slow corner (`slack:setup/func/slow*`), clock-pin slew at the typical corner (`clocks:slew/*/typ*`), capacitance at the slow corner (`electrical:capacitance/*slow*`), the router's short markers on Metal4 and Metal2 and the traced shorts (`routing:rules/Short/Metal4`, `routing:rules/Short/Metal2`, `routing:shorts`) and LVS shorts (`lvs:shorts`). Hold, recovery, removal, port skew, slew, fanout and every other item are not covered. The item names follow N3's printed report and sign-off's documentation; no sign-off run has read these rows yet, since no layout of the current commit has reached sign-off. In short:
 
 - Timing. In N3, setup misses by 1.36 ns on 227 endpoints (TNS -66.1 ns); hold, recovery and output hold are met, hold at the fast corner by only 6 ps. The worst paths run from the clock-domain bridge's write-data registers into the seven clock-gate enables of the deflection unit, whose clocks arrive about 1.3 ns before their launching registers', since the gates sit above their registers in a tree that reaches 4.07 ns of insertion; next come `u_strip_capture.beat_tag` into SRAM bit-mask inputs (-0.92 ns) and the normalizer. The third repair round's own figure was -0.64 ns after its repair and -0.97 ns on the legal places; the routed block reads -1.03 ns on the flow's extraction and -1.36 ns at sign-off. Its detour moves took the `dfl_ready` paths (-1.41 ns in M5) off the top of the list. Making the SRAM clock buffers delay cells took the worst path from -2.01 ns (L4) to -1.47 ns (M1), splitting the nets whose extracted wire breaks a limit to -1.41 ns (M5), and the third round to -1.36 ns with TNS from -79.3 to -66.1 ns (N3). The rest is the clock tree's insertion and the gates' early clocks, and the placement, which need the tree and placement stages and a full routing (runs/r17_second_repair_round.rst to runs/r19_third_repair_round.rst).
 - Electrical and clock-pin slew. One SRAM output, the offset table's `A_DOUT[43]`, drives 64.88 fF against 64 fF. Ten clock pins see 224 ps against 150 ps at the typical corner: the same ten `pair_meta` registers, 300 to 400 um from their leaf buffer across an SRAM; the repair rounds leave clock pins beyond an SRAM unsplit, since in M4 their new nets were guided across the SRAM into its supply pins.
@@ -107,7 +109,7 @@ The open items with their figures are in `signoff/pending`. In short:
 - Congestion and the column's density. Global routing overflows by 389 at the routing stage, and by 568, 686 and 360 at the three repair rounds' global routes. The placer of this OpenROAD release diverges with region groups, and a scripted placement into the planned regions gave 50% more wire (run H2), so the units stay where the placer puts them.
 - Routing and LVS. The router leaves 17 markers, all shorts of signal wires with the supplies: 13 on Metal4 at the west stack's channels and 4 on Metal2 at x 877 um in the estimator's logic; LVS shows 2 shorts. The Metal4 shorts lie on nets whose global route crosses an SRAM of the west stack (`net3653` on Metal2 from y 425 to 569 um across the lowest search SRAM), where no vertical wire can pass: the SRAM's supply pins and bands close the gaps of its Metal4 obstructions, while the global router counts part of its Metal2 and Metal4 as free. Neither a region adjustment nor obstructions over the SRAMs changed the second round's guides (scratch), and the third round leaves those nets' wires in place; the fix belongs in the routing stage's global route, and needs a full routing.
 - Release run. N3 is `make signoff` in a clean checkout whose build folder began as M5's, with every stage up to the second repair round's routing found up to date by content; the last run from an empty build folder is C2, of commit b24a52f, before the repair rounds (runs/r16_routed_eco.rst). Timing-driven global placement (trial T1) halves the TNS at the routing stage's global route but not its worst slack or overflow; it was not routed, since a chain from placement takes about seven hours at six threads.
-- Interface weaknesses W1 to W6 in the design review, one of them (a re-run lost beside `EST_CLEAR`) shown by simulation. The RTL is unchanged for them.
+- Interface weaknesses W3 to W6 in the design review, found by reading the RTL and not simulated. W1 (a re-run lost beside `EST_CLEAR`) and W2 (a later `SEND_SET` dropped, or `MBIST_START` beside a set, at an update's end) are mended, with bench run `test=commands` and `make update-commands`.
 - Three mutants survive. The design review argues each equivalent, and sign-off still counts them.
 
 ## Documents
