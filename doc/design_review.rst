@@ -192,7 +192,7 @@ Three mutants of sign-off's draw survive every bench run. Each was simulated on 
      - The shadow is read only when ``square`` loads, in the cycle after a window load. Every window load comes at the row change and follows, in the same row, the eight shifts that rewrite all eight entries, and the row counter starts below those shifts after any reset. So no entry left from before a reset is ever read.
      - Written argument, the bench monitor in ``test=resets``, and an unbounded proof (SymbiYosys with PDR) on a copy of the strip reader that at least eight fills follow the last reset before every load. The proof fails as expected when the property asks for nine fills.
    * - The reference read slot of the strip buffer loading on every cycle (``ref_rd_en`` stuck at 1 in ``ref_slot_stage1``)
-     - Reference read data is used only two cycles after its read, while the reader is active, and in that cycle both versions load the slot of that read. A slot loaded in an idle cycle never reaches a consumer. With 9 lag units the reference and search reads coincide, so the SRAM accesses are unchanged.
+     - Reference read data is used only two cycles after its read, while the reader is active, and in that cycle both versions load the slot of that read. A slot loaded in an idle cycle never reaches a consumer. With 9 lag units the reference and search reads coincide, so the SRAM accesses are unchanged. The estimator's reads of a pair's base matrix go through the same stage and are also used two cycles after their read, so the argument holds for them; the proof below was run before those reads were added and has not been repeated.
      - Written argument, the bench monitor, and a PDR proof that the second stage's slot equals the unchanged design's whenever read data is used. The proof fails as expected when it compares one stage too early.
 
 The formal harnesses add probe outputs to a copy of the strip reader, so they are not kept beside the RTL. Sign-off still lists the three as survivors, since it reads no proof.
@@ -200,7 +200,7 @@ The formal harnesses add probe outputs to a copy of the strip reader, so they ar
 Weaknesses of the command and register interface
 --------------------------------------------------
 
-Completing the interface description against the RTL showed the cases below. The first was shown by a simulation of the register file and estimator (a probe outside the bench, not kept in the repository): with a pair taken in the cycle of the ``EST_CLEAR`` write, the estimator's ``a_estimator_idle`` assertion fires, and built without assertions the re-run never starts. The others were found by reading the RTL and have not been simulated. The RTL is frozen and unchanged for them, and the bench has no run that shows them. Each stays open until it has a failing bench run and a fix, or is accepted in the specification.
+Completing the interface description against the RTL showed the cases below. W1 and W2 are mended in the RTL (see the specification's changes after the freeze), and the runs named beside them failed before the change and pass after it. The others were found by reading the RTL and have not been simulated; each stays open until it has a failing bench run and a fix, or is accepted in the specification.
 
 .. list-table::
    :header-rows: 1
@@ -211,13 +211,13 @@ Completing the interface description against the RTL showed the cases below. The
      - Shown by
      - Status
    * - W1
-     - A ``COMMAND`` write with ``EST_CLEAR`` and ``RERUN`` together loses the re-run, with an OKAY response, if the estimator takes a pair in the ``EST_CLEAR`` cycle. The refusal is checked once, before the later bits issue, and the estimator ignores a re-run while it is busy.
-     - probe simulation
-     - open, listed
+     - A ``COMMAND`` write with ``EST_CLEAR`` and ``RERUN`` together lost the re-run, with an OKAY response, if the estimator took a pair in the ``EST_CLEAR`` cycle. The refusal is checked once, before the later bits issue, and the estimator ignored a re-run while it was busy. The estimator now keeps such a re-run and starts it when the pair is done.
+     - bench run ``test=commands``, assertion ``a_rerun_kept``
+     - mended
    * - W2
-     - A ``SEND_SET`` sent as a later bit of the same write is dropped, with OKAY, if an update's correction set starts in between.
-     - reading
-     - open, listed
+     - A ``SEND_SET`` sent as a later bit of the same write was dropped, with OKAY, if an update's correction set started in the cycle of the check, and an ``MBIST_START`` could start beside that set. Both are now refused then.
+     - ``make update-commands``, assertions ``a_set_free`` and ``a_mbist_free``
+     - mended
    * - W3
      - An ``EST_CLEAR`` or a term write accepted in the cycle in which an update ends goes into that update's correction set, since the set copies the terms one cycle after its start (a change after the RTL freeze, listed in the specification).
      - reading
@@ -234,6 +234,30 @@ Completing the interface description against the RTL showed the cases below. The
      - An ``S`` write in the cycle in which a set starts, or a ``B`` write in the cycle in which the estimator takes the first pair of an update, is overwritten, with OKAY.
      - reading
      - open, listed
+
+Faults found after release 1.2
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 55 15 25
+
+   * - Case
+     - Behaviour
+     - Shown by
+     - Status
+   * - F1
+     - At 27 lag units the strip reader squared the first search word of row 2 one cycle before its shadow word had landed, so the offsets (-4, -2), (-4, 1) and (-4, 4) got a wrong sum of squares and a wrong score. The squares now start once the last row's shadow has landed.
+     - ``make lag-units`` (18 and 27 units)
+     - mended
+   * - F2
+     - A short update whose first pair waited in the strip buffer while a second update started was fitted with the second update's base matrix, since one pending base served every update. The base now stays with its pair in the buffer until the estimator has read it.
+     - bench run ``test=bases``, assertion ``a_base_fetch``
+     - mended
+   * - F3
+     - A fabric reset that clears part of the request bundle just before the core captures it was bounded only by the fabric period on its way to the core side's synchronizer, so the core could act on a partly cleared write. That path is now bounded at 4 ns, which leaves 3.3 ns of the core period before the edge at which the write check must see the reset.
+     - ``report_checks`` on the placed database of run S1 (+2.79 ns at the slow corner); sign-off's slack check on the routed block
+     - mended in the constraints; to be confirmed on the routed block
 
 Weaknesses of the flow found in runs
 ------------------------------------

@@ -211,7 +211,7 @@ Port budgets count from the mean clock arrival at the block's port registers, no
      - Held at 1
    * - ``core_rst_n``, ``fab_rst_n``
      - 
-     - At most one period of their own clock (7.299 and 13.333 ns) to the reset synchronizers, no hold check
+     - At most one period of their own clock (7.299 and 13.333 ns) to the reset synchronizers, and 4 ns from ``fab_rst_n`` to the first stage of the core side's copy of the fabric reset, no hold check
      - 
      - Held at 1
 
@@ -224,7 +224,7 @@ Resets
 
 Each reset is active low and asynchronous. It clears its domain at once and is released through a two-flop synchronizer in its own domain, so the domain leaves reset on the second rising edge of its own clock after the pin rises (at most 14.6 ns later for ``core_clk`` and 26.7 ns for ``fab_clk`` at the functional clocks). With ``test_mode`` high the synchronizers are bypassed and the pins drive the flops' resets directly.
 
-Hold each reset low for at least 8 ``fab_clk`` cycles (107 ns, or 14.6 ``core_clk`` cycles) with both clocks running. The table gives what that length must cover.
+Hold each reset low for at least 8 ``fab_clk`` cycles (107 ns, or 14.6 ``core_clk`` cycles) with both clocks running. Either clock may run below its functional frequency, at any ratio and phase, and each reset is then held for the longer of 8 ``fab_clk`` cycles and 14.6 ``core_clk`` cycles. The table gives what that length must cover.
 
 .. list-table::
    :header-rows: 1
@@ -251,7 +251,7 @@ Hold each reset low for at least 8 ``fab_clk`` cycles (107 ns, or 14.6 ``core_cl
      - The core finishes the access in flight (at most four command cycles, or one table access behind one pipeline access) and returns to idle
      - About 6 more ``core_clk`` cycles
 
-The resets may be asserted alone, together and in any order. A core reset alone leaves the AHB slave working, and every transfer ends with ERROR while the fabric sees the core in reset. A fabric reset alone leaves the pipeline working. The AHB master must start no transfer before a fabric reset has ended, because the slave answers OKAY without acting while it is held in reset. A transfer in the first cycle after either reset ends is handled normally.
+The resets may be asserted alone, together and in any order. A core reset alone leaves the AHB slave working, and every transfer ends with ERROR while the fabric sees the core in reset. A fabric reset alone leaves the pipeline working. The AHB master must start no transfer before a fabric reset has ended, because the slave answers OKAY without acting while it is held in reset. A transfer in the first cycle after either reset ends is handled normally. From one fab_clk cycle before core_rst_n rises until the core's reset ends, a transfer may end with ERROR or wait and be handled normally.
 
 Scan
 ----

@@ -208,7 +208,7 @@ Pixel and deflection streams
 
 Both streams transfer on a rising edge of ``core_clk`` with valid and ready high. ``pix_ready`` and ``dfl_valid`` come from flops. ``pix_valid`` may change in any cycle, and a beat is taken only in a cycle with ``pix_ready`` high.
 
-``pix_ready`` may fall without a transfer. It is low while ``CTRL.CAPTURE_EN`` is clear, while ``STATUS.RESTORE_NEEDED`` or ``STATUS.MBIST_ACTIVE`` is set, and while the half that capture fills is still full. It falls one beat early at the end of a half when the other half is full, because a beat may still be in the port register. It is high in seek, where beats are taken and discarded.
+``pix_ready`` may fall without a transfer. It is low while ``CTRL.CAPTURE_EN`` is clear, while ``STATUS.RESTORE_NEEDED`` or ``STATUS.MBIST_ACTIVE`` is set, and while the half that capture fills is still full. It falls one beat early at the end of a half when the other half is full, because a beat may still be in the port register. It is high in seek, where beats are taken and discarded, unless the half that capture fills is still full.
 
 Once ``dfl_valid`` is high it stays high, with ``dfl_data`` unchanged, until the transfer. Only a core reset takes it low without a transfer. A correction set is 91 words for beams 0 to 90 in order, and bit 32 is set on beam 90 only. The words of a set need not come in consecutive cycles.
 
@@ -219,7 +219,7 @@ The slave decodes a 4 KB window on ``ahb_haddr[11:0]``. It takes an address phas
 
 Every accepted transfer crosses to the core domain, so it has wait states, typically nine ``fab_clk`` cycles for a register read and eleven for a register write at the functional clocks. A table access adds the cycles that it waits for the pipeline (see the collisions below). A refused access, for example a write of 0 to ``PITCH``, crosses in the same way and ends with the two-cycle ERROR response where an accepted one would end with OKAY. ``ahb_hrdata`` is zero except in the last cycle of a read.
 
-A write is complete in the core before its OKAY is returned: the register holds the new value, the table word is written or the commands have been issued. A read that follows therefore sees the write. Before a response is released, the fabric side checks that the core has stayed out of reset since it took the request, and the core acts on a write only if it still sees the request two ``core_clk`` edges after capturing it. Both checks keep a reset from turning a transfer into a wrong one.
+A write is complete in the core before its OKAY is returned: the register holds the new value, the table word is written or the commands have been issued. A read that follows therefore sees the write. Before a response is released, the fabric side checks that the core has stayed out of reset since it took the request, and the core acts on a write only if it still sees the request two ``core_clk`` edges after capturing it. The fabric reset reaches the first stage of the core side's synchronizer within 4 ns, so a fabric reset that clears part of the request bundle before the core captures it is seen at the next core edge and the write is dropped. Both checks keep a reset from turning a transfer into a wrong one.
 
 .. list-table:: Address map
    :header-rows: 1
@@ -443,7 +443,7 @@ A write to ``STATUS`` clears each W1C bit written as 1. If an event and the clea
    * - 1
      - ``SEND_SET``
      - Starts a correction set
-     - ``SET_ACTIVE``, or MBIST runs
+     - ``SET_ACTIVE``, or MBIST runs, or ``EST_CLEAR`` or ``RERUN`` is in the same write and an update ends in the cycle of the check
    * - 2
      - ``EST_CLEAR``
      - Sets the terms to 0, ``P11`` and ``P22`` to ``P_INIT`` and ``P12`` to 0
@@ -451,7 +451,7 @@ A write to ``STATUS`` clears each W1C bit written as 1. If an event and the clea
    * - 3
      - ``MBIST_START``
      - Starts a March test of all 14 SRAMs
-     - MBIST runs, ``BUSY``, ``CAPTURE_EN`` set, ``SET_ACTIVE``, or ``RERUN`` or ``SEND_SET`` in the same write
+     - MBIST runs, ``BUSY``, ``CAPTURE_EN`` set, ``SET_ACTIVE``, an update ends in the cycle of the check, or ``RERUN`` or ``SEND_SET`` in the same write
 
 "The estimator works" means that it is busy with a pair, with the figures at the end of an update or with a re-run, which ``STATUS.BUSY`` includes. Between the pairs of an update the estimator is idle. A write acts once for each bit set. A write of 0 does nothing and ends with OKAY. If any bit of a write is refused, the write ends with ERROR and no bit acts. Otherwise the bits act in the order ``EST_CLEAR``, ``RERUN``, ``SEND_SET``, ``MBIST_START``, one a core cycle, with the refusal checked once, in the cycle of the first.
 
@@ -563,9 +563,11 @@ Registers and commands
    * - ``RERUN`` between the pairs of a running update
      - Accepted. The estimator takes no pair until the re-run ends, so the peak finder holds its result and the pipeline, and then ``pix_ready``, stall without losing a beat. The re-run reads the entries as they stand, and the update goes on from the terms and ``P`` that the re-run leaves.
    * - ``EST_CLEAR`` and ``RERUN`` in one write, with the estimator taking a pair in the ``EST_CLEAR`` cycle
-     - The clear acts and the pair is processed from the cleared state. ``RERUN``, issued a cycle later, finds the estimator working and is dropped, and the write still ends with OKAY. Write ``RERUN`` on its own, or with ``BUSY`` clear, if it must run.
+     - The clear acts and the pair is processed from the cleared state. ``RERUN``, issued a cycle later, is kept, and the re-run starts when that pair, or the end of the update that it closes, is done. The write ends with OKAY.
    * - ``SEND_SET`` after ``EST_CLEAR`` or ``RERUN`` in one write, with an update ending in the cycle of the first bit
-     - The update's set starts, ``SEND_SET`` finds it active a cycle later and is dropped, and one set is sent
+     - ERROR, and no bit acts. The update's own set is sent.
+   * - ``MBIST_START`` in the cycle an update ends
+     - ERROR, nothing starts. The update's set is sent.
    * - A term write or ``EST_CLEAR`` accepted in the cycle an update ends and its set starts
      - The set copies the terms a cycle after its start, so it sends the written or cleared terms instead of the update's
    * - ``RERUN`` and ``SEND_SET`` in one write
@@ -576,10 +578,12 @@ Registers and commands
      - The write lands first, and the pair uses it
    * - Write of ``B11`` to ``B22`` in the cycle the estimator takes the first pair of an update
      - Accepted, then replaced by the update's base matrix
+   * - Write of ``B11`` to ``B22`` between the pairs of an update
+     - The update's later pairs use the written value
    * - Write of ``THRESHOLD`` while a pair is in the peak finder
      - A pair is compared with the value held when its fit ends
    * - Write of ``FORGET`` or ``PITCH`` while the estimator works
-     - Each step reads the register when it runs, so one pair, or the figures of one update, can use both values. Write them with ``BUSY`` clear if that matters.
+     - Each step reads the register when it runs, so one pair, or the figures of one update, can use both values. Each division of step 7 reads ``FORGET`` when it runs. Write them with ``BUSY`` clear if that matters.
    * - Write of ``P_INIT``
      - Used by the next ``EST_CLEAR`` only
    * - ``CTRL.CAPTURE_EN`` cleared while a pair is captured
@@ -602,7 +606,7 @@ Bridge and resets
    * - A transfer pending when the core enters reset
      - ERROR, whichever phase of the handshake it is in, except that a response that the fabric captured before it could see the reset completes with OKAY and the data from before the reset, at most three ``fab_clk`` cycles after the reset. A write that the core completed before its reset stays done.
    * - A transfer while the fabric side sees the core in reset
-     - ERROR
+     - ERROR. From one ``fab_clk`` cycle before ``core_rst_n`` rises until the core's reset ends, a transfer may end with ERROR or wait and be handled normally.
    * - A fabric reset during a transfer
      - The slave's outputs are cleared (``ahb_hreadyout`` high, ``ahb_hresp`` low) with the fabric half of the bridge, and the transfer has no valid response, even when the reset comes in the last cycle before the completing edge. The master must discard it. A read that the core had issued completes without effect. A write is acted on only if the core still saw the request two ``core_clk`` edges after capturing it, and is dropped otherwise. The core's acknowledge of either is dropped.
    * - A transfer while the fabric is in reset

@@ -41,7 +41,7 @@ Strip capture and buffer
 
 A beat transfers on a rising edge of ``core_clk`` with ``pix_valid`` and ``pix_ready`` both high. Beat ``b`` of a strip is written at word address ``b`` (0 to 215) of its SRAM. The first strip of a pair goes to the reference SRAM of the slot and the second to the search SRAM.
 
-Capture fills the three slots of one half, pair by pair, and then the other half. The halves are used in turn, starting with half 0 after reset. A half is full once the last beat of its third pair is written. Capture then moves to the other half, and ``pix_ready`` is low while that half is still full, that is, until the reader has finished its last pass there. An update of 240 pairs is exactly 80 halves.
+Capture fills the three slots of one half, pair by pair, and then the other half. The halves are used in turn, starting with half 0 after reset. A half is full once the last beat of its third pair is written. Capture then moves to the other half, and ``pix_ready`` is low while that half is still full, that is, until the estimator has taken the entry of its third pair and, where that pair starts an update, read its base matrix. An update of 240 pairs is exactly 80 halves.
 
 ``pix_tag`` names the pair, not the beam that took the strip. Both strips of a pair carry the reference beam (bits 14:8, 0 to 90) and the reference edge (bits 7:5, 0 to 5). Bits 4:0 give the row (0 to 23). Bit 15 marks the first pair of an update and is set on every beat of both of its strips. Capture counts the pairs of an update from 0, and starts again from 0 at each pair that has bit 15 set. The pair index wraps from 239 to 0.
 
@@ -139,7 +139,7 @@ The estimator fits ``T = A p``, where ``M = I + A`` is the placement matrix of t
      - 8192
      - -14189
 
-The measured offset is what remains after the correction that was in force when the frames were taken. The estimator therefore adds that correction back. At the first beat of each update, capture latches the applied matrix ``S`` (the terms copied at the start of the last correction set) as the update's base matrix ``B``, which travels with the update and is kept with its offset table for re-runs.
+The measured offset is what remains after the correction that was in force when the frames were taken. The estimator therefore adds that correction back. At the first beat of each update, capture latches the applied matrix ``S`` (the terms copied at the start of the last correction set) as the update's base matrix ``B``, which travels with the update and is kept with its offset table for re-runs. Capture writes it with the pair into words 1 and 2 of the reference strip's row 0, which correlation never reads, and the estimator reads it from there when it takes the pair, however long the pair has waited. A write of ``B11`` to ``B22`` between the pairs of an update is used by that update's later pairs.
 
 The terms ``t11, t12, t21, t22`` and the base terms are signed 32-bit values in units of 2^-16 pixel. ``P`` is symmetric, held as ``p11, p12, p22``, signed 32-bit in units of 2^-24. ``FORGET`` is the forgetting factor ``lambda`` in unsigned Q1.15. All products are exact. ``>>`` is an arithmetic shift (toward minus infinity), and ``/`` divides magnitudes and applies the sign (toward zero). For a pair with offsets ``ox, oy``, in this order:
 
@@ -157,7 +157,7 @@ When an update ends (its pair 239 has passed the estimator) and when a re-run en
 
 * ``MAG_DELTA = ((t11 + t22) << 11) / PITCH``, so that magnification is ``1 + MAG_DELTA / 2^24``
 * ``ROTATION = ((t21 - t12) << 11) / PITCH``, in units of 2^-24 radian
-* ``PITCH_EST = PITCH + ((PITCH MAG_DELTA) >> 24)``, in the Q12.4 pixel format of ``PITCH``
+* ``PITCH_EST = PITCH + ((PITCH MAG_DELTA) >> 24)``, in the Q12.4 pixel format of ``PITCH``, with ``MAG_DELTA`` as stored, after saturation
 
 The estimator is sequential, with one multiplier of at most 18 x 18 bits a cycle (wider products take several cycles) and one divider. It finishes a pair in fewer than 1,000 cycles.
 
@@ -225,7 +225,7 @@ Clocks, resets and modes
 
 The clocks are asynchronous. Each has an active-low reset, ``core_rst_n`` and ``fab_rst_n``, asserted asynchronously and released through a two-flop reset synchronizer in its own domain. In test mode (``test_mode`` high) the synchronizer is bypassed so that scan controls the reset.
 
-Each reset must be held low for at least 8 cycles of ``fab_clk`` (107 ns) with both clocks running. That clears both reset synchronizers and lets the other domain see the reset through its own synchronizer. The resets may be asserted alone, together or in any order.
+Each reset must be held low for at least 8 cycles of ``fab_clk`` (107 ns) with both clocks running. That clears both reset synchronizers and lets the other domain see the reset through its own synchronizer. The resets may be asserted alone, together or in any order. Either clock may run below its functional frequency, at any ratio and phase, and each reset is then held for the longer of 8 ``fab_clk`` cycles and 14.6 ``core_clk`` cycles.
 
 A core reset alone clears the whole pipeline, the registers and the estimator. ``pix_ready`` and ``dfl_valid`` are low while the core is in reset and after it until software acts. Capture then stays stopped until a correction set has been sent (``STATUS.RESTORE_NEEDED``), so that the deflection sequencer is never left with a correction that the block has forgotten. To resume, load the beam table, write the terms from your last readout, write ``SEND_SET``, which copies the terms into the applied matrix ``S``, wait for ``STATUS.SET_ACTIVE`` to clear, and set ``CAPTURE_EN``. An AHB transfer that is pending when the core enters reset ends with an ERROR response, and so does every transfer while the fabric side sees the core in reset. The fabric domain keeps working.
 
@@ -322,3 +322,12 @@ Changes after the freeze:
    * - The register file registers the OR of the capture and correlator busy flags before its command checks and its status word, so ``pipeline_busy`` is one cycle old for those two units
      - Timing report of the placed database with each unit in its planned region (run H0, runs/r13_unit_regions.rst): the correlator's busy flag, which starts in the lag array's result chain, ran through the register file's command check into the set start of the deflection unit, the estimator's clear and rerun and the MBIST start, across the whole block (-1.71 ns, 250 endpoints)
      - ``signoff run --only lock,design,bench,coverage,mutants``: all runs pass, same three survivors
+   * - The strip reader starts squaring a row's first word once the last search row's shadow word has landed: cycle 50 of the row period with three search rows, cycle 49 as before with one or two
+     - Failing case at 27 lag units: row 2's shadow word landed a cycle after it was sampled, so the squares of tap 0 (dx = -4) came from the previous row and the offsets (-4, -2), (-4, 1) and (-4, 4) got a wrong sum of squares. At 9 lag units the netlist is unchanged.
+     - ``make lag-units``: 81 pairs, one for each offset, at 18 and 27 lag units against the reference model, all equal; at 27 units the three offsets differed before the change
+   * - A ``RERUN`` that meets a working estimator as the later bit of a ``COMMAND`` write is kept and runs when the pair is done. A ``SEND_SET`` behind another bit, and ``MBIST_START``, are refused when an update ends in the cycle of the check.
+     - Failing case: ``EST_CLEAR`` and ``RERUN`` in one write, with a pair taken in the ``EST_CLEAR`` cycle, ended with OKAY and lost the re-run (design review, W1). The update's set that starts in the cycle of the check dropped a later ``SEND_SET`` (W2), and could start beside ``MBIST_START``.
+     - Bench run ``test=commands`` (``EST_CLEAR`` with ``RERUN`` placed from two cycles before to two cycles after a take) and ``make update-commands`` (the first bit in the cycle an update ends); both failed before the change
+   * - Capture writes each pair's base matrix into the pair's reference SRAM (row 0, words 1 and 2, which correlation never reads), the estimator reads it there when it takes an update's first pair, and a half is released when the estimator has taken its last pair instead of when the reader has finished it. The single pending base register is gone.
+     - Failing case: a short update whose first pair waited in the buffer while a second update started (a ``CAPTURE_EN`` toggle with a set in between, or a set between two update starts) was fitted with the second update's base.
+     - Bench run ``test=bases`` (a ``CAPTURE_EN`` toggle with a set in between, a set between two update starts, a dropped first pair); it failed before the change. ``signoff run --only coverage,mutants``: coverage passes and the same three mutants survive
