@@ -32,7 +32,7 @@ ECO3_ROUTE := build/eco3_route/bpt.odb
 FINAL      := build/final/bpt.odb
 GDS        := build/final/bpt.gds
 
-.PHONY: all synth floorplan scan grid global_place place stitch cts global_route detail_route eco_input eco eco_route eco2_input eco2 eco2_route eco3_input eco3 eco3_route final gds check xcheck scan-sim gated-share throughput ir-drop clock-budget routing-overflow supply-vias routing-budget congestion-picture views views-check gatesim virus-activity signoff ci check_floorplan stitch outline clean layout-picture model-test vectors bench early picture lag-units update-commands
+.PHONY: all synth floorplan scan grid global_place place stitch cts global_route detail_route eco_input eco eco_route eco2_input eco2 eco2_route eco3_input eco3 eco3_route final gds check xcheck scan-sim gated-share throughput ir-drop clock-budget routing-overflow supply-vias routing-budget congestion-picture views views-check gatesim virus-activity signoff ci check_floorplan stitch outline clean layout-picture model-test vectors bench early picture lag-units update-commands reset-bound reset-bound-placed
 
 all: place
 
@@ -249,6 +249,13 @@ CLOCK_PARASITICS ?= build/signoff/bpt/parasitics/slow_1p08V_125C.spef
 clock-budget:
 	ODB=$(FINAL) SPEF=$(CLOCK_PARASITICS) $(OPENROAD) scripts/clock_budget.tcl
 
+# Bound of the fabric reset into the bridge's core side, on the routed block and, in CI, placed
+reset-bound:
+	ODB=$(FINAL) SPEF=$(CLOCK_PARASITICS) $(OPENROAD) scripts/reset_bound.tcl
+
+reset-bound-placed: place
+	ODB=$(PLACED) $(OPENROAD) scripts/reset_bound.tcl
+
 # Full sign-off from a clean checkout to the GDS, then the own checks
 # Every check runs, and the target fails if any of them failed.
 signoff: gds
@@ -260,6 +267,7 @@ signoff: gds
 	$(MAKE) --no-print-directory throughput || status=1; \
 	$(MAKE) --no-print-directory ir-drop || status=1; \
 	$(MAKE) --no-print-directory clock-budget || status=1; \
+	$(MAKE) --no-print-directory reset-bound || status=1; \
 	$(MAKE) --no-print-directory routing-overflow || status=1; \
 	$(MAKE) --no-print-directory views-check || status=1; \
 	$(MAKE) --no-print-directory virus-activity || status=1; \
@@ -275,7 +283,7 @@ picture: place
 layout-picture: final
 	$(PYTHON_EXE) flow/picture.py build/final/bpt.def doc/layout.png
 
-ci: model-test bench lag-units update-commands check check_floorplan early
+ci: model-test bench lag-units update-commands check check_floorplan early reset-bound-placed
 
 
 # Outline from the measured cell area
