@@ -716,3 +716,53 @@ Each row is one run of the flow or of sign-off that decided something. Timing is
      - 12 router markers on one net across an SRAM edge
      - not read
      - r20_gate_copies.rst
+   * - O4, the RTL before the mend, 4 threads
+     - 5096b60
+     - global route of the routing stage
+     - -2.92 global route
+     - -147.32
+     - -0.27
+     - 242
+     - not run
+     - 2,234,174
+     - r21_rtl_mends.rst
+   * - S1, ``make signoff`` on the mended RTL, stopped in detailed routing
+     - 2fe95f3
+     - detailed routing, second iteration
+     - -2.74 global route
+     - -144.97
+     - -0.38
+     - 712
+     - 13,493 router markers after two iterations
+     - 2,251,683
+     - r21_rtl_mends.rst
+   * - C4, S1 with the gate buffers sg13g2_buf_2, 4 threads
+     - 34b1df5 (cts.tcl comment aside)
+     - global route of the routing stage
+     - -1.38 global route
+     - -105.05
+     - -0.41
+     - 605
+     - not run
+     - 2,234,530
+     - r21_rtl_mends.rst
+   * - E1, C4 with Metal5 obstructions over the SRAMs
+     - scratch
+     - global route of the routing stage
+     - -1.38 global route
+     - -105.05
+     - -0.41
+     - 605
+     - not run
+     - 2,234,530
+     - r21_rtl_mends.rst
+   * - S2, ``make signoff`` from an empty build folder
+     - 34b1df5
+     - detailed routing, running when recorded
+     - -1.38 global route
+     - -105.05
+     - -0.41
+     - 605
+     - running
+     - 2,234,530
+     - r21_rtl_mends.rst

@@ -1,0 +1,98 @@
+Runs S1, S2, C4, O4 and E1: three RTL faults mended, the gate buffers, the overflow
+==================================================================================
+
+Three RTL faults and one loose reset bound were mended in one change of the design (commits
+87bbeb2 and 2fe95f3; the specification's changes after the freeze give each fault and its
+failing case). This record gives what the change did to the layout. Every figure is the flow's
+own ``report_checks`` at the slow corner in mode ``func``, or the floorplan check
+(``scripts/check_floorplan.py``) on the clock-tree database, unless it names sign-off.
+
+The stages are deterministic across thread counts: O4, ``make NUM_CORES=4 global_route`` in a
+clone of 5096b60 (the RTL before the change, the flow of 98a01b7), gives exactly run R8's global
+route at 8 threads (-2.92 ns, TNS -147.32 ns, hold -0.27 ns, overflow 242). So runs at 4 threads
+stand for the 8-thread chain up to the stage that they reach.
+
+Utilization
+-----------
+
+The change adds 21 flip-flops (the slot of each pair in its tags, the estimator's fetch, the
+hand-back of slots) and a 64-bit multiplexer in front of the strip SRAMs' write data, and moves
+the 128 base-matrix flops from the estimator into capture. On the clock-tree database the
+floorplan check failed:
+
+.. code-block:: text
+
+   O4 (RTL before the change)   PASS  utilization: 55.7% (949300 um2 of cells over 1703807 um2 free)
+   S1, C4 (RTL after, buf_8)    FAIL  utilization: 56.7% (966678 um2 of cells over 1703807 um2 free)
+   C4 (buf_2, 34b1df5)          PASS  utilization: 55.7% (949525 um2 of cells over 1703807 um2 free)
+
+Of the 17,378 um2, flops and named logic account for about 2,000 um2 and the unnamed logic of
+synthesis for 4,100 um2; the rest is repair and tree buffers (setup repair 5,100, wire repair
+3,800, clock buffers 3,000), which follow the placement. Each clock-gate copy drove its cluster
+of at most 8 registers within 80 um through an ``sg13g2_buf_8``; a cluster loads it with about
+30 to 45 fF, where the typical corner's table gives an ``sg13g2_buf_2`` an edge of 0.07 to
+0.09 ns against the 0.15 ns clock-pin limit. With ``sg13g2_buf_2`` (34b1df5) the check passes
+again, with 0.3 points to spare, as before the change.
+
+Global route
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stages
+     - Setup, TNS (ns)
+     - Hold (ns)
+     - Overflow (Metal2, 3, 4, 5)
+   * - O4
+     - 5096b60 (old RTL), 4 threads
+     - -2.92, -147.32
+     - -0.27
+     - 242 (46, 73, 32, 91)
+   * - S1
+     - 2fe95f3 (new RTL, gate buffers buf_8), 8 threads
+     - -2.74, -144.97
+     - -0.38
+     - 712 (90, 235, 81, 306)
+   * - C4
+     - new RTL, gate buffers buf_2, 4 threads
+     - -1.38, -105.05
+     - -0.41
+     - 605 (93, 244, 64, 204)
+
+The overflow grew in the west stack. Of the congestion report's overflow, O4 has 74 on gcells of
+zero capacity in the west stack and 90 on the others there; C4 has 299 and 183, and 55 in the
+south of the column (the estimator) where O4 has 5. The zero-capacity gcells are rows inside the
+west SRAMs, 10 to 50 um from the edge that faces a channel (y 511 to 533 um in the lowest search
+SRAM, 670 to 677 um in the ref SRAM above it), crossed horizontally by nets from the channel
+mouths to cells in the channels, such as ``channel_net_1111`` (the write data of slot 0) and
+``net15837``. The new write-data multiplexer sits at the west channel mouths (``_75853_`` at x 811 um,
+``_75731_`` at 887 um), where O4's write-data buffers sit too: in both, each bit runs from
+capture's beat register at the west edge to the mouth of the column and back into its channel.
+So the multiplexer adds no long wire, and the cause of the growth was not found; the placement
+of the channel loads differs between the runs.
+
+Metal5 over the SRAMs
+---------------------
+
+Trial E1 put a routing obstruction on Metal5 over each SRAM, 10 um inside its edges, on C4's
+clock-tree stage, to keep the global router out of the SRAM rows. It took the Metal5 resource
+from 387,079 to 387,031 and left the overflow at 605, layer by layer the same as C4: the global
+router already counts no free Metal5 over the SRAMs' insides, and the overflow on zero-capacity
+gcells is demand that the channels do not hold. The trial is not in the flow.
+
+Fabric reset bound
+------------------
+
+``scripts/reset_bound.tcl`` on C4's placed block: fab_rst_n to
+``u_cdc_bridge.u_fab_reset_sync.stage1$_DFF_PN1_/D`` arrives at 0.716 ns against a required
+3.504 ns (slack +2.788 ns), PASS. With the constraints of 5096b60 the same block fails, since
+their bound there is the fabric period (required 12.837 ns, more than the 5.299 ns allowed).
+
+What was not run
+----------------
+
+S1 (``make NUM_CORES=8 signoff`` on 2fe95f3) was stopped in detailed routing (13,493 markers
+after the second iteration) once the gate buffers changed, since its stages were no longer the
+flow's.
