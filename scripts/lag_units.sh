@@ -16,21 +16,7 @@ done
 sram_models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 threads=4
 
-# Model the two kit cells that the RTL instantiates
-# The kit's Verilog uses UDPs and specify blocks that Verilator does not take, so these follow
-# the Liberty functions instead.
 mkdir -p "$output"
-cat > "$output/cells.v" <<'CELLS'
-module sg13g2_slgcp_1 (output GCLK, input GATE, input SCE, input CLK);
-  reg enable;
-  always @(*) if (!CLK) enable = GATE | SCE;
-  assign GCLK = CLK & enable;
-endmodule
-
-module sg13g2_mux2_1 (output X, input A0, input A1, input S);
-  assign X = S ? A1 : A0;
-endmodule
-CELLS
 
 status=0
 for count in "${counts[@]}"; do
@@ -42,7 +28,7 @@ for count in "${counts[@]}"; do
       "$sram_models/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
       "$sram_models/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
       "$sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-      "$output/cells.v" > "$output/build_$count.log" 2>&1; then
+      tests/models/kit_cells.v > "$output/build_$count.log" 2>&1; then
     echo "lag_units: Verilator build at $count failed, see $output/build_$count.log"
     status=1
     continue

@@ -33,21 +33,7 @@ lag_units=$(grep -o 'LAG_UNITS`` is [0-9]* in this design' "$spec" | grep -o '[0
 [[ -n $lag_units ]] || fail "no lag-unit count found in $spec"
 echo "throughput: specification gives $spec_pair cycles a pair at $lag_units lag units"
 
-# Model the two kit cells that the RTL instantiates
-# The kit's Verilog uses UDPs and specify blocks that Verilator does not take, so these follow
-# the Liberty functions instead.
 mkdir -p "$output"
-cat > "$output/cells.v" <<'CELLS'
-module sg13g2_slgcp_1 (output GCLK, input GATE, input SCE, input CLK);
-  reg enable;
-  always @(*) if (!CLK) enable = GATE | SCE;
-  assign GCLK = CLK & enable;
-endmodule
-
-module sg13g2_mux2_1 (output X, input A0, input A1, input S);
-  assign X = S ? A1 : A0;
-endmodule
-CELLS
 
 # Build the testbench
 echo "throughput: building the testbench with Verilator in $output"
@@ -56,7 +42,7 @@ verilator --binary --timing -Wno-fatal --top-module bpt_tb -Mdir "$output/obj" -
   "$sram_models/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
   "$sram_models/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
   "$sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-  "$output/cells.v" > "$output/build.log" 2>&1 || fail "Verilator build failed, see $output/build.log"
+  tests/models/kit_cells.v > "$output/build.log" 2>&1 || fail "Verilator build failed, see $output/build.log"
 
 # Run the full update
 echo "throughput: running +test=update"
