@@ -73,6 +73,21 @@ capture's beat register at the west edge to the mouth of the column and back int
 So the multiplexer adds no long wire, and the cause of the growth was not found; the placement
 of the channel loads differs between the runs.
 
+Detailed routing of S2
+----------------------
+
+S2 is ``make NUM_CORES=8 signoff`` from an empty build folder on 34b1df5. Its global route equals
+C4's. The router's markers by iteration::
+
+   41,462  13,442  12,267  1,039  255  130  91  75  72  72  56  56 ... 47  105  90  90  90
+
+so 90 after 20 iterations (R8: 6). 85 of them are Metal4 shorts, with the Metal4 obstruction over
+the SRAMs (42) and with VSS and VDD; the nets are ``net15165`` (36), ``net15829`` (14),
+``channel_net_1027`` (13), ``channel_net_1003`` (12), ``net14502`` (10) and a few more, and the
+markers lie at x 600 to 750 um, y 480 to 560 um, over the top of the lowest west search SRAM
+(441 to 560 um), where the global router took them through zero-capacity rows. After the
+antenna repair the second routing began at 187 markers and read 136 after its third iteration.
+
 Metal5 over the SRAMs
 ---------------------
 
@@ -95,4 +110,7 @@ What was not run
 
 S1 (``make NUM_CORES=8 signoff`` on 2fe95f3) was stopped in detailed routing (13,493 markers
 after the second iteration) once the gate buffers changed, since its stages were no longer the
-flow's.
+flow's. On S2's clock-tree database, ``signoff run --only equiv,structure,crossings,size`` and
+``--only gatesim`` (24 of 24 items, the synthesized and the clock-tree netlists) pass with
+``-D stage=cts``. S2's repair rounds, final database and sign-off had not run when this record
+was written.
