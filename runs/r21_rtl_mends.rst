@@ -70,8 +70,10 @@ mouths to cells in the channels, such as ``channel_net_1111`` (the write data of
 ``net15837``. The new write-data multiplexer sits at the west channel mouths (``_75853_`` at x 811 um,
 ``_75731_`` at 887 um), where O4's write-data buffers sit too: in both, each bit runs from
 capture's beat register at the west edge to the mouth of the column and back into its channel.
-So the multiplexer adds no long wire, and the cause of the growth was not found; the placement
-of the channel loads differs between the runs.
+So the multiplexer adds no long wire. The west channels hold the same cells in O4 and C4 (within
+a few percent by count and area, channel by channel), while the region south of the west stack
+(y 129 to 441 um, capture, the peak finder and the offset table's logic) holds 1,525 repair
+buffers against 1,015. The cause of the growth was not found.
 
 Detailed routing of S2
 ----------------------
