@@ -88,7 +88,19 @@ the SRAMs (42) and with VSS and VDD; the nets are ``net15165`` (36), ``net15829`
 ``channel_net_1027`` (13), ``channel_net_1003`` (12), ``net14502`` (10) and a few more, and the
 markers lie at x 600 to 750 um, y 480 to 560 um, over the top of the lowest west search SRAM
 (441 to 560 um), where the global router took them through zero-capacity rows. After the
-antenna repair the second routing began at 187 markers and read 136 after its third iteration.
+antenna repair the second routing ended at 180 markers, with 4 antenna nets left.
+
+The first repair round (``flow/eco.tcl``) on sign-off's extraction of that routed block, slow
+corner, then fast for hold:
+
+.. code-block:: text
+
+                    setup (ns)  recovery (ns)  hold slow (ns)  hold fast (ns)
+   before            -2.30        -0.39          -0.69
+   after repair      +0.03        +1.56          +0.19           +0.05
+
+with 1,046 buffers on 601 nets for slew, capacitance and fanout and 56 hold buffers. R8's first
+round reached +0.03 ns as well. Its global route of the whole block again overflows by 861.
 
 Metal5 over the SRAMs
 ---------------------
