@@ -102,6 +102,16 @@ corner, then fast for hold:
 with 1,046 buffers on 601 nets for slew, capacitance and fanout and 56 hold buffers. R8's first
 round reached +0.03 ns as well. Its global route of the whole block again overflows by 861.
 
+The round's detailed routing (``make eco_route``) went::
+
+   42,535  13,982  12,923  976  284  160  110  94  91  89  86  84  84  69  69  69  69  170  142  125  110
+
+so 110 markers after 20 iterations: 91 Metal4 shorts, again with the obstruction and the supplies
+over the west stack (36 at x 600 um, y 500 um over the lowest search SRAM; ``net14407``,
+``channel_net_1003``, ``channel_net_1132``, ``net14502``), 10 Metal5 and 7 Metal4 spacing
+markers. The antenna check found 123 nets; 206 diodes and 3 jumpers followed, and the second
+routing was running when this record was written.
+
 Metal5 over the SRAMs
 ---------------------
 
