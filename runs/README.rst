@@ -758,11 +758,11 @@ Each row is one run of the flow or of sign-off that decided something. Timing is
      - r21_rtl_mends.rst
    * - S2, ``make signoff`` from an empty build folder
      - 34b1df5
-     - detailed routing, running when recorded
-     - -1.38 global route
-     - -105.05
-     - -0.41
-     - 605
-     - running
+     - first repair round's routing, after its antenna repair, running when recorded
+     - -1.38 global route; -2.30 on sign-off's extraction of the routed block; +0.03 after the round's repair
+     - -105.05; -303.09; 0.00
+     - -0.41; -0.69 (slow); +0.05 (fast) after the round's repair
+     - 605; 861 at the round's global route
+     - 180 router markers after the routing stage's antenna pass; 110 after the round's 20 iterations
      - 2,234,530
      - r21_rtl_mends.rst
