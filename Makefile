@@ -29,12 +29,12 @@ ECO2       := build/eco2/bpt.odb
 ECO2_ROUTE := build/eco2_route/bpt.odb
 ECO3       := build/eco3/bpt.odb
 ECO3_ROUTE := build/eco3_route/bpt.odb
-SHORTS       := build/shorts/bpt.odb
-SHORTS_ROUTE := build/shorts_route/bpt.odb
+REROUTE       := build/reroute/bpt.odb
+REROUTE_ROUTE := build/reroute_route/bpt.odb
 FINAL      := build/final/bpt.odb
 GDS        := build/final/bpt.gds
 
-.PHONY: all synth floorplan scan grid global_place place stitch cts global_route detail_route eco_input eco eco_route eco2_input eco2 eco2_route eco3_input eco3 eco3_route shorts shorts_route final gds check xcheck scan-sim gated-share throughput ir-drop clock-budget routing-overflow supply-vias routing-budget congestion-picture views views-check gatesim virus-activity signoff ci check_floorplan stitch outline clean layout-picture model-test vectors bench early picture lag-units update-commands reset-bound reset-bound-placed
+.PHONY: all synth floorplan scan grid global_place place stitch cts global_route detail_route eco_input eco eco_route eco2_input eco2 eco2_route eco3_input eco3 eco3_route reroute reroute_route final gds check xcheck scan-sim gated-share throughput ir-drop clock-budget routing-overflow supply-vias routing-budget congestion-picture views views-check gatesim virus-activity signoff ci check_floorplan stitch outline clean layout-picture model-test vectors bench early picture lag-units update-commands reset-bound reset-bound-placed
 
 all: place
 
@@ -134,19 +134,19 @@ eco3_route: eco3
 	flow/stage.sh eco3_route $(ECO3_ROUTE) "$(ECO3) $(FLOW_TCL) flow/round_route.tcl" \
 	  env ROUND=eco3 ANTENNA_ITERATIONS=1 $(OPENROAD) flow/round_route.tcl
 
-# The nets of the third round's shorts, taken out and routed again around the wires that stay
-# (flow/shorts.tcl), and their detailed routing (flow/round_route.tcl)
-shorts: eco3_route
-	flow/stage.sh shorts $(SHORTS) "$(ECO3_ROUTE) build/eco3_route/drc.rpt $(FLOW_TCL) flow/round.tcl flow/shorts.tcl" \
-	  env SHORTS_INPUT=eco3_route $(OPENROAD) flow/shorts.tcl
+# The nets of the third round's router markers, taken out and routed again around the wires that
+# stay (flow/reroute.tcl), and their detailed routing (flow/round_route.tcl)
+reroute: eco3_route
+	flow/stage.sh reroute $(REROUTE) "$(ECO3_ROUTE) build/eco3_route/drc.rpt $(FLOW_TCL) flow/round.tcl flow/reroute.tcl" \
+	  env REROUTE_INPUT=eco3_route $(OPENROAD) flow/reroute.tcl
 
-shorts_route: shorts
-	flow/stage.sh shorts_route $(SHORTS_ROUTE) "$(SHORTS) $(FLOW_TCL) flow/round_route.tcl" \
-	  env ROUND=shorts ANTENNA_ITERATIONS=1 $(OPENROAD) flow/round_route.tcl
+reroute_route: reroute
+	flow/stage.sh reroute_route $(REROUTE_ROUTE) "$(REROUTE) $(FLOW_TCL) flow/round_route.tcl" \
+	  env ROUND=reroute ANTENNA_ITERATIONS=1 $(OPENROAD) flow/round_route.tcl
 
 # Final database, netlist and GDS
-final: shorts_route
-	flow/stage.sh final $(FINAL) "$(SHORTS_ROUTE) $(SDC_FILES) $(FLOW_TCL) flow/final.tcl" \
+final: reroute_route
+	flow/stage.sh final $(FINAL) "$(REROUTE_ROUTE) $(SDC_FILES) $(FLOW_TCL) flow/final.tcl" \
 	  $(OPENROAD) flow/final.tcl
 
 gds: final
@@ -232,9 +232,9 @@ ir-drop:
 # The chain goes on to the GDS so that every other check is judged, and this check fails the
 # sign-off target while any overflow remains.
 # The routing stage's global route and each repair round's global route of its changed nets
-routing-overflow: shorts
+routing-overflow: reroute
 	status=0; \
-	for log in build/global_route/global_route.log build/eco/eco.log build/eco2/eco2.log build/eco3/eco3.log build/shorts/shorts.log; do \
+	for log in build/global_route/global_route.log build/eco/eco.log build/eco2/eco2.log build/eco3/eco3.log build/reroute/reroute.log; do \
 	  scripts/check_overflow.sh $$log || status=1; \
 	done; \
 	exit $$status
