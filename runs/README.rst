@@ -766,3 +766,33 @@ Each row is one run of the flow or of sign-off that decided something. Timing is
      - 180 router markers after the routing stage's antenna pass; 110 after the round's 20 iterations
      - 2,234,530
      - r21_rtl_mends.rst
+   * - G1, C4 with the signal layers up to TopMetal1 at zero capacity
+     - scratch
+     - global route of the routing stage
+     - -3.29 global route
+     - -235.89
+     - -0.36
+     - 186
+     - not run
+     - 2,234,530
+     - r22_reroute.rst
+   * - G2, G1 with the die's edge strips beside the stacks closed
+     - scratch
+     - global route of the routing stage
+     - not read
+     - not read
+     - not read
+     - 640
+     - not run
+     - 2,234,530
+     - r22_reroute.rst
+   * - T1, the reroute stage on S2's routing stage
+     - ca7dc83
+     - reroute_route on S2's detail_route
+     - -2.2977 on sign-off's extraction (unrepaired)
+     - not read
+     - not read
+     - 0 (7 nets)
+     - 0 router markers, 0 antenna nets (from 180 markers)
+     - not read
+     - r22_reroute.rst
