@@ -64,10 +64,10 @@ the die's edge is real, and neither trial goes into the flow.
 Which nets cross an SRAM
 ------------------------
 
-On C4's clock-tree database (the same as S2's), 19 signal nets have pins both above and below an
+On C4's clock-tree database (the same as S2's), 18 signal nets have pins both above and below an
 SRAM within its x span and no pin beside it, so that any route between them crosses the SRAM or
-goes round it: 15 across the west stack's lowest search SRAM, 2 across the east stack's, and 2
-others. Most of them join buffers of the placement's wire repair, which stand on the straight line
+goes round it: 15 across the west stack's lowest search SRAM, 2 across the east stack's, and one
+(``net16017``) across the west stack's lowest reference SRAM and the search SRAM above it. Most of them join buffers of the placement's wire repair, which stand on the straight line
 between a net's pins, one on each side of the SRAM, such as ``net14489`` from ``wire14488`` at
 (770, 565) um to ``wire14489`` at (601, 418) um, and ``net14556`` from ``wire14556`` at (750, 633)
 um to ``_39891_`` at (502, 399) um. S2's markers lie on such nets.
