@@ -29,12 +29,14 @@ ECO2       := build/eco2/bpt.odb
 ECO2_ROUTE := build/eco2_route/bpt.odb
 ECO3       := build/eco3/bpt.odb
 ECO3_ROUTE := build/eco3_route/bpt.odb
+REROUTE2       := build/reroute2/bpt.odb
+REROUTE2_ROUTE := build/reroute2_route/bpt.odb
 REROUTE       := build/reroute/bpt.odb
 REROUTE_ROUTE := build/reroute_route/bpt.odb
 FINAL      := build/final/bpt.odb
 GDS        := build/final/bpt.gds
 
-.PHONY: all synth floorplan scan grid global_place place stitch cts global_route detail_route eco_input eco eco_route eco2_input eco2 eco2_route eco3_input eco3 eco3_route reroute reroute_route final gds check xcheck scan-sim gated-share throughput ir-drop clock-budget routing-overflow supply-vias routing-budget congestion-picture views views-check gatesim virus-activity signoff ci check_floorplan stitch outline clean layout-picture model-test vectors bench early picture lag-units update-commands reset-bound reset-bound-placed
+.PHONY: all synth floorplan scan grid global_place place stitch cts global_route detail_route eco_input eco eco_route eco2_input eco2 eco2_route reroute2 reroute2_route eco3_input eco3 eco3_route reroute reroute_route final gds check xcheck scan-sim gated-share throughput ir-drop clock-budget routing-overflow supply-vias routing-budget congestion-picture views views-check gatesim virus-activity signoff ci check_floorplan stitch outline clean layout-picture model-test vectors bench early picture lag-units update-commands reset-bound reset-bound-placed
 
 all: place
 
@@ -118,16 +120,27 @@ eco2_route: eco2
 	flow/stage.sh eco2_route $(ECO2_ROUTE) "$(ECO2) $(FLOW_TCL) flow/round_route.tcl" \
 	  env ROUND=eco2 ANTENNA_ITERATIONS=1 $(OPENROAD) flow/round_route.tcl
 
-# Third round on the second round's routed block: sign-off's extraction of that block, the
-# repair that takes the worst paths' gates off their detours and repairs on the extraction
-# (flow/eco3.tcl), and the detailed routing of the nets that it touched (flow/round_route.tcl)
+# The nets of the second round's router markers, taken out and routed again around the wires that
+# stay (flow/reroute.tcl), so that the third round reads and routes a block without shorts
+reroute2: eco2_route
+	flow/stage.sh reroute2 $(REROUTE2) "$(ECO2_ROUTE) build/eco2_route/drc.rpt $(FLOW_TCL) flow/round.tcl flow/reroute.tcl" \
+	  env REROUTE_INPUT=eco2_route REROUTE_STAGE=reroute2 $(OPENROAD) flow/reroute.tcl
+
+reroute2_route: reroute2
+	flow/stage.sh reroute2_route $(REROUTE2_ROUTE) "$(REROUTE2) $(FLOW_TCL) flow/round_route.tcl" \
+	  env ROUND=reroute2 ANTENNA_ITERATIONS=1 $(OPENROAD) flow/round_route.tcl
+
+# Third round on the second round's routed block, after its markers' nets are routed again:
+# sign-off's extraction of that block, the repair that takes the worst paths' gates off their
+# detours and repairs on the extraction (flow/eco3.tcl), and the detailed routing of the nets that
+# it touched (flow/round_route.tcl)
 ECO3_PARASITICS := build/eco3_input/signoff/parasitics
-eco3_input: eco2_route
-	flow/stage.sh eco3_input $(ECO3_PARASITICS)/slow_1p08V_125C.spef "$(ECO2_ROUTE) signoff/bpt.toml signoff/bpt.limits.toml" \
-	  signoff run signoff/bpt.toml --only parasitics -D stage=eco2_route --out build/eco3_input/signoff
+eco3_input: reroute2_route
+	flow/stage.sh eco3_input $(ECO3_PARASITICS)/slow_1p08V_125C.spef "$(REROUTE2_ROUTE) signoff/bpt.toml signoff/bpt.limits.toml" \
+	  signoff run signoff/bpt.toml --only parasitics -D stage=reroute2_route --out build/eco3_input/signoff
 
 eco3: eco3_input
-	flow/stage.sh eco3 $(ECO3) "$(ECO2_ROUTE) $(ECO3_PARASITICS)/slow_1p08V_125C.spef $(ECO3_PARASITICS)/fast_1p32V_m40C.spef $(SDC_FILES) $(FLOW_TCL) flow/repair.tcl flow/round.tcl flow/eco3.tcl" \
+	flow/stage.sh eco3 $(ECO3) "$(REROUTE2_ROUTE) $(ECO3_PARASITICS)/slow_1p08V_125C.spef $(ECO3_PARASITICS)/fast_1p32V_m40C.spef $(SDC_FILES) $(FLOW_TCL) flow/repair.tcl flow/round.tcl flow/eco3.tcl" \
 	  $(OPENROAD) flow/eco3.tcl
 
 eco3_route: eco3
@@ -138,7 +151,7 @@ eco3_route: eco3
 # stay (flow/reroute.tcl), and their detailed routing (flow/round_route.tcl)
 reroute: eco3_route
 	flow/stage.sh reroute $(REROUTE) "$(ECO3_ROUTE) build/eco3_route/drc.rpt $(FLOW_TCL) flow/round.tcl flow/reroute.tcl" \
-	  env REROUTE_INPUT=eco3_route $(OPENROAD) flow/reroute.tcl
+	  env REROUTE_INPUT=eco3_route REROUTE_STAGE=reroute $(OPENROAD) flow/reroute.tcl
 
 reroute_route: reroute
 	flow/stage.sh reroute_route $(REROUTE_ROUTE) "$(REROUTE) $(FLOW_TCL) flow/round_route.tcl" \
@@ -234,7 +247,7 @@ ir-drop:
 # The routing stage's global route and each repair round's global route of its changed nets
 routing-overflow: reroute
 	status=0; \
-	for log in build/global_route/global_route.log build/eco/eco.log build/eco2/eco2.log build/eco3/eco3.log build/reroute/reroute.log; do \
+	for log in build/global_route/global_route.log build/eco/eco.log build/eco2/eco2.log build/reroute2/reroute2.log build/eco3/eco3.log build/reroute/reroute.log; do \
 	  scripts/check_overflow.sh $$log || status=1; \
 	done; \
 	exit $$status

@@ -4,7 +4,8 @@
 # routed wires come out longer: on run M5 that round's own figure was -1.32 ns with 96 endpoints
 # over, and sign-off on its routed database read -1.41 ns with 293 (buffers of one to eight
 # loads, sg13g2_buf_1 and _2, left in front of loads that their routed wires made heavy). This
-# round reads sign-off's extraction of the second round's routed database, moves the clock
+# round reads sign-off's extraction of the second round's routed database, once the nets of that
+# routing's markers are routed again (flow/reroute.tcl, stage reroute2), moves the clock
 # buffers out of the rows beside the SRAMs, takes the gates of the worst paths off their
 # detours, repairs on that extraction, legalizes only what it changed,
 # takes out the wires of the nets that it touched and routes them globally around the wires that
@@ -12,7 +13,7 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/repair.tcl
 source [file dirname [info script]]/round.tcl
-open_round eco2_route eco3
+open_round reroute2_route eco3
 set um [dbu 1]
 
 # Sign-off's extraction of the routed database, less the nets that this round has changed

@@ -6,12 +6,14 @@
 # reads the marker report of the stage before (REROUTE_INPUT, a routed stage), takes out the
 # wires of every signal net that a marker names, shorts and spacing alike, and routes those nets
 # globally around the wires that stay, as a repair round routes the nets that it touched
-# (flow/round.tcl). Their detailed routing is the next stage (flow/round_route.tcl with
-# ROUND=reroute).
+# (flow/round.tcl). REROUTE_STAGE names this stage (reroute2 after the second repair round,
+# reroute after the third); its detailed routing is the next stage (flow/round_route.tcl with
+# ROUND set to that name).
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/round.tcl
 set input $::env(REROUTE_INPUT)
-open_round $input reroute
+set stage $::env(REROUTE_STAGE)
+open_round $input $stage
 
 # The signal nets named by the markers
 # A marker's sources read "srcs: net:NAME net:VSS" or "srcs: obstruction:  net:NAME".
@@ -44,5 +46,5 @@ foreach name [dict keys $marker_nets] {
 proc touched_nets {} {
   return $::marker_nets
 }
-route_touched_nets reroute
-save_stage reroute
+route_touched_nets $stage
+save_stage $stage
