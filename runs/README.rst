@@ -766,7 +766,7 @@ Each row is one run of the flow or of sign-off that decided something. Timing is
      - 180 router markers after the routing stage's antenna pass; 110 after the round's 20 iterations
      - 2,234,530
      - r21_rtl_mends.rst
-   * - G1, C4 with the signal layers up to TopMetal1 at zero capacity
+   * - Q1, C4 with the signal layers up to TopMetal1 at zero capacity
      - scratch
      - global route of the routing stage
      - -3.29 global route
@@ -776,7 +776,7 @@ Each row is one run of the flow or of sign-off that decided something. Timing is
      - not run
      - 2,234,530
      - r22_reroute.rst
-   * - G2, G1 with the die's edge strips beside the stacks closed
+   * - Q2, Q1 with the die's edge strips beside the stacks closed
      - scratch
      - global route of the routing stage
      - not read
@@ -786,7 +786,7 @@ Each row is one run of the flow or of sign-off that decided something. Timing is
      - not run
      - 2,234,530
      - r22_reroute.rst
-   * - T1, the reroute stage on S2's routing stage
+   * - V1, the reroute stage on S2's routing stage
      - ca7dc83
      - reroute_route on S2's detail_route
      - -2.2977 on sign-off's extraction (unrepaired)
@@ -794,5 +794,15 @@ Each row is one run of the flow or of sign-off that decided something. Timing is
      - not read
      - 0 (7 nets)
      - 0 router markers, 0 antenna nets (from 180 markers)
+     - not read
+     - r22_reroute.rst
+   * - V2, the reroute stage on S2's first repair round's routing
+     - 024717a
+     - reroute_route on S2's eco_route
+     - not read
+     - not read
+     - not read
+     - 7 (14 nets)
+     - 0 router markers, 0 antenna nets (from 195 markers)
      - not read
      - r22_reroute.rst

@@ -1,5 +1,5 @@
-Runs G1, G2 and T1: Metal5 over the SRAMs, and routing the markers' nets again
-=============================================================================
+Runs Q1, Q2, V1 and V2: Metal5 over the SRAMs, and routing the markers' nets again
+==================================================================================
 
 Run S2's routing left shorts on Metal4 over the west stack (``runs/r21_rtl_mends.rst``). This
 record gives two trials at the global route of the routing stage, on C4's clock-tree database
@@ -31,17 +31,17 @@ takes its Metal5 away from the global router, while the detailed router, which r
 may still use it. A region adjustment does not give it back: with one over each SRAM on Metal5
 the derated Metal5 resource read 1,486,095,075, so that command was not used further.
 
-G1: signal layers to TopMetal1, at zero capacity
+Q1: signal layers to TopMetal1, at zero capacity
 ------------------------------------------------
 
-G1 routes with ``set_routing_layers -signal Metal2-TopMetal1`` and a TopMetal1 adjustment of 1.0,
+Q1 routes with ``set_routing_layers -signal Metal2-TopMetal1`` and a TopMetal1 adjustment of 1.0,
 so that Metal5 is no longer the top layer, at 4 threads.
 
 .. code-block:: text
 
               overflow (Metal2, 3, 4, 5)    setup / TNS (ns)      hold (ns)   wire (um)
    C4         605 (93, 244, 64, 204)        -1.38 / -105.05       -0.41       6,249,232
-   G1         186 (5, 16, 107, 58)          -3.29 / -235.89       -0.36       6,215,378
+   Q1         186 (5, 16, 107, 58)          -3.29 / -235.89       -0.36       6,215,378
 
 TopMetal1 took no demand. The overflow fell to a third, but setup fell by 1.9 ns: nets whose
 pins all lie at the column's west edge took Metal5 across the west SRAMs to the die's 10 um strip
@@ -49,16 +49,16 @@ west of the stack, Metal4 up that strip and back. ``_37175_`` (pins at x 809 to 
 807 um) had guides from x 0 to 1,303 um and a load of 353 fF, against 183 fF on C4; the worst path
 ran through it and through ``net11441`` (579 fF) into an SRAM's ``A_MEN``.
 
-G2: G1 with the edge strips closed
+Q2: Q1 with the edge strips closed
 ----------------------------------
 
-G2 adds routing obstructions on Metal2 to Metal5 over the die's strips beside the stacks (x 0 to
+Q2 adds routing obstructions on Metal2 to Metal5 over the die's strips beside the stacks (x 0 to
 10.02 um from y 441 um up, and x 2,156.74 to 2,167.2 um from y 291 um up, clear of the ports).
 Overflow rose to 640 (Metal2 23, Metal3 47, Metal4 473, Metal5 97), nearly all of it on vertical
 edges of zero capacity over the SRAMs at x 400 to 700 um (west) and 1,600 to 1,800 um (east). The
 nets there run along a channel, from a buffer at x 400 to 600 um to the column's mouth: with the
 channel's horizontal tracks full, the router steps from the channel into an SRAM's row to reach
-its Metal5, and each step is a vertical edge that the SRAM blocks. The demand that G1 sent round
+its Metal5, and each step is a vertical edge that the SRAM blocks. The demand that Q1 sent round
 the die's edge is real, and neither trial goes into the flow.
 
 Which nets cross an SRAM
@@ -72,13 +72,13 @@ between a net's pins, one on each side of the SRAM, such as ``net14489`` from ``
 (770, 565) um to ``wire14489`` at (601, 418) um, and ``net14556`` from ``wire14556`` at (750, 633)
 um to ``_39891_`` at (502, 399) um. S2's markers lie on such nets.
 
-T1: routing again the nets of the markers
+V1: routing again the nets of the markers
 -----------------------------------------
 
 ``flow/reroute.tcl`` reads the router's marker report of a routed stage, takes out the wires of
 every signal net that a marker names, and routes those nets globally around the wires that stay,
 as a repair round does with its touched nets; ``flow/round_route.tcl`` then routes them in detail,
-repairs antennas and fills. T1 ran it at 4 threads on S2's routing stage (180 markers after its
+repairs antennas and fills. V1 ran it at 4 threads on S2's routing stage (180 markers after its
 antenna pass, 168 of them shorts):
 
 .. code-block:: text
@@ -91,12 +91,24 @@ antenna pass, 168 of them shorts):
                                            second routing
    time                                    16 minutes
 
-Sign-off's timing group on T1's routed database (``signoff run --only timing -D
+Sign-off's timing group on V1's routed database (``signoff run --only timing -D
 stage=reroute_route``, which also extracts it) read setup -2.2977 ns at the slow corner in mode
 func (499 endpoints), where its extraction of S2's routing stage before the trial read -2.30 ns
 (``runs/r21_rtl_mends.rst``): the seven longer nets did not move the worst path. That database
 has had no repair round, so its other figures say nothing of the release.
 
-The stage now runs after the third repair round and before the final database (``make final``).
-Each rerouted net may be longer than before, and no repair follows the stage: the timing of the
-final database is sign-off's.
+V2 ran the stage at 4 threads on S2's first repair round's routing (``eco_route``, 195 markers
+after its antenna pass):
+
+.. code-block:: text
+
+   nets named by the markers               14
+   their global route                      overflow 7
+   detailed routing                        0 markers
+   antenna check                           6 nets repaired; 0 markers after the second routing
+
+The stage runs twice in the chain (commits ca7dc83, 024717a and 4fd46a4, whose messages call V1
+and V2 T1 and T2): as ``reroute2`` on the second round's routing, so that the third round reads
+and routes a block without shorts, and as ``reroute`` on the third round's routing, before the
+final database. Each rerouted net may be longer than before; the third round repairs on the first
+stage's result, while no repair follows the second, whose timing is sign-off's.
