@@ -93,6 +93,7 @@ You need the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME
 | `make eco` | Repair of the routed database on sign-off's extraction of it (slew, capacitance and fanout to the kit's limits with the scan enable free, clock drivers of slow clock pins, setup, hold in both modes), then global and detailed routing of the whole block again; in the chain to the GDS |
 | `make eco2` | A second round of that repair on sign-off's extraction of the first round's routed block: it makes the SRAM clock buffers delay cells, splits the nets whose extracted wire breaks a slew or capacitance limit, gives far clock pins a buffer of their own, repairs, keeps every wire it need not change and routes only the nets it touched (`make eco2_route` routes them in detail); in the chain to the GDS |
 | `make eco3` | A third round on sign-off's extraction of the second round's routed block: it moves the clock buffers of the rows beside an SRAM into the channels, takes the gates of failing paths off their detours (moved onto the line between their path neighbours, or copied there), repairs, removes chained rebuffer cells, repairs hold again on the legal places, keeps every wire it need not change and routes only the nets it touched (`make eco3_route` routes them in detail); in the chain to the GDS |
+| `make reroute2`, `make reroute` | Takes out the wires of every signal net that a router marker of the second or the third round's routing names, and routes those nets again around the wires that stay, globally and then in detail (`make reroute2_route`, `make reroute_route`); in the chain to the GDS, before the third round and before the final database |
 | `make supply-vias` | Adds supply stacks to the final database's channels where the wires leave room, for a drop trial |
 | `make routing-budget`, `make congestion-picture` | Nets across each channel mouth and the column against their tracks, and the global router's usage map |
 | `make vectors` | Regenerates the bench's vectors in `tests/cases` from the reference model |
@@ -108,7 +109,7 @@ The open items with their figures are in `signoff/pending`. Each row names the i
 - Electrical and clock-pin slew. One SRAM output, the offset table's `A_DOUT[43]`, drives 64.88 fF against 64 fF. Ten clock pins see 224 ps against 150 ps at the typical corner: the same ten `pair_meta` registers, 300 to 400 um from their leaf buffer across an SRAM; the repair rounds leave clock pins beyond an SRAM unsplit, since in M4 their new nets were guided across the SRAM into its supply pins.
 - Clock budget. Insertion 4.07 ns against 2.0 ns: every leaf is balanced to the deepest gated leaf. The skew figure (1,739 ps) is an SRAM clock pin against the strip reader's registers.
 - Congestion and the column's density. Global routing overflows by 389 at the routing stage, and by 568, 686 and 360 at the three repair rounds' global routes. The placer of this OpenROAD release diverges with region groups, and a scripted placement into the planned regions gave 50% more wire (run H2), so the units stay where the placer puts them.
-- Routing and LVS. The router leaves 17 markers, all shorts of signal wires with the supplies: 13 on Metal4 at the west stack's channels and 4 on Metal2 at x 877 um in the estimator's logic; LVS shows 2 shorts. The Metal4 shorts lie on nets whose global route crosses an SRAM of the west stack (`net3653` on Metal2 from y 425 to 569 um across the lowest search SRAM), where no vertical wire can pass: the SRAM's supply pins and bands close the gaps of its Metal4 obstructions, while the global router counts part of its Metal2 and Metal4 as free. Neither a region adjustment nor obstructions over the SRAMs changed the second round's guides (scratch), and the third round leaves those nets' wires in place; the fix belongs in the routing stage's global route, and needs a full routing.
+- Routing and LVS. The router leaves 17 markers, all shorts of signal wires with the supplies: 13 on Metal4 at the west stack's channels and 4 on Metal2 at x 877 um in the estimator's logic; LVS shows 2 shorts. The Metal4 shorts lie on nets whose global route crosses an SRAM of the west stack (`net3653` on Metal2 from y 425 to 569 um across the lowest search SRAM), where no vertical wire can pass: the SRAM's supply pins and bands close the gaps of its Metal4 obstructions, while the global router counts part of its Metal2 and Metal4 as free. Neither a region adjustment nor obstructions over the SRAMs changed the second round's guides (scratch), and the third round leaves those nets' wires in place. The global router blocks Metal5 over every SRAM, since the SRAM obstructs the layer below it, so a net short of room in a channel crosses an SRAM through gcells without capacity (design review F7; trials Q1 and Q2 in runs/r22_reroute.rst). Since release 1.2 the reroute stages route the nets of the router's markers again after the second and the third repair rounds: on S2's routing stage and first round's routing they took 180 and 195 markers to 0 (trials V1 and V2).
 - Release run. N3 is `make signoff` in a clean checkout whose build folder began as M5's, with every stage up to the second repair round's routing found up to date by content; the last run from an empty build folder is C2, of commit b24a52f, before the repair rounds (runs/r16_routed_eco.rst). Timing-driven global placement (trial T1) halves the TNS at the routing stage's global route but not its worst slack or overflow; it was not routed, since a chain from placement takes about seven hours at six threads.
 - Interface weaknesses W3 to W6 in the design review, found by reading the RTL and not simulated. W1 (a re-run lost beside `EST_CLEAR`) and W2 (a later `SEND_SET` dropped, or `MBIST_START` beside a set, at an update's end) are mended, with bench run `test=commands` and `make update-commands`.
 - Three mutants survive. The design review argues each equivalent, and sign-off still counts them.
