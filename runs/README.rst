@@ -806,3 +806,13 @@ Each row is one run of the flow or of sign-off that decided something. Timing is
      - 0 router markers, 0 antenna nets (from 195 markers)
      - not read
      - r22_reroute.rst
+   * - V3, sign-off of V2's database (S2's first round's routing after the reroute stage)
+     - 3a1dbd9
+     - final database, GDS and signoff run (rounds two and three not run)
+     - -3.395 at sign-off
+     - not read
+     - -0.81 slow, -0.73 fast at sign-off
+     - not read
+     - 0 router markers, DRC 0, LVS clean, antenna pass; SIGNOFF FAIL on slack, electrical, port skew and stale pending rows
+     - cell area 987,776
+     - r22_reroute.rst

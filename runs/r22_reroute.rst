@@ -112,3 +112,37 @@ and V2 T1 and T2): as ``reroute2`` on the second round's routing, so that the th
 and routes a block without shorts, and as ``reroute`` on the third round's routing, before the
 final database. Each rerouted net may be longer than before; the third round repairs on the first
 stage's result, while no repair follows the second, whose timing is sign-off's.
+
+V3: sign-off of the first round's routing after the reroute stage
+------------------------------------------------------------------
+
+V3 is ``flow/final.tcl``, ``flow/gds.sh`` and one whole ``signoff run signoff/bpt.toml`` in a clean
+checkout of 3a1dbd9, on V2's routed database (S2's first repair round's routing, then the reroute
+stage at 4 threads), with S2's synthesized netlist. It is the first sign-off of a layout of the
+mended RTL. It is not the flow's chain: the second and third repair rounds did not run, and the
+reroute stage ran outside make. Sign-off gives SIGNOFF FAIL:
+
+.. code-block:: text
+
+   pass     design, size, placement, structure, antenna, crossings, grid, bench, parasitics,
+            corners, equiv, macros, coverage, constrained, exceptions, sdc, power, rtl, ir,
+            mutants, gatesim (24 of 24), drc (0 violations), goals
+   routing  0 router markers; fails only on the three pending rows that no longer match a miss
+   lvs      fails only on the pending row of shorts, which no longer matches a miss
+   clocks   port skew of core_clk 1.057 ns against 0.5 ns at the slow corner, 2 of 151 port
+            registers (u_correlator.u_strip_reader.g_row[0].shadow[44] at 3.68 ns against a mean
+            of 2.62 ns); worst clock-pin slew 99 ps, so the pending row of clock-pin slew no
+            longer matches a miss
+   slack    setup -3.395 ns at the slow corner, 524 endpoints (u_strip_capture.wr_addr[1] into
+            an SRAM's A_DIN[32] behind a 3.1 ns slew); hold -0.81 ns slow, -0.73 ns fast;
+            recovery -0.09 ns, removal -0.22 ns fast, output hold -0.088 ns fast
+   electrical  192 pins over slew at the slow corner (SRAM data inputs up to 3.15 ns), 15 over
+            capacitance (SRAM outputs up to 91.5 fF)
+   record   the figures moved from N3's
+   figures  power 82.99 mW, sign-off IR drop 0.61% (7.35 mV), 60,321 placed cells, cell area
+            987,776 um2, wire 4,821,026 um
+
+The timing and electrical misses are those that the second round reads on this block before its
+repair (193 slew and 16 capacitance misses, setup -3.47 ns on the flow's timer, ``build/eco2``'s
+log of S2) and that its repair removed there (-0.41 ns, no slew or capacitance miss). The routing
+and LVS are clean, where release 1.2 (N3) had 17 router markers and 2 LVS shorts.
