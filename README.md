@@ -103,7 +103,7 @@ Stages rerun only when the content of their inputs changes. The stamps hold path
 
 ## Open items
 
-The open items with their figures are in `signoff/pending`. Each row names the items that it covers, so that any other failing item fails sign-off: setup in mode func at the slow corner (`slack:setup/func/slow*`), clock-pin slew at the typical corner (`clocks:slew/*/typ*`), capacitance at the slow corner (`electrical:capacitance/*slow*`), the router's short markers on Metal4 and Metal2 and the traced shorts (`routing:rules/Short/Metal4`, `routing:rules/Short/Metal2`, `routing:shorts`) and LVS shorts (`lvs:shorts`). Hold, recovery, removal, port skew, slew, fanout and every other item are not covered. The item names follow N3's printed report and sign-off's documentation; no sign-off run has read these rows yet, since no layout of the current commit has reached sign-off. In short:
+The open items with their figures are in `signoff/pending`. Each row names the items that it covers, so that any other failing item fails sign-off: setup in mode func at the slow corner (`slack:setup/func/slow*`), clock-pin slew at the typical corner (`clocks:slew/*/typ*`), capacitance at the slow corner (`electrical:capacitance/*slow*`), the router's short markers on Metal4 and Metal2 and the traced shorts (`routing:rules/Short/Metal4`, `routing:rules/Short/Metal2`, `routing:shorts`) and LVS shorts (`lvs:shorts`). Hold, recovery, removal, port skew, slew, fanout and every other item are not covered. The item names follow N3's printed report and sign-off's documentation. Trial V3, a sign-off of a layout of the mended RTL outside the flow's chain, read them: the setup and capacitance rows cover misses there, while the routing, LVS and clock-pin slew rows match no miss, which sign-off fails as a row to remove. They stay as N3's until a run of the chain replaces release 1.2. In short:
 
 - Timing. In N3, setup misses by 1.36 ns on 227 endpoints (TNS -66.1 ns); hold, recovery and output hold are met, hold at the fast corner by only 6 ps. The worst paths run from the clock-domain bridge's write-data registers into the seven clock-gate enables of the deflection unit, whose clocks arrive about 1.3 ns before their launching registers', since the gates sit above their registers in a tree that reaches 4.07 ns of insertion; next come `u_strip_capture.beat_tag` into SRAM bit-mask inputs (-0.92 ns) and the normalizer. The third repair round's own figure was -0.64 ns after its repair and -0.97 ns on the legal places; the routed block reads -1.03 ns on the flow's extraction and -1.36 ns at sign-off. Its detour moves took the `dfl_ready` paths (-1.41 ns in M5) off the top of the list. Making the SRAM clock buffers delay cells took the worst path from -2.01 ns (L4) to -1.47 ns (M1), splitting the nets whose extracted wire breaks a limit to -1.41 ns (M5), and the third round to -1.36 ns with TNS from -79.3 to -66.1 ns (N3). The rest is the clock tree's insertion and the gates' early clocks, and the placement, which need the tree and placement stages and a full routing (runs/r17_second_repair_round.rst to runs/r19_third_repair_round.rst).
 - Electrical and clock-pin slew. One SRAM output, the offset table's `A_DOUT[43]`, drives 64.88 fF against 64 fF. Ten clock pins see 224 ps against 150 ps at the typical corner: the same ten `pair_meta` registers, 300 to 400 um from their leaf buffer across an SRAM; the repair rounds leave clock pins beyond an SRAM unsplit, since in M4 their new nets were guided across the SRAM into its supply pins.
