@@ -10,7 +10,7 @@ The RTL is frozen (see the specification; six changes since, each with its reaso
 
 ![Routed layout, run N3](doc/layout.png)
 
-The layout above is run N3's final database. The congestion map below is N3's global route at the routing stage (overflow 389; the stage is run C2's, found up to date by content). Red gcells overflow on some layer. The three repair rounds route globally again (overflow 568 for the whole block, then 686 and 360 for the second and third rounds' touched nets around the kept wires), and those maps were not drawn.
+The layout above is run N3's final database; `doc/layout_V3.png` is trial V3's, the mended RTL after the first repair round's routing and the reroute stage, drawn by `flow/picture.py` from its DEF. The congestion map below is N3's global route at the routing stage (overflow 389; the stage is run C2's, found up to date by content). Red gcells overflow on some layer. The three repair rounds route globally again (overflow 568 for the whole block, then 686 and 360 for the second and third rounds' touched nets around the kept wires), and those maps were not drawn.
 
 ![Congestion at global routing](doc/congestion.png)
 
