@@ -29,6 +29,8 @@ ECO2       := build/eco2/bpt.odb
 ECO2_ROUTE := build/eco2_route/bpt.odb
 ECO3       := build/eco3/bpt.odb
 ECO3_ROUTE := build/eco3_route/bpt.odb
+REROUTE1       := build/reroute1/bpt.odb
+REROUTE1_ROUTE := build/reroute1_route/bpt.odb
 REROUTE2       := build/reroute2/bpt.odb
 REROUTE2_ROUTE := build/reroute2_route/bpt.odb
 REROUTE       := build/reroute/bpt.odb
@@ -36,7 +38,7 @@ REROUTE_ROUTE := build/reroute_route/bpt.odb
 FINAL      := build/final/bpt.odb
 GDS        := build/final/bpt.gds
 
-.PHONY: all synth floorplan scan grid global_place place stitch cts global_route detail_route eco_input eco eco_route eco2_input eco2 eco2_route reroute2 reroute2_route eco3_input eco3 eco3_route reroute reroute_route final gds check xcheck scan-sim gated-share throughput ir-drop clock-budget routing-overflow supply-vias routing-budget congestion-picture views views-check gatesim virus-activity signoff ci check_floorplan stitch outline clean layout-picture model-test vectors bench early picture lag-units update-commands reset-bound reset-bound-placed
+.PHONY: all synth floorplan scan grid global_place place stitch cts global_route detail_route eco_input eco eco_route reroute1 reroute1_route eco2_input eco2 eco2_route reroute2 reroute2_route eco3_input eco3 eco3_route reroute reroute_route final gds check xcheck scan-sim gated-share throughput ir-drop clock-budget routing-overflow supply-vias routing-budget congestion-picture views views-check gatesim virus-activity signoff ci check_floorplan stitch outline clean layout-picture model-test vectors bench early picture lag-units update-commands reset-bound reset-bound-placed
 
 all: place
 
@@ -107,13 +109,23 @@ eco_route: eco
 # It reads sign-off's extraction of the first round's routed database, repairs on it, and takes
 # out and routes again only the wires of the nets that it touched (flow/eco2.tcl); their
 # detailed routing is a session of its own (flow/round_route.tcl).
+# The nets of the first round's router markers, taken out and routed again around the wires that
+# stay (flow/reroute.tcl), so that the second round reads and routes a block without shorts
+reroute1: eco_route
+	flow/stage.sh reroute1 $(REROUTE1) "$(ECO_ROUTE) build/eco_route/drc.rpt $(FLOW_TCL) flow/round.tcl flow/reroute.tcl" \
+	  env REROUTE_INPUT=eco_route REROUTE_STAGE=reroute1 $(OPENROAD) flow/reroute.tcl
+
+reroute1_route: reroute1
+	flow/stage.sh reroute1_route $(REROUTE1_ROUTE) "$(REROUTE1) $(FLOW_TCL) flow/round_route.tcl" \
+	  env ROUND=reroute1 ANTENNA_ITERATIONS=1 $(OPENROAD) flow/round_route.tcl
+
 ECO2_PARASITICS := build/eco2_input/signoff/parasitics
-eco2_input: eco_route
-	flow/stage.sh eco2_input $(ECO2_PARASITICS)/slow_1p08V_125C.spef "$(ECO_ROUTE) signoff/bpt.toml signoff/bpt.limits.toml" \
-	  signoff run signoff/bpt.toml --only parasitics -D stage=eco_route --out build/eco2_input/signoff
+eco2_input: reroute1_route
+	flow/stage.sh eco2_input $(ECO2_PARASITICS)/slow_1p08V_125C.spef "$(REROUTE1_ROUTE) signoff/bpt.toml signoff/bpt.limits.toml" \
+	  signoff run signoff/bpt.toml --only parasitics -D stage=reroute1_route --out build/eco2_input/signoff
 
 eco2: eco2_input
-	flow/stage.sh eco2 $(ECO2) "$(ECO_ROUTE) $(ECO2_PARASITICS)/slow_1p08V_125C.spef $(ECO2_PARASITICS)/fast_1p32V_m40C.spef $(SDC_FILES) $(FLOW_TCL) flow/repair.tcl flow/round.tcl flow/eco2.tcl" \
+	flow/stage.sh eco2 $(ECO2) "$(REROUTE1_ROUTE) $(ECO2_PARASITICS)/slow_1p08V_125C.spef $(ECO2_PARASITICS)/fast_1p32V_m40C.spef $(SDC_FILES) $(FLOW_TCL) flow/repair.tcl flow/round.tcl flow/eco2.tcl" \
 	  $(OPENROAD) flow/eco2.tcl
 
 eco2_route: eco2
@@ -247,7 +259,7 @@ ir-drop:
 # The routing stage's global route and each repair round's global route of its changed nets
 routing-overflow: reroute
 	status=0; \
-	for log in build/global_route/global_route.log build/eco/eco.log build/eco2/eco2.log build/reroute2/reroute2.log build/eco3/eco3.log build/reroute/reroute.log; do \
+	for log in build/global_route/global_route.log build/eco/eco.log build/reroute1/reroute1.log build/eco2/eco2.log build/reroute2/reroute2.log build/eco3/eco3.log build/reroute/reroute.log; do \
 	  scripts/check_overflow.sh $$log || status=1; \
 	done; \
 	exit $$status

@@ -8,7 +8,7 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/repair.tcl
 source [file dirname [info script]]/round.tcl
-open_round eco_route eco2
+open_round reroute1_route eco2
 
 # Sign-off's extraction of the routed database (flow/round.tcl)
 # Nothing below estimates the whole block again, since that would replace the extraction of the

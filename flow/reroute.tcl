@@ -6,8 +6,8 @@
 # reads the marker report of the stage before (REROUTE_INPUT, a routed stage), takes out the
 # wires of every signal net that a marker names, shorts and spacing alike, and routes those nets
 # globally around the wires that stay, as a repair round routes the nets that it touched
-# (flow/round.tcl). REROUTE_STAGE names this stage (reroute2 after the second repair round,
-# reroute after the third); its detailed routing is the next stage (flow/round_route.tcl with
+# (flow/round.tcl). REROUTE_STAGE names this stage (reroute1 and reroute2 after the first and
+# the second repair rounds, reroute after the third); its detailed routing is the next stage (flow/round_route.tcl with
 # ROUND set to that name).
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/round.tcl
