@@ -758,8 +758,8 @@ Each row is one run of the flow or of sign-off that decided something. Timing is
      - r21_rtl_mends.rst
    * - S2, ``make signoff`` from an empty build folder
      - 34b1df5
-     - first repair round's routing, after its antenna repair, running when recorded
-     - -1.38 global route; -2.30 on sign-off's extraction of the routed block; +0.03 after the round's repair
+     - second repair round's routing, stopped in its second pass for run W
+     - -1.38 global route; -2.30 on sign-off's extraction of the routed block; +0.03 after the round's repair; -3.47 on sign-off's extraction of the first round's routing, -0.41 after the second round's repair
      - -105.05; -303.09; 0.00
      - -0.41; -0.69 (slow); +0.05 (fast) after the round's repair
      - 605; 861 at the round's global route
@@ -815,4 +815,14 @@ Each row is one run of the flow or of sign-off that decided something. Timing is
      - not read
      - 0 router markers, DRC 0, LVS clean, antenna pass; SIGNOFF FAIL on slack, electrical, port skew and stale pending rows
      - cell area 987,776
+     - r22_reroute.rst
+   * - W, ``make signoff`` on the flow with the three reroute stages, S2's stages up to the first round's routing
+     - 84b1ef2
+     - second round's detailed routing, running when recorded
+     - -3.40 on sign-off's extraction of reroute1's block; -0.41 after the second round's repair
+     - -16.75 after that repair (S2)
+     - met after that repair
+     - 1,166 at the second round's global route
+     - 0 after reroute1 (from 195); 477 in the second round's eighth iteration
+     - not read
      - r22_reroute.rst

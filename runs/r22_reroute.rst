@@ -107,11 +107,12 @@ after its antenna pass):
    detailed routing                        0 markers
    antenna check                           6 nets repaired; 0 markers after the second routing
 
-The stage runs twice in the chain (commits ca7dc83, 024717a and 4fd46a4, whose messages call V1
-and V2 T1 and T2): as ``reroute2`` on the second round's routing, so that the third round reads
-and routes a block without shorts, and as ``reroute`` on the third round's routing, before the
-final database. Each rerouted net may be longer than before; the third round repairs on the first
-stage's result, while no repair follows the second, whose timing is sign-off's.
+The stage runs three times in the chain (commits ca7dc83, 024717a, 4fd46a4 and 84b1ef2, whose
+messages call V1 and V2 T1 and T2): as ``reroute1`` and ``reroute2`` on the first and second
+rounds' routing, so that the next round reads and routes a block without shorts, and as
+``reroute`` on the third round's routing, before the final database. Each rerouted net may be
+longer than before; the second and third rounds repair on the result of the stage before them,
+while no repair follows the last, whose timing is sign-off's.
 
 V3: sign-off of the first round's routing after the reroute stage
 ------------------------------------------------------------------
@@ -146,3 +147,21 @@ The timing and electrical misses are those that the second round reads on this b
 repair (193 slew and 16 capacitance misses, setup -3.47 ns on the flow's timer, ``build/eco2``'s
 log of S2) and that its repair removed there (-0.41 ns, no slew or capacitance miss). The routing
 and LVS are clean, where release 1.2 (N3) had 17 router markers and 2 LVS shorts.
+
+S2 and W: the chain with the reroute stages
+-------------------------------------------
+
+S2's second repair round read -3.47 ns setup on sign-off's extraction of the first round's routing
+(shorts and all; hold -0.81 ns slow, -0.73 ns fast on the flow's timer) and repaired it to -0.41 ns,
+TNS -16.75 ns, hold +0.21 ns slow and +0.05 ns fast, no slew or capacitance miss; its global route
+of the 3,619 touched nets around the kept wires overflowed by 1,245. Its detailed routing ran 20
+iterations with 232 markers left, most of its last hour on one thread, and was stopped in the
+second pass after the antenna repair, at 22:05 of the session, for run W.
+
+W is ``make NUM_CORES=8 signoff`` in a clean checkout of the flow with ``reroute1`` (84b1ef2), its
+build folder begun with S2's stages up to the first round's routing, which make found up to date by
+content. ``reroute1`` took the first round's 195 markers on 14 nets to 0 (6 antenna nets
+repaired), the same as V2 at 4 threads. The second round then read -3.40 ns on sign-off's
+extraction and repaired to -0.41 ns as in S2, and its global route of the touched nets overflowed
+by 1,166. Its detailed routing was in its eighth iteration (477 markers) when this record was
+written; the later stages had not run.
