@@ -299,4 +299,4 @@ Found while reading the runs J3 to J9 (runs/r15_trunk_repeaters.rst).
    * - F7
      - The global router blocks the top routing layer (Metal5) over every SRAM, since each SRAM obstructs the layer below it, although the SRAM leaves Metal5 free between the supply straps. Short of room in a channel, it then takes a few nets straight across an SRAM, through gcells without capacity, and the detailed router leaves Metal4 shorts there.
      - trials Q1 and Q2 at the routing stage's global route, S2's routing (runs/r22_reroute.rst)
-     - open; the reroute stage after the third repair round routes the nets of the last markers again (trial V1: 180 markers to 0)
+     - open; a reroute stage after each repair round's routing routes the nets of its markers again (trials V1 and V2 and run W: 180, 195 and 195 markers to 0; trial V3 signs off routing, DRC and LVS clean)

@@ -282,7 +282,9 @@ A second round (``flow/eco2.tcl``, ``make eco2``) then repairs the first round's
 
 Before its repair the second round makes three changes that the placement estimate cannot see (runs/r18_repair_on_extraction.rst). The 14 SRAM clock buffers become delay cells (``sg13g2_dlygate4sd3_1``), about half a nanosecond, so that the SRAM clocks come later against the strip reader's gated tree and the hold repair buffers the SRAM inputs that this makes too early (run L4 to M1: setup -2.01 to -1.47 ns at sign-off, hold met). Every net that sign-off's extraction finds over a slew or capacitance limit at the slow corner is split where its wire is: a net with an SRAM input over the limit, a channel net whose routed wire runs two to four times its placement length, gets an ``sg13g2_buf_4`` at the middle of its SRAM pins, which then drives those pins and their diodes; on any other net the driver moves to a new net into an ``sg13g2_buf_8`` beside it, which drives the net, so that the net keeps its extracted wire in the repair's timing; the one buffer of an input port over a limit moves beside its port and becomes an ``sg13g2_buf_8``. Register clock pins over 0.17 ns at the slow corner (about 0.138 ns at the typical, where sign-off reads them against 150 ps) move in groups to an ``sg13g2_buf_8`` of their own, unless the group lies beyond an SRAM from its driver: the global route of the touched nets then guides the new net across the SRAM, where no vertical wire passes, and the detailed router runs it into the SRAM's supply pins (run M4: 61 Metal4 shorts and 6 DRC markers).
 
-A third round (``flow/eco3.tcl``, ``make eco3``) repairs the second round's routed block on sign-off's extraction of it (``make eco3_input``) in the same way, with four changes (runs/r19_third_repair_round.rst). Clock buffers in the two rows beside an SRAM edge, the worst fed rows of the rails, move four to seven rows into their channel, in turn along the edge, unless a sink lies beyond an SRAM. A gate of a failing path whose distance to its logic neighbours on the path exceeds their direct distance by more than 400 um moves onto the line between them, wired to them directly, or is copied there where it drives other loads too; repeaters left without a load go, and an input of the moved gate whose wire now runs over 200 um gets an ``sg13g2_buf_8`` beside its driver. A move is taken only where the timer's arrivals, less 1 ps/um on the new lengths, gain at least 0.2 ns and no other input or load ends worse than it is or below zero. Nets whose pins the round changed are left out of the SPEF that it reads, so that they keep their placement estimate. After the setup repair it removes chained rebuffer cells as the second round does, and after legalization it reads the timer on the legal places and repairs hold once more. Its touched nets are routed globally around the kept wires as in the second round, then in detail in a session of their own (``flow/round_route.tcl``, ``make eco3_route``), and the final stage opens that database.
+A third round (``flow/eco3.tcl``, ``make eco3``) repairs the second round's routed block on sign-off's extraction of it (``make eco3_input``) in the same way, with four changes (runs/r19_third_repair_round.rst). Clock buffers in the two rows beside an SRAM edge, the worst fed rows of the rails, move four to seven rows into their channel, in turn along the edge, unless a sink lies beyond an SRAM. A gate of a failing path whose distance to its logic neighbours on the path exceeds their direct distance by more than 400 um moves onto the line between them, wired to them directly, or is copied there where it drives other loads too; repeaters left without a load go, and an input of the moved gate whose wire now runs over 200 um gets an ``sg13g2_buf_8`` beside its driver. A move is taken only where the timer's arrivals, less 1 ps/um on the new lengths, gain at least 0.2 ns and no other input or load ends worse than it is or below zero. Nets whose pins the round changed are left out of the SPEF that it reads, so that they keep their placement estimate. After the setup repair it removes chained rebuffer cells as the second round does, and after legalization it reads the timer on the legal places and repairs hold once more. Its touched nets are routed globally around the kept wires as in the second round, then in detail in a session of their own (``flow/round_route.tcl``, ``make eco3_route``).
+
+After each round's detailed routing, a reroute stage (``flow/reroute.tcl``; ``make reroute1``, ``make reroute2`` and ``make reroute``) reads the router's marker report, takes out the wires of every signal net that a marker names, shorts and spacing alike, routes those nets globally around the wires that stay as a round routes its touched nets, and then in detail with antenna repair and fill (``flow/round_route.tcl``). The next round reads sign-off's extraction of that database, and the final stage opens the last one (``reroute_route``). The global router blocks Metal5 over each SRAM, since the SRAM obstructs the layer below it, and a net short of room in a channel then crosses an SRAM through gcells without capacity, where the detailed router can only short on Metal4; routed again around the kept wires, such nets go round (runs/r22_reroute.rst: 180 and 195 markers to 0).
 
 Rows stop 2 um short of each SRAM pin edge, because a rail that touches the macro gets no via stacks from the grid. Pins sit on the edge nearest their logic: pixel inputs west, deflection outputs east, AHB, test, scan, clocks and resets south. The south pins keep 1 um clear of each TopMetal1 stripe, since the stripe's via stack reaches the Metal1 rail at the die edge and its Metal2 pad would short a pin there. Signals route on Metal2 to Metal5.
 
