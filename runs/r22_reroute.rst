@@ -156,7 +156,7 @@ S2's second repair round read -3.47 ns setup on sign-off's extraction of the fir
 TNS -16.75 ns, hold +0.21 ns slow and +0.05 ns fast, no slew or capacitance miss; its global route
 of the 3,619 touched nets around the kept wires overflowed by 1,245. Its detailed routing ran 20
 iterations with 232 markers left, most of its last hour on one thread, and was stopped in the
-second pass after the antenna repair, at 22:05 of the session, for run W.
+second pass after the antenna repair, for run W.
 
 W is ``make NUM_CORES=8 signoff`` in a clean checkout of the flow with ``reroute1`` (84b1ef2), its
 build folder begun with S2's stages up to the first round's routing, which make found up to date by
