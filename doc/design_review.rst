@@ -300,3 +300,7 @@ Found while reading the runs J3 to J9 (runs/r15_trunk_repeaters.rst).
      - The global router blocks the top routing layer (Metal5) over every SRAM, since each SRAM obstructs the layer below it, although the SRAM leaves Metal5 free between the supply straps. Short of room in a channel, it then takes a few nets straight across an SRAM, through gcells without capacity, and the detailed router leaves Metal4 shorts there.
      - trials Q1 and Q2 at the routing stage's global route, S2's routing (runs/r22_reroute.rst)
      - open; a reroute stage after each repair round's routing routes the nets of its markers again (trials V1 and V2 and run W: 180, 195 and 195 markers to 0; trial V3 signs off routing, DRC and LVS clean)
+   * - F8
+     - The global router detours the core clock's trunk nets, which route on Metal4 and Metal5 only: on run W's routing stage the net of ``clkbuf_spine_high`` was guided to the die's east edge and routed 2,870 um for pins within a box of 536 by 363 um, and carried 0.607 pF on sign-off's extraction where the flow's estimate before routing gave it 0.040 pF. The west stack's tap then reaches its registers about 1.5 ns later than the flow's timing before routing shows, and the chain ends behind the strip reader's row gates on that branch break the port skew of the core clock (trial V3: 1.057 ns against 0.5 ns).
+     - W's global route and sign-off's extraction of its routing stage, V3's final database (runs/r23_trunk_detours.rst)
+     - open; trial A1 (chain ends on ungated flops) raised overflow and TNS and was not taken

@@ -817,12 +817,32 @@ Each row is one run of the flow or of sign-off that decided something. Timing is
      - cell area 987,776
      - r22_reroute.rst
    * - W, ``make signoff`` on the flow with the three reroute stages, S2's stages up to the first round's routing
-     - 84b1ef2
-     - second round's detailed routing, running when recorded
+     - 84b1ef2 (continued on 275b3e5, whose flow files are the same)
+     - second round's detailed routing, in its antenna pass when recorded
      - -3.40 on sign-off's extraction of reroute1's block; -0.41 after the second round's repair
      - -16.75 after that repair (S2)
      - met after that repair
      - 1,166 at the second round's global route
-     - 0 after reroute1 (from 195); 477 in the second round's eighth iteration
+     - 0 after reroute1 (from 195); 206 after the second round's 20 iterations (176 after the eleventh), 45 antenna nets
      - not read
-     - r22_reroute.rst
+     - r22_reroute.rst, r23_trunk_detours.rst
+   * - A1, chain ends on flops without a clock gate, from W's placement
+     - d154df1 with ``flow/stitch.tcl`` changed (not committed)
+     - routing stage's global route
+     - -1.47
+     - -298.67
+     - -0.34
+     - 816 (W: 605)
+     - 
+     - 
+     - r23_trunk_detours.rst
+   * - Z, W's stages up to the second round, the rounds' routing at 10 iterations
+     - d154df1, ``DETAIL_ROUTE_ITERATIONS=10`` on make's command line
+     - second round's detailed routing, running when recorded
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r23_trunk_detours.rst
