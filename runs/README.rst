@@ -818,12 +818,12 @@ Each row is one run of the flow or of sign-off that decided something. Timing is
      - r22_reroute.rst
    * - W, ``make signoff`` on the flow with the three reroute stages, S2's stages up to the first round's routing
      - 84b1ef2 (continued on 275b3e5, whose flow files are the same)
-     - second round's detailed routing, in its antenna pass when recorded
+     - second round's detailed routing, in its antenna pass's twentieth iteration when recorded
      - -3.40 on sign-off's extraction of reroute1's block; -0.41 after the second round's repair
      - -16.75 after that repair (S2)
      - met after that repair
      - 1,166 at the second round's global route
-     - 0 after reroute1 (from 195); 206 after the second round's 20 iterations (176 after the eleventh), 45 antenna nets
+     - 0 after reroute1 (from 195); 206 after the second round's 20 iterations (176 after the eleventh), 45 antenna nets, 400 in the antenna pass's nineteenth iteration
      - not read
      - r22_reroute.rst, r23_trunk_detours.rst
    * - A1, chain ends on flops without a clock gate, from W's placement
@@ -838,11 +838,11 @@ Each row is one run of the flow or of sign-off that decided something. Timing is
      - r23_trunk_detours.rst
    * - Z, W's stages up to the second round, the rounds' routing at 10 iterations
      - d154df1, ``DETAIL_ROUTE_ITERATIONS=10`` on make's command line
-     - second round's detailed routing, running when recorded
+     - reroute2's detailed routing, in its antenna pass when recorded
      - 
      - 
      - 
-     - 
-     - 
+     - 1,166 at the second round's global route (W's)
+     - 387 after the second round's routing (92 min), on 117 nets; 174 after reroute2's tenth iteration, 7 antenna nets
      - 
      - r23_trunk_detours.rst

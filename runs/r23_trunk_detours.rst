@@ -28,8 +28,10 @@ all of it ran on one thread in the west stack, where the round's global route of
 nets around the kept wires had overflowed (1,166). The antenna check then found 45 nets, the
 repair inserted 63 diodes, and the second pass began at 3,855 markers. The same pass on S2's
 identical inputs ended at 232 markers (``runs/r22_reroute.rst``); W's first pass, from the same
-database with the same thread count, ended at 206. W was in that second pass when this record
-was written; the later stages (``reroute2`` to sign-off) had not run.
+database with the same thread count, ended at 206. The second pass went from 3,855 markers to
+323 by its tenth iteration, held 314 to 323 through the sixteenth and read 400 after the
+nineteenth (about 2 h 15 min). W was in its twentieth iteration when this record was written; the
+later stages (``reroute2`` to sign-off) had not run.
 
 The port skew of trial V3
 -------------------------
@@ -102,5 +104,13 @@ the markers out and routes them again (195 markers to 0 in 26 min in W's ``rerou
 copy of W's build folder up to ``eco2`` in a clean checkout of this commit's flow, run with
 ``make NUM_CORES=8 DETAIL_ROUTE_ITERATIONS=10 signoff`` on cores 8 to 14 beside W. The variable
 is given on make's command line; ``flow/stage.sh`` does not hash it, so Z's stamps read as W's
-and its build folder must not be mixed with a run at the default. Z was in its second round's
-detailed routing when this record was written.
+and its build folder must not be mixed with a run at the default.
+
+Z's ``eco2_route`` took 92 min, against W's 3 h 12 min for its first pass alone. Its first pass
+ended at 238 markers after the tenth iteration, as W's did at that iteration; the antenna check
+found 44 nets (63 diodes), and the second pass went from 4,014 to 387 markers in 10 iterations.
+``reroute2`` took out the wires of the 117 signal nets that those markers name and routed them
+globally again; their detailed routing read 3,391 markers at its first iteration and 174 after
+its tenth, with 7 antenna nets, where ``reroute1`` had taken 195 markers to 0 on the first
+round's block. Z was in that stage's pass after the antenna repair when this record was written,
+so the second round's block will reach the third round with markers left.
