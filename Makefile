@@ -80,7 +80,7 @@ cts: stitch
 
 # Routing
 global_route: cts
-	flow/stage.sh global_route $(GLOBAL_ROUTE) "$(CTS) $(SDC_FILES) $(FLOW_TCL) flow/global_route.tcl" \
+	flow/stage.sh global_route $(GLOBAL_ROUTE) "$(CTS) $(SDC_FILES) $(FLOW_TCL) flow/trunk.tcl flow/global_route.tcl" \
 	  $(OPENROAD) flow/global_route.tcl
 
 detail_route: global_route
@@ -97,7 +97,7 @@ eco_input: detail_route
 # The repair reads sign-off's extraction; every signal wire is then taken out and the block is
 # routed again globally (flow/eco.tcl).
 eco: eco_input
-	flow/stage.sh eco $(ECO) "$(DETAIL_ROUTE) $(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_PARASITICS)/fast_1p32V_m40C.spef $(SDC_FILES) $(FLOW_TCL) flow/repair.tcl flow/round.tcl flow/eco.tcl" \
+	flow/stage.sh eco $(ECO) "$(DETAIL_ROUTE) $(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_PARASITICS)/fast_1p32V_m40C.spef $(SDC_FILES) $(FLOW_TCL) flow/repair.tcl flow/round.tcl flow/trunk.tcl flow/eco.tcl" \
 	  $(OPENROAD) flow/eco.tcl
 
 # Detailed routing of the ECO, in an OpenROAD session of its own (flow/round_route.tcl)

@@ -5,6 +5,7 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/repair.tcl
 source [file dirname [info script]]/round.tcl
+source [file dirname [info script]]/trunk.tcl
 open_round detail_route eco
 
 # Take out every signal wire
@@ -82,7 +83,7 @@ report_corners
 # Legalize only what repair added or resized (flow/round.tcl)
 legalize_changed
 
-# Route the block globally, as the routing stage does
+# Route the block globally, as the routing stage does, the trunk first (flow/trunk.tcl)
 # Started from the stored guides, the global router routed only the changed nets and counted no
 # other net's demand (run K1: 4,104 nets rerouted at 6% usage, where the whole block's route
 # stands at 51%), and the detailed router's first iteration then left 61,219 markers, against
@@ -91,6 +92,7 @@ set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
+route_trunk_first $project_root/build/eco
 global_route -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS) -allow_congestion -verbose \
   -congestion_report_file $project_root/build/eco/congestion.rpt
 save_stage eco

@@ -1,5 +1,6 @@
 # Global routing
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/trunk.tcl
 open_stage cts
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -107,6 +108,7 @@ foreach inst [$block getInsts] {
   incr obstructions
 }
 puts "Put $obstructions Metal4 obstructions over the SRAMs"
+route_trunk_first $project_root/build/global_route
 global_route -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS) -allow_congestion -verbose \
   -congestion_report_file $project_root/build/global_route/congestion.rpt
 
