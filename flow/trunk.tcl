@@ -44,13 +44,10 @@ proc route_trunk_first {report_dir} {
   foreach net $held {
     $net clearSpecial
   }
-  set length 0
   foreach net $trunk {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
+    if {[$net getWire] eq "NULL"} {
       error "trunk net [$net getName] has no wire after its routing"
     }
-    incr length [$wire getLength]
   }
-  puts [format "Routed the trunk first: %d nets, %.0f um" [llength $trunk] [microns $length]]
+  puts "Routed the trunk first: [llength $trunk] nets"
 }
