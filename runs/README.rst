@@ -846,3 +846,23 @@ Each row is one run of the flow or of sign-off that decided something. Timing is
      - 387 after the second round's routing (92 min), on 117 nets; 174 after reroute2's tenth iteration, 7 antenna nets
      - 
      - r23_trunk_detours.rst
+   * - B1, the core clock trunk routed alone before the other nets, on W's clock trees
+     - 275b3e5 (W's checkout) with a scratch copy of ``flow/global_route.tcl``
+     - routing stage's global route
+     - -1.24
+     - -113.06
+     - -0.05
+     - 616 (W: 605)
+     - 
+     - 
+     - r23_trunk_detours.rst
+   * - B, ``make signoff`` with the trunk routed first (``flow/trunk.tcl``), W's stages up to the clock trees
+     - 0fafec5
+     - detailed routing, running when recorded
+     - -1.24 at the global route
+     - -113.06
+     - -0.05
+     - 616
+     - 
+     - 
+     - r23_trunk_detours.rst

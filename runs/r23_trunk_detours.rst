@@ -114,3 +114,34 @@ globally again; their detailed routing read 3,391 markers at its first iteration
 its tenth, with 7 antenna nets, where ``reroute1`` had taken 195 markers to 0 on the first
 round's block. Z was in that stage's pass after the antenna repair when this record was written,
 so the second round's block will reach the third round with markers left.
+
+B1: the trunk routed first
+--------------------------
+
+B1 runs the routing stage's script (``flow/global_route.tcl``) on W's clock-tree database with
+one change before its global route, at 4 threads (a scratch copy of the script). The 39 trunk
+nets (the clock port's net and the nets of the root, spine, repeater and tap balancing buffers
+of ``flow/trees.tcl``) are routed alone: every other signal net is made special, so that both
+routers skip it, the trunk is routed globally (7,430 um, no overflow) and in detail (30 markers
+after the first iteration, 0 after the second), and the other nets are then released and routed
+globally around the trunk's wires as the stage does. At the end of the stage (global-route
+parasitics for the nets without wires):
+
+.. code-block:: text
+
+              overflow    setup / TNS (ns)     hold (ns)   trunk routed (um)
+   W (= S2)   605         -1.38 / -105.05      -0.41       11,937 (at W's detailed routing)
+   B1         616         -1.24 / -113.06      -0.05        6,948
+
+The longest trunk nets of W against B1: the high spine's net 2,870 against 1,015 um, the
+repeater ``clkbuf_repeat_clkbuf_spine_high_0_0``'s net 2,299 against 422 um, the column link
+``clkbuf_repeat_clkbuf_root_0_2``'s net 825 against 299 um; the low spine's nets, which W did not
+detour, keep their lengths within 20%. Overflow rose by 11.
+
+``flow/trunk.tcl`` (2c99875) makes this the flow's step: the routing stage and the first repair
+round, which takes out every signal wire and routes the block again, route the trunk first. The
+second and third rounds and the reroute stages keep every wire that they do not touch, so the
+trunk's wires stay. Run B, ``make NUM_CORES=8 signoff`` on 0fafec5 (the same flow with its report mended) with W's stages up to the
+clock trees, read the same figures as B1 at its global route (at 8 threads: overflow 616, setup
+-1.24 ns, TNS -113.06 ns, hold -0.05 ns; 422 s) and was in its detailed routing when this record
+was written.
