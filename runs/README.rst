@@ -858,11 +858,11 @@ Each row is one run of the flow or of sign-off that decided something. Timing is
      - r23_trunk_detours.rst
    * - B, ``make signoff`` with the trunk routed first (``flow/trunk.tcl``), W's stages up to the clock trees
      - 0fafec5
-     - detailed routing, running when recorded
-     - -1.24 at the global route
-     - -113.06
-     - -0.05
+     - first repair round, running when recorded
+     - -1.24 at the global route; -3.36 on sign-off's extraction of the routing stage, +0.01 after the first round's repair
+     - -113.06 at the global route
+     - -0.05 at the global route; 0.00 on the extraction
      - 616
-     - 
+     - 109 after the routing stage (W: 180)
      - 
      - r23_trunk_detours.rst

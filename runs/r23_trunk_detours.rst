@@ -143,5 +143,25 @@ round, which takes out every signal wire and routes the block again, route the t
 second and third rounds and the reroute stages keep every wire that they do not touch, so the
 trunk's wires stay. Run B, ``make NUM_CORES=8 signoff`` on 0fafec5 (the same flow with its report mended) with W's stages up to the
 clock trees, read the same figures as B1 at its global route (at 8 threads: overflow 616, setup
--1.24 ns, TNS -113.06 ns, hold -0.05 ns; 422 s) and was in its detailed routing when this record
-was written.
+-1.24 ns, TNS -113.06 ns, hold -0.05 ns; 422 s).
+
+B's detailed routing (3,176 s) kept the trunk's wires (6,949 um) and left 55 markers after its 20
+iterations and 109 after the pass that follows the antenna repair (S2 and W: 180). On sign-off's
+extraction of that routing stage, slow corner, against W's:
+
+.. code-block:: text
+
+                                                  W          B
+   clkbuf_spine_high's net                      0.607 pF   0.261 pF
+   clock at clkbuf_tap_mouth_0_1's output       2.126 ns   1.191 ns
+   clock at shadow[44] (head of chain 6)        3.136 ns   2.292 ns
+   clock at channel[57] (tail of chain 5)       3.444 ns   2.520 ns
+   the 16 chain ends' clocks                    2.14 to 3.44 ns   2.14 to 2.55 ns
+   setup / hold / recovery before the first round (the round's timer)
+                                                -2.30 / -0.69 / -0.39 ns   -3.36 / 0.00 / -0.08 ns
+
+The 16 chain ends, which include both port registers that V3 failed, now lie within 0.41 ns of
+each other, where W's spread over 1.31 ns; the port skew check itself counts all 151 port
+registers against their mean and runs only at sign-off. The first repair round took B's setup
+from -3.36 to +0.01 ns (W: -2.30 to +0.03 ns). B was in that round's global route when this record
+was written; its later stages had not run.
