@@ -8,20 +8,32 @@ source [file dirname [info script]]/round.tcl
 source [file dirname [info script]]/trunk.tcl
 open_round detail_route eco
 
-# Take out every signal wire
+# Take out every signal wire but the trunk's, and the guides of those nets
+# The trunk keeps the wires of the routing stage, which routed it first (flow/trunk.tcl); the repair
+# moves no trunk cell. Routing the trunk again here stopped the detailed router's access-point
+# writer on the routed block (run B). The routing stage's guides of the other nets would no longer
+# reach the pins that the repair moves.
 # Routed wires that stay are blockages to the global router, which then sent the changed nets
 # round them: on run J1's database the ECO's global routing of 8,925 changed nets overflowed by
 # 8,045 and the router's first iteration left 66,321 markers.
+set trunk [trunk_nets]
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[lsearch -exact $trunk $net] >= 0} {
+    if {[$net getWire] eq "NULL"} {
+      error "trunk net [$net getName] has no wire on the routed block"
+    }
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr destroyed
   }
+  $net clearGuides
 }
-puts "Took out the wires of $destroyed nets"
+puts "Took out the wires and guides of $destroyed nets, and kept the [llength $trunk] trunk nets' wires"
 
 # Read the sign-off parasitics
 # Never run extract_parasitics before routing here: it rewrites every stored wire without the
@@ -83,7 +95,7 @@ report_corners
 # Legalize only what repair added or resized (flow/round.tcl)
 legalize_changed
 
-# Route the block globally, as the routing stage does, the trunk first (flow/trunk.tcl)
+# Route the block globally around the trunk's wires, as the routing stage does
 # Started from the stored guides, the global router routed only the changed nets and counted no
 # other net's demand (run K1: 4,104 nets rerouted at 6% usage, where the whole block's route
 # stands at 51%), and the detailed router's first iteration then left 61,219 markers, against
@@ -92,7 +104,6 @@ set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
-route_trunk_first $project_root/build/eco
 global_route -congestion_iterations $::env(GLOBAL_ROUTE_ITERATIONS) -allow_congestion -verbose \
   -congestion_report_file $project_root/build/eco/congestion.rpt
 save_stage eco

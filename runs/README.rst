@@ -858,7 +858,7 @@ Each row is one run of the flow or of sign-off that decided something. Timing is
      - r23_trunk_detours.rst
    * - B, ``make signoff`` with the trunk routed first (``flow/trunk.tcl``), W's stages up to the clock trees
      - 0fafec5
-     - first repair round, running when recorded
+     - first repair round's detailed routing, running when recorded
      - -1.24 at the global route; -3.36 on sign-off's extraction of the routing stage, +0.01 after the first round's repair
      - -113.06 at the global route
      - -0.05 at the global route; 0.00 on the extraction

@@ -138,10 +138,12 @@ repeater ``clkbuf_repeat_clkbuf_spine_high_0_0``'s net 2,299 against 422 um, the
 ``clkbuf_repeat_clkbuf_root_0_2``'s net 825 against 299 um; the low spine's nets, which W did not
 detour, keep their lengths within 20%. Overflow rose by 11.
 
-``flow/trunk.tcl`` (2c99875) makes this the flow's step: the routing stage and the first repair
-round, which takes out every signal wire and routes the block again, route the trunk first. The
-second and third rounds and the reroute stages keep every wire that they do not touch, so the
-trunk's wires stay. Run B, ``make NUM_CORES=8 signoff`` on 0fafec5 (the same flow with its report mended) with W's stages up to the
+``flow/trunk.tcl`` (2c99875) makes this the flow's step at the routing stage. The first repair
+round, which takes out every other signal wire and routes the block again, keeps the trunk's
+wires (it first routed the trunk again, which stopped its detailed router's access-point writer
+on the routed block, a segmentation fault; the round then kept the wires instead). The second and
+third rounds and the reroute stages keep every wire that they do not touch, so the trunk's wires
+stay. Run B, ``make NUM_CORES=8 signoff`` on 0fafec5 (the same flow with its report mended) with W's stages up to the
 clock trees, read the same figures as B1 at its global route (at 8 threads: overflow 616, setup
 -1.24 ns, TNS -113.06 ns, hold -0.05 ns; 422 s).
 
@@ -163,5 +165,12 @@ extraction of that routing stage, slow corner, against W's:
 The 16 chain ends, which include both port registers that V3 failed, now lie within 0.41 ns of
 each other, where W's spread over 1.31 ns; the port skew check itself counts all 151 port
 registers against their mean and runs only at sign-off. The first repair round took B's setup
-from -3.36 to +0.01 ns (W: -2.30 to +0.03 ns). B was in that round's global route when this record
+from -3.36 to +0.01 ns (W: -2.30 to +0.03 ns). Its trunk step then stopped the stage: after the
+trunk's detailed routing on the routed block, first with an out-of-memory error and, with the step
+moved ahead of the repair, with a segmentation fault in the router's access-point writer
+(``drt::io::Writer::updateDbAccessPoints``). The round now keeps the routing stage's trunk wires and
+takes out only the other nets' wires and guides (the guides too, since the trunk's routing read
+the stale guides of nets whose pins the repair had moved: DRT-0218). B ran the round again on that
+flow (583 s): setup +0.01 ns after the repair, as before, and its global route of the other nets
+around the trunk's wires overflowed by 855 (W's first round: 861). B was in the round's detailed routing when this record
 was written; its later stages had not run.

@@ -6,7 +6,7 @@ Chautauqua-BPT is the beam pitch and rotation tracker of a 91-beam scanning elec
 
 The RTL is frozen (see the specification; six changes since, each with its reason) and passes its bench, mutants and coverage. The floorplan holds each SRAM pair's logic in its channel and runs every bus between the channels in the center column, on an outline fixed at 2,167.2 x 1,443.96 um. The core clock is a designed trunk from a pin on the column's center line, with repeaters on every branch longer than 300 um (flow/trees.tcl); the SRAM clocks stay at their tap tree's latency, ahead of the registers, until the second repair round delays them; the synchronized core reset is a buffered tree of clusters. After detailed routing, three rounds of repair on sign-off's extraction of the routed block run in the chain to the GDS: the first routes the whole block again, the second keeps every wire it need not change, makes the SRAM clock buffers delay cells, splits the nets whose extracted wire breaks a slew or capacitance limit, and routes only the nets it touched; the third, on the second's routed block, moves the clock buffers of the rows beside an SRAM into the channels, takes the gates of failing paths off their detours, repairs and routes only the nets it touched.
 
-**Since release 1.2** the stages from global placement on have changed (commits 59518cd, ac6f02c, 74b22d2 and 98a01b7; runs/r20_gate_copies.rst): each clock gate is copied so that every copy drives one cluster of at most 8 registers, with one delay chain per tap ahead of the finer balancing; each clock sink joins the nearest tap that it reaches without crossing an SRAM; global placement is timing-driven; the fabric scan segment no longer ends on a synchronizer's first stage; a routing obstruction on Metal4 covers each SRAM; clock nets route on Metal4 and Metal5 only; and the repair rounds share their steps (`flow/round.tcl`, `flow/round_route.tcl`). Judged at the routing stage's global route against N3's stages, the first five took setup from -1.40 to -0.90 ns, TNS from -239 to -125 ns, hold from -0.62 to -0.38 ns and overflow from 389 to 253 (trials R1 to R7, before any repair on routed wires). Run R6, `make signoff` from an empty build folder at the default 8 threads, routed the block with 18 router markers (N3's stages: 23), all on two nets across an SRAM, one of them a clock net that the tap rule of 98a01b7 now keeps off it; its first repair round took sign-off's extraction of the routed block from -1.67 ns to +0.01 ns setup with hold met, before routing again (N3's first round: -0.77 ns). R6 was stopped there for run R8 on 98a01b7: its detailed routing left 12 markers, all on one signal net that the global router took over an SRAM's top edge, and its first repair round took sign-off's extraction of its routed block from -2.00 ns to +0.03 ns setup with hold met at both corners (+0.05 ns fast), before routing again. R8 had not reached the second and third repair rounds, the final database or sign-off when this page was written. Three RTL faults and a loose reset bound were then mended in one change of the design (commits 87bbeb2 and 2fe95f3; the specification's changes after the freeze and the design review's F1 to F3 and W1 and W2): the strip reader's squares at 27 lag units, a re-run lost beside `EST_CLEAR` and a later command bit meeting an update's end, the base matrix of a short update, and a 4 ns bound from `fab_rst_n` to the bridge's core-side synchronizer. Each clock-gate copy now drives its cluster through an `sg13g2_buf_2` (34b1df5), since the change had put the floorplan check's utilization at 56.7%, over its 56% (runs/r21_rtl_mends.rst). Release 1.2's netlist and layout predate this change and carry those faults. Run S2, `make signoff` on 34b1df5 from an empty build folder, reads -1.38 ns setup, TNS -105 ns, hold -0.41 ns and overflow 605 at the routing stage's global route, against R8's -2.92 ns, -147 ns, -0.27 ns and 242; its detailed routing left 180 router markers after the antenna pass, almost all Metal4 shorts of seven nets that the global router took across the lowest west search SRAM (R8: 12). Its first repair round took sign-off's extraction of the routed block from -2.30 ns to +0.03 ns setup with hold met at both corners, and its routing of the whole block left 195 markers after the antenna pass; the second round read -3.47 ns on sign-off's extraction of that block and repaired it to -0.41 ns (TNS -16.75 ns) with hold met, and its global route of the touched nets around the kept wires overflowed by 1,245. The global router blocks Metal5 over every SRAM, since the SRAM obstructs the layer below it (design review F7; trials Q1 and Q2), so that a net short of room in a channel crosses an SRAM. Since then the reroute stages (commits ca7dc83 to 84b1ef2, `flow/reroute.tcl`) take out the wires of every signal net that a router marker names and route those nets again, after each repair round's routing; on S2's routing stage and first round's routing they took 180 and 195 markers to 0 (trials V1 and V2). Trial V3 ran the final database, the GDS and one whole `signoff run` on V2's database, the first sign-off of a layout of the mended RTL, outside the flow's chain (the second and third rounds did not run): routing, DRC and LVS are clean, and antennas, IR, power, equivalence, the gate-level runs and 17 other groups pass; setup (-3.395 ns), hold (-0.81 ns), slew (192 SRAM data pins), capacitance (15 pins) and the core clock's port skew (1.057 ns against 0.5 ns on 2 port registers) fail. The second round's timer finds the same setup, hold, slew and capacitance misses on S2's block before its repair and none but -0.41 ns of setup after it; the port skew, which N3 met, is not a target of any round (runs/r22_reroute.rst). S2 was stopped in its second round's routing for run W, `make signoff` on the current flow with S2's stages up to the first round's routing: its first reroute stage took that routing's 195 markers to 0, and its second round repaired sign-off's extraction from -3.40 to -0.41 ns. The second round's detailed routing of its touched nets then took 3 h 12 min for its first pass, most of it on one thread in the west stack, and left 206 markers after 20 iterations (176 after the eleventh); its pass after the antenna repair read 400 markers in its nineteenth iteration, and W was still routing when this page was written. Trial Z runs the same chain with the rounds' routing at 10 iterations: its second round's routing took 92 min and left 387 markers on 117 nets, and its second reroute stage left 174 of them after 10 iterations where the first had left none, so that the third round will read a block with shorts (runs/r23_trunk_detours.rst). The core clock's port skew that V3 fails comes from the routed trunk: the global router detours the trunk nets (the high spine's net routed 2,870 um for pins within a box of 536 by 363 um, 0.607 pF on sign-off's extraction against 0.040 pF in the flow's estimate), so that the west stack's tap reaches the chain ends behind the strip reader's row gates about 1.5 ns later than the flow's timing before routing shows (design review F8). Since commit 2c99875 the routing stage and the first repair round route the 39 trunk nets alone before the other nets (`flow/trunk.tcl`): on W's clock trees (trial B1) the trunk took 6,948 um against 11,937 um, and the stage's global route read setup -1.24 against -1.38 ns, hold -0.05 against -0.41 ns and overflow 616 against 605. Run B, `make signoff` on 0fafec5 (the same flow, its report mended) with W's stages up to the clock trees, read the same figures at its global route; its routing kept the trunk's wires and left 109 markers (W: 180), and on sign-off's extraction of it the 16 chain ends are clocked within 2.14 to 2.55 ns (W: 2.14 to 3.44 ns) and the head of chain 6 at 2.29 ns (W: 3.14 ns). Its first repair round took setup from -3.36 to +0.01 ns, and B was in that round's global route when this page was written. So `make signoff` on the current commit builds a design that differs from release 1.2's and has not been through sign-off as a whole; the release's figures stay N3's until a run of the new flow replaces them.
+**Since release 1.2** the stages from global placement on have changed (commits 59518cd, ac6f02c, 74b22d2 and 98a01b7; runs/r20_gate_copies.rst): each clock gate is copied so that every copy drives one cluster of at most 8 registers, with one delay chain per tap ahead of the finer balancing; each clock sink joins the nearest tap that it reaches without crossing an SRAM; global placement is timing-driven; the fabric scan segment no longer ends on a synchronizer's first stage; a routing obstruction on Metal4 covers each SRAM; clock nets route on Metal4 and Metal5 only; and the repair rounds share their steps (`flow/round.tcl`, `flow/round_route.tcl`). Judged at the routing stage's global route against N3's stages, the first five took setup from -1.40 to -0.90 ns, TNS from -239 to -125 ns, hold from -0.62 to -0.38 ns and overflow from 389 to 253 (trials R1 to R7, before any repair on routed wires). Run R6, `make signoff` from an empty build folder at the default 8 threads, routed the block with 18 router markers (N3's stages: 23), all on two nets across an SRAM, one of them a clock net that the tap rule of 98a01b7 now keeps off it; its first repair round took sign-off's extraction of the routed block from -1.67 ns to +0.01 ns setup with hold met, before routing again (N3's first round: -0.77 ns). R6 was stopped there for run R8 on 98a01b7: its detailed routing left 12 markers, all on one signal net that the global router took over an SRAM's top edge, and its first repair round took sign-off's extraction of its routed block from -2.00 ns to +0.03 ns setup with hold met at both corners (+0.05 ns fast), before routing again. R8 had not reached the second and third repair rounds, the final database or sign-off when this page was written. Three RTL faults and a loose reset bound were then mended in one change of the design (commits 87bbeb2 and 2fe95f3; the specification's changes after the freeze and the design review's F1 to F3 and W1 and W2): the strip reader's squares at 27 lag units, a re-run lost beside `EST_CLEAR` and a later command bit meeting an update's end, the base matrix of a short update, and a 4 ns bound from `fab_rst_n` to the bridge's core-side synchronizer. Each clock-gate copy now drives its cluster through an `sg13g2_buf_2` (34b1df5), since the change had put the floorplan check's utilization at 56.7%, over its 56% (runs/r21_rtl_mends.rst). Release 1.2's netlist and layout predate this change and carry those faults. Run S2, `make signoff` on 34b1df5 from an empty build folder, reads -1.38 ns setup, TNS -105 ns, hold -0.41 ns and overflow 605 at the routing stage's global route, against R8's -2.92 ns, -147 ns, -0.27 ns and 242; its detailed routing left 180 router markers after the antenna pass, almost all Metal4 shorts of seven nets that the global router took across the lowest west search SRAM (R8: 12). Its first repair round took sign-off's extraction of the routed block from -2.30 ns to +0.03 ns setup with hold met at both corners, and its routing of the whole block left 195 markers after the antenna pass; the second round read -3.47 ns on sign-off's extraction of that block and repaired it to -0.41 ns (TNS -16.75 ns) with hold met, and its global route of the touched nets around the kept wires overflowed by 1,245. The global router blocks Metal5 over every SRAM, since the SRAM obstructs the layer below it (design review F7; trials Q1 and Q2), so that a net short of room in a channel crosses an SRAM. Since then the reroute stages (commits ca7dc83 to 84b1ef2, `flow/reroute.tcl`) take out the wires of every signal net that a router marker names and route those nets again, after each repair round's routing; on S2's routing stage and first round's routing they took 180 and 195 markers to 0 (trials V1 and V2). Trial V3 ran the final database, the GDS and one whole `signoff run` on V2's database, the first sign-off of a layout of the mended RTL, outside the flow's chain (the second and third rounds did not run): routing, DRC and LVS are clean, and antennas, IR, power, equivalence, the gate-level runs and 17 other groups pass; setup (-3.395 ns), hold (-0.81 ns), slew (192 SRAM data pins), capacitance (15 pins) and the core clock's port skew (1.057 ns against 0.5 ns on 2 port registers) fail. The second round's timer finds the same setup, hold, slew and capacitance misses on S2's block before its repair and none but -0.41 ns of setup after it; the port skew, which N3 met, is not a target of any round (runs/r22_reroute.rst). S2 was stopped in its second round's routing for run W, `make signoff` on the current flow with S2's stages up to the first round's routing: its first reroute stage took that routing's 195 markers to 0, and its second round repaired sign-off's extraction from -3.40 to -0.41 ns. The second round's detailed routing of its touched nets then took 3 h 12 min for its first pass, most of it on one thread in the west stack, and left 206 markers after 20 iterations (176 after the eleventh); its pass after the antenna repair read 400 markers in its nineteenth iteration, and W was still routing when this page was written. Trial Z runs the same chain with the rounds' routing at 10 iterations: its second round's routing took 92 min and left 387 markers on 117 nets, and its second reroute stage left 174 of them after 10 iterations where the first had left none, so that the third round will read a block with shorts (runs/r23_trunk_detours.rst). The core clock's port skew that V3 fails comes from the routed trunk: the global router detours the trunk nets (the high spine's net routed 2,870 um for pins within a box of 536 by 363 um, 0.607 pF on sign-off's extraction against 0.040 pF in the flow's estimate), so that the west stack's tap reaches the chain ends behind the strip reader's row gates about 1.5 ns later than the flow's timing before routing shows (design review F8). Since commit 2c99875 the routing stage routes the 39 trunk nets alone before the other nets (`flow/trunk.tcl`), and the first repair round, which routes every other net again, keeps the trunk's wires: on W's clock trees (trial B1) the trunk took 6,948 um against 11,937 um, and the stage's global route read setup -1.24 against -1.38 ns, hold -0.05 against -0.41 ns and overflow 616 against 605. Run B, `make signoff` on 0fafec5 (the same flow, its report mended) with W's stages up to the clock trees, read the same figures at its global route; its routing kept the trunk's wires and left 109 markers (W: 180), and on sign-off's extraction of it the 16 chain ends are clocked within 2.14 to 2.55 ns (W: 2.14 to 3.44 ns) and the head of chain 6 at 2.29 ns (W: 3.14 ns). Its first repair round took setup from -3.36 to +0.01 ns and, keeping the trunk's wires, routed the other nets globally with an overflow of 855 (W: 861); B was in that round's detailed routing when this page was written. So `make signoff` on the current commit builds a design that differs from release 1.2's and has not been through sign-off as a whole; the release's figures stay N3's until a run of the new flow replaces them.
 
 ![Routed layout, run N3](doc/layout.png)
 
@@ -90,7 +90,7 @@ You need the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME
 | `make virus-activity` | Activity of the virus window from the final netlist, and each unit's toggle rate |
 | `make gatesim` | Sign-off's gate-level runs of the bench alone |
 | `make views`, `make views-check` | Hand-off views and their read-back |
-| `make eco` | Repair of the routed database on sign-off's extraction of it (slew, capacitance and fanout to the kit's limits with the scan enable free, clock drivers of slow clock pins, setup, hold in both modes), then global and detailed routing of the whole block again, the core clock's trunk first (`flow/trunk.tcl`); in the chain to the GDS |
+| `make eco` | Repair of the routed database on sign-off's extraction of it (slew, capacitance and fanout to the kit's limits with the scan enable free, clock drivers of slow clock pins, setup, hold in both modes), then global and detailed routing of the whole block again around the core clock trunk's wires, which the routing stage routed first (`flow/trunk.tcl`); in the chain to the GDS |
 | `make eco2` | A second round of that repair on sign-off's extraction of the first round's routed block: it makes the SRAM clock buffers delay cells, splits the nets whose extracted wire breaks a slew or capacitance limit, gives far clock pins a buffer of their own, repairs, keeps every wire it need not change and routes only the nets it touched (`make eco2_route` routes them in detail); in the chain to the GDS |
 | `make eco3` | A third round on sign-off's extraction of the second round's routed block: it moves the clock buffers of the rows beside an SRAM into the channels, takes the gates of failing paths off their detours (moved onto the line between their path neighbours, or copied there), repairs, removes chained rebuffer cells, repairs hold again on the legal places, keeps every wire it need not change and routes only the nets it touched (`make eco3_route` routes them in detail); in the chain to the GDS |
 | `make reroute1`, `make reroute2`, `make reroute` | Takes out the wires of every signal net that a router marker of the first, second or third round's routing names, and routes those nets again around the wires that stay, globally and then in detail (`make reroute1_route` and so on); in the chain to the GDS, before the second round, before the third and before the final database |
