@@ -558,6 +558,8 @@ Registers and commands
      - One set is sent
    * - End of an update while a set is active
      - ``OVERRUN`` is set, and a set with the newest terms starts as soon as the active one has sent its last word
+   * - A set asked for (by ``SEND_SET``, or by the end of an update or of the active set) while the estimator writes a pair's terms, after ``t11`` and before ``t22``
+     - ``SET_ACTIVE`` is set at once, and the set starts in the cycle after the write of ``t22``, so it copies the pair's new terms
    * - ``RERUN`` in the cycle the estimator takes a pair
      - The pair goes first, and the re-run starts when that pair, or the end of the update that it closes, is done
    * - ``RERUN`` between the pairs of a running update

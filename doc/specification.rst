@@ -166,7 +166,7 @@ The estimator is sequential, with one multiplier of at most 18 x 18 bits a cycle
 Correction set
 ~~~~~~~~~~~~~~
 
-A correction set starts at the end of each update and on ``COMMAND.SEND_SET``. In the cycle after its start it copies the terms into the applied matrix ``S``, before its first beam is computed, so that one set of 91 beams uses one matrix. For beam ``b`` from 0 to 90 it reads beam-table words ``2b`` (nominal position ``nx`` in bits 15:0, ``ny`` in bits 31:16, signed Q4.12 in units of the pitch) and ``2b + 1`` (trim ``tx`` in bits 15:0, ``ty`` in bits 31:16, signed, in 1/256 pixel), and sends
+A correction set starts at the end of each update and on ``COMMAND.SEND_SET``. In the cycle after its start it copies the terms into the applied matrix ``S``, before its first beam is computed, so that one set of 91 beams uses one matrix. The estimator writes a pair's four terms one after another (in step 6 the write of ``t22`` comes 45 cycles after that of ``t11``). A set that is asked for in that time is active at once, but it starts only in the cycle after the write of ``t22``, so that ``S`` always holds the terms from before a pair or from after it. For beam ``b`` from 0 to 90 it reads beam-table words ``2b`` (nominal position ``nx`` in bits 15:0, ``ny`` in bits 31:16, signed Q4.12 in units of the pitch) and ``2b + 1`` (trim ``tx`` in bits 15:0, ``ty`` in bits 31:16, signed, in 1/256 pixel), and sends
 
 * ``cx = ((s11 nx + s12 ny) >> 20) + tx``
 * ``cy = ((s21 nx + s22 ny) >> 20) + ty``

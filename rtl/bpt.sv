@@ -151,6 +151,7 @@ module bpt #(
   logic [3:0]   est_wr_sel;
   logic [31:0]  est_wr_data;
   logic [127:0] terms;
+  logic         terms_settling;
   logic [95:0]  p_matrix;
   logic [127:0] base;
   logic [31:0]  mag_delta;
@@ -344,6 +345,7 @@ module bpt #(
     .tbl_rvalid       (est_tbl_rvalid),
     .tbl_rdata        (est_tbl_rdata),
     .terms            (terms),
+    .terms_settling   (terms_settling),
     .p_matrix         (p_matrix),
     .base             (base),
     .mag_delta        (mag_delta),
@@ -362,7 +364,8 @@ module bpt #(
     .dfl_valid    (dfl_valid),
     .dfl_ready    (dfl_ready),
     .dfl_data     (dfl_data),
-    .terms        (terms),
+    .terms          (terms),
+    .terms_settling (terms_settling),
     .update_done  (update_done),
     .cmd_send_set (cmd_send_set),
     .wr_en        (set_wr_en),

@@ -9,6 +9,7 @@ module deflection_out (
   output logic [39:0]  dfl_data,
 
   input  logic [127:0] terms,
+  input  logic         terms_settling,
   input  logic         update_done,
   input  logic         cmd_send_set,
   input  logic         wr_en,
@@ -40,31 +41,39 @@ module deflection_out (
   logic [6:0] beam;
   logic       set_pending;
 
-  // Start sets and chain one that an update asked for meanwhile
+  // Start sets and chain one that an update asked for meanwhile. A set that is asked for while
+  // the estimator is between its writes of a pair's first and last term waits, active, until the
+  // four terms are the pair's new ones, so that its copy never takes a mix of old and new terms.
   logic transfer;
   logic finishing;
+  logic request;
   logic start;
+  logic start_waiting;
 
   assign transfer = dfl_valid & dfl_ready;
   assign finishing = transfer & dfl_data[32];
-  assign start = (!set_active & (update_done | cmd_send_set))
-               | (finishing & (set_pending | update_done));
+  assign request = (!set_active & (update_done | cmd_send_set))
+                 | (finishing & (set_pending | update_done));
+  assign start = (request | start_waiting) & !terms_settling;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       set_active <= 1'b0;
       set_pending <= 1'b0;
+      start_waiting <= 1'b0;
       set_done <= 1'b0;
       overrun <= 1'b0;
     end else begin
-      set_active <= start | (set_active & !finishing);
+      set_active <= request | (set_active & !finishing);
+      start_waiting <= (request | start_waiting) & terms_settling;
       set_pending <= set_active & !finishing & (set_pending | update_done);
       set_done <= finishing;
       overrun <= set_active & update_done;
     end
   end
 
-  // Applied matrix, copied from the terms in the cycle after the start of each set
+  // Applied matrix, copied from the terms in the cycle after the start of each set (after the
+  // estimator's write of a pair's last term, where the set waited for it)
   // The copy waits one cycle so that the port and command paths into start do not also drive
   // the 128 applied registers and their gates. The first multiply of a set comes at least five
   // cycles after its start, and register writes are refused while the set is active.

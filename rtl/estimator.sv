@@ -35,6 +35,7 @@ module estimator (
   input  logic [63:0]  tbl_rdata,
 
   output logic [127:0] terms,
+  output logic         terms_settling,
   output logic [95:0]  p_matrix,
   output logic [127:0] base,
   output logic [31:0]  mag_delta,
@@ -950,6 +951,13 @@ module estimator (
       term_load[i] = term_write[i] | cmd_clear | (wr_en & (wr_sel == 4'(i)));
     end
   end
+
+  // Step 6 writes t11, t12, t21 and t22 in four operations, so from the write of t11 to that of t22
+  // the terms mix the pair's old and new values. terms_settling is high in each cycle after which
+  // they will hold such a mix, so that a correction set defers its copy past it.
+  assign terms_settling = term_write[0]
+                        | ((state != IDLE) & ((op == OP_T12) | (op == OP_T21) | (op == OP_T22))
+                           & !term_write[3]);
 
   clock_gate u_t11_gate (.clk(clk), .enable(term_load[0]), .scan_en(scan_en), .gclk(term_clk[0]));
   clock_gate u_t12_gate (.clk(clk), .enable(term_load[1]), .scan_en(scan_en), .gclk(term_clk[1]));
