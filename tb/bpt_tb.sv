@@ -548,10 +548,16 @@ module bpt_tb;
   localparam int SINK_READY  = 0;
   localparam int SINK_RANDOM = 1;
   localparam int SINK_HOLD   = 2;
+  localparam int SINK_LAST   = 3;
   logic [39:0] dfl_queue [$];
   int sink_mode = SINK_READY;
   int unsigned sink_stall_percent = 50;
   bit sink_valid_seen = 1'b0;
+
+  // In SINK_LAST the sink stalls at random, and takes the last word of a set only on the core edge
+  // sink_release_edge or later
+  longint sink_release_edge = 0;
+  longint last_word_edge = -1;
 
   // Words are collected only from the first core reset on: before it the block's state is
   // undefined, and a netlist started from any value may present words.
@@ -561,11 +567,14 @@ module bpt_tb;
   always @(negedge core_clk) begin
     if (first_core_reset && sink_valid_seen && dfl_ready && core_rst_n) begin
       dfl_queue.push_back(dfl_data);
+      if (dfl_data[32]) last_word_edge = core_edges;
     end
     sink_valid_seen = dfl_valid;
     case (sink_mode)
       SINK_READY:  dfl_ready = 1'b1;
       SINK_RANDOM: dfl_ready = ($urandom_range(99) >= sink_stall_percent);
+      SINK_LAST:   dfl_ready = dfl_valid === 1'b1 && dfl_data[32] ? core_edges + 1 >= sink_release_edge
+                                                                  : $urandom_range(99) >= sink_stall_percent;
       default:     dfl_ready = 1'b0;
     endcase
   end
@@ -2107,7 +2116,6 @@ module bpt_tb;
     logic [31:0] value;
     logic signed [31:0] applied [4];
     logic signed [31:0] terms [4];
-    logic signed [31:0] final_applied [4];
     longint expected_term [4];
     int resp;
     int mismatches;
@@ -2150,14 +2158,6 @@ module bpt_tb;
     if (ahb_irq !== 1'b1) fail("update: ahb_irq low with UPDATE_DONE and IRQ_UPDATE_EN");
     wait_status(BUSY, 1'b0, 2000, "update: pipeline idle after the last pair");
     read_matrix(ADDR_T11, terms);
-    sink_mode = SINK_RANDOM;
-    sink_stall_percent = 30;
-    check_set(applied, 20000, "update: held set keeps its matrix", -1);
-    check_set(terms, 20000, "update: the update's set follows", -1);
-    read_matrix(ADDR_S11, final_applied);
-    if (final_applied != terms) fail("update: applied matrix is not the final terms");
-    wait_status(SET_ACTIVE, 1'b0, 2000, "update");
-    sink_mode = SINK_READY;
 
     // Final figures follow the terms
     ahb_read(ADDR_MAG_DELTA, value);
@@ -2193,6 +2193,9 @@ module bpt_tb;
       end
     end
     note($sformatf("update: 240 entries checked, %0d mismatches", mismatches));
+
+    // Release the held set while a re-run writes a pair's terms
+    follow_up_across_writes(applied);
     ahb_write(ADDR_STATUS, (32'h1 << UPDATE_DONE) | (32'h1 << OVERRUN));
     expect_status_bit(UPDATE_DONE, 1'b0, "update: W1C");
     wait_fab(5);
@@ -2878,9 +2881,405 @@ module bpt_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // set_copy: correction sets asked for while a re-run writes a pair's terms
+
+  // A register transfer of the bench takes about 12 fabric cycles, so a placed transfer starts
+  // PLACE_GAP fabric cycles after the one before it. Offsets count core edges from the RERUN.
+  localparam int PLACE_GAP          = 16;
+  localparam int COPY_SEARCH_LOW    = 40;
+  localparam int COPY_SEARCH_HIGH   = 4000;
+  localparam int COPY_SEARCH_SPREAD = 16;
+  localparam int COPY_MARGIN        = 4;
+  localparam int TERM_WRITE_SPAN    = 45;
+
+  // Matrices that a set can copy
+  localparam int COPY_BEFORE = 0;
+  localparam int COPY_AFTER  = 1;
+  localparam int COPY_MIXED  = 2;
+
+  logic [223:0] copy_state;
+  logic signed [31:0] copy_before [4];
+  logic signed [31:0] copy_after [4];
+  int copy_first_new [4];
+
+  function automatic string copy_name(input int outcome);
+    case (outcome)
+      COPY_BEFORE: return "the terms before the pair";
+      COPY_AFTER:  return "the terms after the pair";
+      default:     return "a matrix that the estimator never held";
+    endcase
+  endfunction
+
+  function automatic int copy_outcome(input logic signed [31:0] matrix [4]);
+    if (matrix == copy_before) return COPY_BEFORE;
+    if (matrix == copy_after) return COPY_AFTER;
+    return COPY_MIXED;
+  endfunction
+
+  function automatic logic [31:0] config_value(input logic [11:0] address);
+    for (int i = 0; i < case_config_count; i++) begin
+      if (case_config[i][43:32] == address) return case_config[i][31:0];
+    end
+    fail($sformatf("no config line for 0x%03h", address));
+    return '0;
+  endfunction
+
+  // Write the terms and P of a state
+  task automatic load_state(input logic [223:0] state);
+    ahb_write(ADDR_T11, state[31:0]);
+    ahb_write(ADDR_T12, state[63:32]);
+    ahb_write(ADDR_T21, state[95:64]);
+    ahb_write(ADDR_T22, state[127:96]);
+    ahb_write(ADDR_P11, state[159:128]);
+    ahb_write(ADDR_P12, state[191:160]);
+    ahb_write(ADDR_P22, state[223:192]);
+  endtask
+
+  // Place a RERUN and further transfers at core-edge offsets from it
+  // Called on a falling fabric edge. Returns the RERUN's core edge and each transfer's start in
+  // fabric cycles from that edge, or -1 when no start within 60 fabric cycles fits.
+  function automatic longint plan_transfers(input int count, input int offsets [3], output int ahead [4]);
+    for (int first = 0; first < 60; first++) begin
+      longint base;
+      int next;
+      bit fits;
+      base = request_edge(first);
+      if (base < 0) continue;
+      ahead[0] = first;
+      next = first + PLACE_GAP;
+      fits = 1'b1;
+      for (int n = 0; n < count && fits; n++) begin
+        fits = 1'b0;
+        for (int i = next; i < next + offsets[n]; i++) begin
+          longint edge_count;
+          edge_count = request_edge(i);
+          if (edge_count == base + offsets[n]) begin
+            ahead[n + 1] = i;
+            next = i + PLACE_GAP;
+            fits = 1'b1;
+            break;
+          end
+          if (edge_count > base + offsets[n]) break;
+        end
+      end
+      if (fits) return base;
+    end
+    return -1;
+  endfunction
+
+  // Restore the state before the pair, then run a RERUN and up to three transfers placed after it
+  // A release offset of zero or more sets the edge on which the sink takes a held last word.
+  task automatic placed_rerun(input int count, input int offsets [3], input logic [11:0] address [3],
+                              input bit write [3], input logic [31:0] wdata [3], input int release_offset,
+                              input string what, output logic [31:0] rdata [3], output longint rerun_edge);
+    int ahead [4];
+    int resp;
+    realtime plan_time;
+    realtime fab_period;
+    load_state(copy_state);
+    @(negedge fab_clk);
+    plan_time = $realtime;
+    fab_period = fab_edge_last - fab_edge_before;
+    rerun_edge = plan_transfers(count, offsets, ahead);
+    if (rerun_edge < 0) begin
+      fail($sformatf("%s: no fabric edges reach offsets %0d %0d %0d", what, offsets[0], offsets[1], offsets[2]));
+      return;
+    end
+    if (release_offset >= 0) sink_release_edge = rerun_edge + release_offset;
+    for (int n = 0; n <= count; n++) begin
+      longint planned;
+      logic [31:0] data;
+      planned = n == 0 ? rerun_edge : rerun_edge + offsets[n - 1];
+      while ($realtime < plan_time + real'(ahead[n]) * fab_period - fab_period / 2.0) @(negedge fab_clk);
+      if (request_edge(0) != planned) begin
+        fail($sformatf("%s: transfer %0d placed for core edge %0d moved to %0d", what, n, planned, request_edge(0)));
+      end
+      ahb_aligned = 1'b1;
+      if (n == 0) begin
+        ahb_write_resp(ADDR_COMMAND, CMD_RERUN, resp);
+      end else begin
+        ahb_transfer(address[n - 1], write[n - 1], wdata[n - 1], 3'd2, HTRANS_NONSEQ, 1'b1, resp, data);
+        rdata[n - 1] = data;
+      end
+      if (resp != RESP_OKAY) begin
+        fail($sformatf("%s: transfer %0d to 0x%03h ended %s", what, n, n == 0 ? ADDR_COMMAND : address[n - 1],
+                       resp_name(resp)));
+      end
+    end
+    wait_status(RERUN_ACTIVE, 1'b0, 20000, what);
+  endtask
+
+  // Run the pair once and take the terms after it
+  task automatic rerun_once(input int est_line, input string what);
+    logic [223:0] state;
+    load_state(copy_state);
+    rerun_and_wait(what);
+    read_state(state);
+    for (int i = 0; i < 4; i++) begin
+      copy_before[i] = copy_state[32 * i +: 32];
+      copy_after[i] = state[32 * i +: 32];
+      if (copy_after[i] == copy_before[i]) begin
+        fail($sformatf("%s: term %0d is %0d before and after the pair, so a mixed copy would not show", what, i,
+                       copy_before[i]));
+      end
+    end
+    if (est_line >= 0 && state !== case_est[est_line]) begin
+      fail($sformatf("%s: estimator after the pair %s, expected %s", what, state_text(state), state_text(case_est[est_line])));
+    end
+    note($sformatf("%s: terms %0d %0d %0d %0d before the pair, %0d %0d %0d %0d after it", what, copy_before[0],
+                   copy_before[1], copy_before[2], copy_before[3], copy_after[0], copy_after[1], copy_after[2],
+                   copy_after[3]));
+  endtask
+
+  // Read one term at an offset from the RERUN, as its old or its new value
+  task automatic probe_term(input int term, input int offset, input string what, output bit written);
+    int offsets [3];
+    logic [11:0] address [3];
+    bit write [3];
+    logic [31:0] wdata [3];
+    logic [31:0] rdata [3];
+    longint rerun_edge;
+    offsets = '{offset, 0, 0};
+    address = '{ADDR_T11 + 12'(4 * term), 12'h0, 12'h0};
+    write = '{1'b0, 1'b0, 1'b0};
+    wdata = '{32'h0, 32'h0, 32'h0};
+    placed_rerun(1, offsets, address, write, wdata, -1, what, rdata, rerun_edge);
+    written = $signed(rdata[0]) == copy_after[term];
+    if (!written && $signed(rdata[0]) != copy_before[term]) begin
+      fail($sformatf("%s: term %0d reads %0d at offset %0d, neither %0d nor %0d", what, term, $signed(rdata[0]), offset,
+                     copy_before[term], copy_after[term]));
+    end
+  endtask
+
+  // Find the first offset from the RERUN at which a term reads its new value
+  task automatic locate_term_write(input int term, input int low, input int high, input string what);
+    bit written;
+    probe_term(term, low, what, written);
+    if (written) fail($sformatf("%s: term %0d already new at offset %0d", what, term, low));
+    probe_term(term, high, what, written);
+    if (!written) fail($sformatf("%s: term %0d still old at offset %0d", what, term, high));
+
+    // Halve the interval
+    while (high - low > 1) begin
+      int middle;
+      middle = (low + high) / 2;
+      probe_term(term, middle, what, written);
+      if (written) begin
+        high = middle;
+      end else begin
+        low = middle;
+      end
+    end
+    copy_first_new[term] = high;
+    note($sformatf("%s: t%0d reads its new value from offset %0d on", what, term == 0 ? 11 : term == 1 ? 12 : term == 2 ? 21 : 22,
+                   high));
+  endtask
+
+  // Find the writes of t11 and t22 and check the span between them
+  task automatic locate_term_writes(input string what);
+    locate_term_write(0, COPY_SEARCH_LOW, COPY_SEARCH_HIGH, what);
+    locate_term_write(3, copy_first_new[0], copy_first_new[0] + 4 * TERM_WRITE_SPAN, what);
+    if (copy_first_new[3] - copy_first_new[0] != TERM_WRITE_SPAN) begin
+      fail($sformatf("%s: t22 written %0d cycles after t11, expected %0d", what, copy_first_new[3] - copy_first_new[0],
+                     TERM_WRITE_SPAN));
+    end
+  endtask
+
+  // Ask for a set at an offset from the RERUN and judge the matrix that it copies
+  task automatic copy_trial(input int offset, output int outcome, output longint latency);
+    int offsets [3];
+    logic [11:0] address [3];
+    bit write [3];
+    logic [31:0] wdata [3];
+    logic [31:0] rdata [3];
+    logic signed [31:0] applied [4];
+    longint rerun_edge;
+    string what;
+    what = $sformatf("set_copy: SEND_SET %0d edges after RERUN", offset);
+    if (dfl_queue.size() != 0) begin
+      fail($sformatf("%s: %0d correction words before the set", what, dfl_queue.size()));
+      dfl_queue.delete();
+    end
+
+    // Mark S, so that a set that never copies shows
+    for (int i = 0; i < 4; i++) ahb_write(ADDR_S11 + 12'(4 * i), ~copy_before[i]);
+
+    offsets = '{offset, 0, 0};
+    address = '{ADDR_COMMAND, 12'h0, 12'h0};
+    write = '{1'b1, 1'b0, 1'b0};
+    wdata = '{CMD_SEND_SET, 32'h0, 32'h0};
+    placed_rerun(1, offsets, address, write, wdata, -1, what, rdata, rerun_edge);
+    wait_status(SET_ACTIVE, 1'b0, 6000, what);
+    read_matrix(ADDR_S11, applied);
+    outcome = copy_outcome(applied);
+    latency = first_dfl_rise(rerun_edge + offset - 1) - (rerun_edge + offset);
+    if (outcome == COPY_MIXED) begin
+      fail($sformatf("%s: S %0d %0d %0d %0d, %s (before %0d %0d %0d %0d, after %0d %0d %0d %0d)", what, applied[0],
+                     applied[1], applied[2], applied[3], copy_name(outcome), copy_before[0], copy_before[1],
+                     copy_before[2], copy_before[3], copy_after[0], copy_after[1], copy_after[2], copy_after[3]));
+    end else begin
+      note($sformatf("%s: S holds %s, first word %0d edges after the request", what, copy_name(outcome), latency));
+    end
+    check_set(applied, 6000, what, outcome == COPY_BEFORE ? 0 : outcome == COPY_AFTER ? BEAMS : -1);
+  endtask
+
+  // Find the first offset from the RERUN at which a set asked for does not copy the old terms
+  // Reads see a register some cycles after a command acts, so this is placed by sets alone.
+  task automatic locate_copy_change(output int first_changed);
+    int low;
+    int high;
+    int outcome;
+    longint latency;
+    low = copy_first_new[0] - 2 * COPY_SEARCH_SPREAD;
+    high = copy_first_new[0] + COPY_SEARCH_SPREAD;
+    copy_trial(low, outcome, latency);
+    if (outcome != COPY_BEFORE) fail($sformatf("set_copy: a set asked for at offset %0d already took new terms", low));
+    copy_trial(high, outcome, latency);
+    if (outcome == COPY_BEFORE) fail($sformatf("set_copy: a set asked for at offset %0d still took the old terms", high));
+
+    // Halve the interval
+    while (high - low > 1) begin
+      int middle;
+      middle = (low + high) / 2;
+      copy_trial(middle, outcome, latency);
+      if (outcome == COPY_BEFORE) begin
+        low = middle;
+      end else begin
+        high = middle;
+      end
+    end
+    first_changed = high;
+    note($sformatf("set_copy: sets asked for from offset %0d on do not take the old terms", high));
+  endtask
+
+  task automatic test_set_copy();
+    int outcome [];
+    longint latency [];
+    int first_changed;
+    int span;
+    int low;
+    int high;
+    load_case("set_copy", 1'b1);
+    power_on_reset();
+    wait_core_visible("power-on");
+    bring_up(32'h0, "set_copy");
+    write_table_from_case();
+
+    // Run the pair once, then find its writes of t11 and t22 and the first set that they reach
+    copy_state = {config_value(ADDR_P22), config_value(ADDR_P12), config_value(ADDR_P11), config_value(ADDR_T22),
+                  config_value(ADDR_T21), config_value(ADDR_T12), config_value(ADDR_T11)};
+    rerun_once(0, "set_copy");
+    locate_term_writes("set_copy");
+    locate_copy_change(first_changed);
+
+    // Ask for a set in each cycle from before the write of t11 to after that of t22
+    span = copy_first_new[3] - copy_first_new[0];
+    low = first_changed - COPY_MARGIN;
+    high = first_changed + span + COPY_MARGIN;
+    outcome = new[high - low + 1];
+    latency = new[high - low + 1];
+    for (int offset = low; offset <= high; offset++) begin
+      copy_trial(offset, outcome[offset - low], latency[offset - low]);
+    end
+
+    // Sets asked for between the writes start together, where a set asked for after them starts
+    for (int offset = low; offset <= high; offset++) begin
+      longint expected;
+      expected = offset >= first_changed && offset < first_changed + span ? first_changed + span - offset + latency[0]
+                                                                          : latency[0];
+      if (latency[offset - low] != expected) begin
+        fail($sformatf("set_copy: the first word of the set asked for at offset %0d came %0d edges after it, expected %0d",
+                       offset, latency[offset - low], expected));
+      end
+    end
+
+    // Check the sweep's ends and the order of the copies
+    if (outcome[0] != COPY_BEFORE) fail("set_copy: the first set of the sweep already took new terms");
+    if (outcome[high - low] != COPY_AFTER) fail("set_copy: the last set of the sweep did not take the new terms");
+    for (int n = 1; n <= high - low; n++) begin
+      if (outcome[n] == COPY_BEFORE && outcome[n - 1] == COPY_AFTER) begin
+        fail($sformatf("set_copy: the set asked for at offset %0d copied older terms than the one before it", low + n));
+      end
+    end
+
+    // Count the outcomes
+    begin
+      int count [3];
+      count = '{0, 0, 0};
+      foreach (outcome[n]) count[outcome[n]]++;
+      note($sformatf("set_copy: of %0d sets asked for at offsets %0d to %0d, %0d took the terms before the pair, %0d those after it and %0d a mix",
+                     high - low + 1, low, high, count[COPY_BEFORE], count[COPY_AFTER], count[COPY_MIXED]));
+    end
+  endtask
+
+  // Take a held set's last word while a re-run writes a pair's terms
+  // The update's own set follows the held one, so it is asked for between the writes of t11 and
+  // t22. The terms before the pair are those that the update left.
+  task automatic follow_up_across_writes(input logic signed [31:0] held [4]);
+    int offsets [3];
+    logic [11:0] address [3];
+    bit write [3];
+    logic [31:0] wdata [3];
+    logic [31:0] rdata [3];
+    logic signed [31:0] applied [4];
+    longint rerun_edge;
+    int release_offset;
+    int outcome;
+    realtime start;
+
+    // Run the pair of the set_copy table from the update's state, and find its writes
+    read_state(copy_state);
+    load_case("set_copy", 1'b1);
+    write_table_from_case();
+    rerun_once(-1, "update: re-run against the follow-up set");
+    locate_term_writes("update: re-run against the follow-up set");
+
+    // Let the held set go up to its last word
+    sink_release_edge = 64'h7FFF_FFFF_FFFF_FFFF;
+    sink_stall_percent = 30;
+    sink_mode = SINK_LAST;
+    start = $realtime;
+    while (dfl_queue.size() < BEAMS - 1 && core_cycles_since(start) < 6000) @(negedge core_clk);
+    if (dfl_queue.size() != BEAMS - 1) fail($sformatf("update: %0d words of the held set before its last", dfl_queue.size()));
+
+    // Release the last word halfway between the writes, with t11 read after its write and t22 before its own
+    release_offset = (copy_first_new[0] + copy_first_new[3]) / 2;
+    offsets = '{copy_first_new[0], copy_first_new[3] - 1, 0};
+    address = '{ADDR_T11, ADDR_T22, 12'h0};
+    write = '{1'b0, 1'b0, 1'b0};
+    wdata = '{32'h0, 32'h0, 32'h0};
+    placed_rerun(2, offsets, address, write, wdata, release_offset, "update: follow-up set", rdata, rerun_edge);
+    if ($signed(rdata[0]) != copy_after[0] || $signed(rdata[1]) != copy_before[3]) begin
+      fail($sformatf("update: t11 %0d and t22 %0d around the release, so the terms were not mixed and the case did not hold",
+                     $signed(rdata[0]), $signed(rdata[1])));
+    end
+    if (last_word_edge != rerun_edge + release_offset) begin
+      fail($sformatf("update: held word taken at core edge %0d, planned %0d", last_word_edge, rerun_edge + release_offset));
+    end else begin
+      note($sformatf("update: held word taken %0d edges after RERUN, while t11 was new and t22 old", release_offset));
+    end
+    check_set(held, 20000, "update: held set keeps its matrix", -1);
+
+    // The update's set follows with the terms from before the pair or after it
+    wait_status(SET_ACTIVE, 1'b0, 6000, "update: follow-up set");
+    read_matrix(ADDR_S11, applied);
+    outcome = copy_outcome(applied);
+    if (outcome == COPY_MIXED) begin
+      fail($sformatf("update: follow-up set S %0d %0d %0d %0d, %s (before %0d %0d %0d %0d, after %0d %0d %0d %0d)",
+                     applied[0], applied[1], applied[2], applied[3], copy_name(outcome), copy_before[0], copy_before[1],
+                     copy_before[2], copy_before[3], copy_after[0], copy_after[1], copy_after[2], copy_after[3]));
+    end else begin
+      note($sformatf("update: follow-up set holds %s", copy_name(outcome)));
+    end
+    check_set(applied, 20000, "update: the update's set follows", -1);
+    sink_mode = SINK_READY;
+  endtask
+
+  // ------------------------------------------------------------------
   // Run selection and watchdog
 
   bit run_ready = 1'b0;
+  bit commands_done = 1'b0;
 
   initial begin
     real limit_ns;
@@ -2989,6 +3388,16 @@ module bpt_tb;
     wait (run_ready);
     if (test_name == "commands") begin
       test_commands();
+      commands_done = 1'b1;
+    end
+  end
+
+  // The commands run goes on with the set_copy sweep, because sign-off takes at most twelve runs
+  initial begin
+    wait (run_ready);
+    if (test_name inside {"commands", "set_copy"}) begin
+      if (test_name == "commands") wait (commands_done);
+      test_set_copy();
       end_run();
     end
   end
@@ -3019,7 +3428,7 @@ module bpt_tb;
 
   initial begin
     wait (run_ready);
-    if (!(test_name inside {"workload", "virus", "mbist", "resets", "ahb", "stalls", "tags", "replay", "closed", "corr", "commands", "bases", "update", "update_commands"})) begin
+    if (!(test_name inside {"workload", "virus", "mbist", "resets", "ahb", "stalls", "tags", "replay", "closed", "corr", "commands", "set_copy", "bases", "update", "update_commands"})) begin
       fail($sformatf("unknown test %s", test_name));
       end_run();
     end

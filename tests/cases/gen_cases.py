@@ -478,6 +478,46 @@ def bases_case():
     write_hex("bases_base.hex", bases, 32)
 
 
+SET_COPY_INDEX = 2
+SET_COPY_ENTRY = model.pack_entry(310, -190, 0xE000, 40, 1, 0)
+
+# Flagged everywhere but in bits 63:62, since a line of all ones ends a file for the bench
+SET_COPY_SKIPPED = SENTINEL >> 2
+
+
+def set_copy_case():
+    """One entry among flagged ones, for correction sets started while a re-run writes its terms.
+
+    The terms before the entry are also the applied matrix, so the first set of the file is the
+    bench's restoring set and the second one carries the terms after the entry.
+    """
+    print("case set_copy: one entry among flagged ones")
+    before = scene.terms_from_matrix(1.3e-3, -0.9e-3, 0.7e-3, 1.1e-3, model.RESET_PITCH)
+    base = scene.terms_from_matrix(0.4e-3, 0.2e-3, -0.3e-3, 0.5e-3, model.RESET_PITCH)
+    settings = [("PITCH", model.RESET_PITCH), ("FORGET", model.RESET_FORGET), ("P_INIT", model.RESET_P_INIT),
+                ("P11", 0x00C00000), ("P12", 0x00180000), ("P22", 0x00A00000)]
+    settings += list(zip(("T11", "T12", "T21", "T22"), before))
+    settings += list(zip(("S11", "S12", "S21", "S22"), before))
+    settings += list(zip(("B11", "B12", "B21", "B22"), base))
+    table = [SET_COPY_SKIPPED] * model.PAIRS_PER_UPDATE
+    table[SET_COPY_INDEX] = SET_COPY_ENTRY
+
+    # Every term must change, so that a set with a mix of old and new terms shows
+    estimator = estimator_from(settings)
+    estimator.base = list(base)
+    states = estimator.rerun(table)
+    after = estimator.terms
+    assert len(states) == 1 and not estimator.intermediate_overflow
+    assert all(old != new for old, new in zip(before, after))
+    print(f"  terms before {before}, after {after}")
+
+    write_hex("set_copy_config.hex", config_lines(settings), 11)
+    write_hex("set_copy_beams.hex", BEAMS, 8)
+    write_hex("set_copy_table.hex", table, 16)
+    write_hex("set_copy_est.hex", [pack_words(state) for state in states], 56)
+    write_hex("set_copy_dfl.hex", model.correction_set(before, BEAMS) + model.correction_set(after, BEAMS), 10)
+
+
 # Pixels of the lag-unit case, which the lag-unit bench computes the same way
 def mix(a, b, c):
     mask = 0xFFFFFFFF
@@ -530,6 +570,7 @@ def main():
     closed_case()
     commands_case()
     bases_case()
+    set_copy_case()
     lag_case()
     print("all cases written")
 
