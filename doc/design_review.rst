@@ -200,7 +200,7 @@ The formal harnesses add probe outputs to a copy of the strip reader, so they ar
 Weaknesses of the command and register interface
 --------------------------------------------------
 
-Completing the interface description against the RTL showed the cases below. W1 and W2 are mended in the RTL (see the specification's changes after the freeze), and the runs named beside them failed before the change and pass after it. The others were found by reading the RTL and have not been simulated; each stays open until it has a failing bench run and a fix, or is accepted in the specification.
+Completing the interface description against the RTL showed the cases below. W1, W2 and W7 are mended in the RTL (see the specification's changes after the freeze), and the runs named beside them failed before the change and pass after it. The others were found by reading the RTL and have not been simulated; each stays open until it has a failing bench run and a fix, or is accepted in the specification.
 
 .. list-table::
    :header-rows: 1
@@ -234,6 +234,10 @@ Completing the interface description against the RTL showed the cases below. W1 
      - An ``S`` write in the cycle in which a set starts, or a ``B`` write in the cycle in which the estimator takes the first pair of an update, is overwritten, with OKAY.
      - reading
      - open, listed
+   * - W7
+     - A correction set that started while the estimator wrote a pair's terms (45 cycles from ``t11`` to ``t22``) copied a mix of old and new terms into ``S``, from a ``SEND_SET`` while pairs flow or as the follow-up set after an overrun. Such a set now waits, active, until ``t22`` is written.
+     - bench runs ``test=commands`` and ``test=update``
+     - mended
 
 Faults found after release 1.2
 ------------------------------

@@ -333,3 +333,6 @@ Changes after the freeze:
    * - Capture writes each pair's base matrix into the pair's reference SRAM (row 0, words 1 and 2, which correlation never reads), the estimator reads it there when it takes an update's first pair, and a half is released when the estimator has taken its last pair instead of when the reader has finished it. The single pending base register is gone.
      - Failing case: a short update whose first pair waited in the buffer while a second update started (a ``CAPTURE_EN`` toggle with a set in between, or a set between two update starts) was fitted with the second update's base.
      - Bench run ``test=bases`` (a ``CAPTURE_EN`` toggle with a set in between, a set between two update starts, a dropped first pair); it failed before the change. ``signoff run --only coverage,mutants``: coverage passes and the same three mutants survive
+   * - A correction set asked for while the estimator writes a pair's terms, after ``t11`` and before ``t22``, is active at once and starts in the cycle after the write of ``t22``
+     - Failing case: a ``SEND_SET`` while pairs flow, or the follow-up set after an overrun, that started in the 45 cycles between the writes of ``t11`` and ``t22`` copied a matrix that the estimator never held (design review, W7)
+     - Bench run ``test=commands`` (a set asked for in every cycle from before the write of ``t11`` to after that of ``t22``) and ``test=update`` (the follow-up set released between the writes); both failed before the change. ``signoff run --only coverage,mutants``: coverage passes and the same three mutants survive
