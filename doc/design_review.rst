@@ -260,8 +260,8 @@ Faults found after release 1.2
      - mended
    * - F3
      - A fabric reset that clears part of the request bundle just before the core captures it was bounded only by the fabric period on its way to the core side's synchronizer, so the core could act on a partly cleared write. That path is now bounded at 4 ns, which leaves 3.3 ns of the core period before the edge at which the write check must see the reset.
-     - ``make reset-bound-placed`` in CI (+2.79 ns at the slow corner on the placed block of run C4; the constraints before the change fail it) and ``make reset-bound`` on the routed block
-     - mended in the constraints; not yet run on a routed block
+     - ``make reset-bound-placed`` in CI (+2.79 ns at the slow corner on the placed block of run C4; the constraints before the change fail it) and ``make reset-bound`` on the routed block (+2.96 ns on run U's routing stage with sign-off's extraction)
+     - mended in the constraints; met on run U's routed block, not yet on a final database
 
 Weaknesses of the flow found in runs
 ------------------------------------

@@ -866,3 +866,33 @@ Each row is one run of the flow or of sign-off that decided something. Timing is
      - 109 after the routing stage (W: 180)
      - 
      - r23_trunk_detours.rst
+   * - U, ``make signoff`` on the RTL of 6c006d5 (the set's copy mended) with 54bc583's flow, from an empty build folder
+     - 6c006d5 (RTL), 54bc583 (flow)
+     - first repair round's detailed routing, running when recorded
+     - -3.73 at the global route; -3.74 on sign-off's extraction of the routing stage, +0.09 after the first round's repair
+     - -198.76 at the global route
+     - -0.08 at the global route; met after the first round's repair
+     - 323; 524 at the first round's global route (B: 855)
+     - 33 after the routing stage (B: 109)
+     - 2,222,208 at the global route (flow's design area)
+     - r24_set_copy_and_run_u.rst
+   * - I1, ``global_route -critical_nets_percentage 10`` on U's clock trees
+     - 11c1f3e with a scratch copy of ``flow/global_route.tcl``
+     - routing stage's global route
+     - -3.73
+     - -198.76
+     - -0.08
+     - 323 (identical to U)
+     - 
+     - 
+     - r24_set_copy_and_run_u.rst
+   * - I2, ``global_route -use_cugr`` on U's clock trees
+     - 11c1f3e with a scratch copy of ``flow/global_route.tcl``
+     - routing stage's global route, stopped (GRT-0076 on a trunk net without guides)
+     - 
+     - 
+     - 
+     - 631
+     - 
+     - 
+     - r24_set_copy_and_run_u.rst

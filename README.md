@@ -4,9 +4,9 @@ Chautauqua-BPT is the beam pitch and rotation tracker of a 91-beam scanning elec
 
 **The block is not signed off.** The latest release, 1.2, is commit 27243dd; its figures, which this page gives unless it says otherwise, come from run N3: `make NUM_CORES=6 signoff` in a clean checkout of commit 66c203e, the flow of this release (later commits change documents, records and pictures only, no input of a stage), whose build folder began as release 1.1's run M5. Every stage up to the second repair round's routing has the same inputs in 66c203e as in M5's commit bf0aca4, so make found them up to date by content and ran the rest: sign-off's extraction of the second round's routed block, the third repair round and its routing, the final database, the GDS, one whole `signoff run` and every own check. Sign-off gives SIGNOFF OPEN: slack (setup at the slow corner), clocks (clock-pin slew on 10 pins), electrical (one pin 0.88 fF over capacitance), routing (17 markers) and LVS (2 shorts) stay open; DRC, antennas, hold, recovery, power, sign-off's IR, the gate-level runs, equivalence and the record check pass. Of the own checks, scan shift, the four-state check, the gated share, throughput, the IR drop at 1.25 times the virus power, the views and the virus window pass, and the clock budget and the global-route overflow fail. Each miss is listed in `signoff/pending` with its figure and cause. Against release 1.1 (run M5, in the runs table) N3 is better in setup (-1.36 against -1.41 ns, TNS -66.1 against -79.3 ns, 227 against 293 endpoints), in the VSS drop (22.25 against 24.69 mV, now a pass) and in the router's markers (17 against 18), equal in DRC, antennas, capacitance (1 pin) and clock-pin slew (10 pins), and worse in LVS (2 shorts against 1) and in the fast corner's hold margin (+0.006 against +0.041 ns, met).
 
-The RTL is frozen (see the specification; six changes since, each with its reason) and passes its bench, mutants and coverage. The floorplan holds each SRAM pair's logic in its channel and runs every bus between the channels in the center column, on an outline fixed at 2,167.2 x 1,443.96 um. The core clock is a designed trunk from a pin on the column's center line, with repeaters on every branch longer than 300 um (flow/trees.tcl); the SRAM clocks stay at their tap tree's latency, ahead of the registers, until the second repair round delays them; the synchronized core reset is a buffered tree of clusters. After detailed routing, three rounds of repair on sign-off's extraction of the routed block run in the chain to the GDS: the first routes the whole block again, the second keeps every wire it need not change, makes the SRAM clock buffers delay cells, splits the nets whose extracted wire breaks a slew or capacitance limit, and routes only the nets it touched; the third, on the second's routed block, moves the clock buffers of the rows beside an SRAM into the channels, takes the gates of failing paths off their detours, repairs and routes only the nets it touched.
+The RTL is frozen (see the specification; seven changes since, each with its reason) and passes its bench, mutants and coverage. The floorplan holds each SRAM pair's logic in its channel and runs every bus between the channels in the center column, on an outline fixed at 2,167.2 x 1,443.96 um. The core clock is a designed trunk from a pin on the column's center line, with repeaters on every branch longer than 300 um (flow/trees.tcl); the SRAM clocks stay at their tap tree's latency, ahead of the registers, until the second repair round delays them; the synchronized core reset is a buffered tree of clusters. After detailed routing, three rounds of repair on sign-off's extraction of the routed block run in the chain to the GDS: the first routes the whole block again, the second keeps every wire it need not change, makes the SRAM clock buffers delay cells, splits the nets whose extracted wire breaks a slew or capacitance limit, and routes only the nets it touched; the third, on the second's routed block, moves the clock buffers of the rows beside an SRAM into the channels, takes the gates of failing paths off their detours, repairs and routes only the nets it touched.
 
-**Since release 1.2** the stages from global placement on have changed (commits 59518cd, ac6f02c, 74b22d2 and 98a01b7; runs/r20_gate_copies.rst): each clock gate is copied so that every copy drives one cluster of at most 8 registers, with one delay chain per tap ahead of the finer balancing; each clock sink joins the nearest tap that it reaches without crossing an SRAM; global placement is timing-driven; the fabric scan segment no longer ends on a synchronizer's first stage; a routing obstruction on Metal4 covers each SRAM; clock nets route on Metal4 and Metal5 only; and the repair rounds share their steps (`flow/round.tcl`, `flow/round_route.tcl`). Judged at the routing stage's global route against N3's stages, the first five took setup from -1.40 to -0.90 ns, TNS from -239 to -125 ns, hold from -0.62 to -0.38 ns and overflow from 389 to 253 (trials R1 to R7, before any repair on routed wires). Run R6, `make signoff` from an empty build folder at the default 8 threads, routed the block with 18 router markers (N3's stages: 23), all on two nets across an SRAM, one of them a clock net that the tap rule of 98a01b7 now keeps off it; its first repair round took sign-off's extraction of the routed block from -1.67 ns to +0.01 ns setup with hold met, before routing again (N3's first round: -0.77 ns). R6 was stopped there for run R8 on 98a01b7: its detailed routing left 12 markers, all on one signal net that the global router took over an SRAM's top edge, and its first repair round took sign-off's extraction of its routed block from -2.00 ns to +0.03 ns setup with hold met at both corners (+0.05 ns fast), before routing again. R8 had not reached the second and third repair rounds, the final database or sign-off when this page was written. Three RTL faults and a loose reset bound were then mended in one change of the design (commits 87bbeb2 and 2fe95f3; the specification's changes after the freeze and the design review's F1 to F3 and W1 and W2): the strip reader's squares at 27 lag units, a re-run lost beside `EST_CLEAR` and a later command bit meeting an update's end, the base matrix of a short update, and a 4 ns bound from `fab_rst_n` to the bridge's core-side synchronizer. Each clock-gate copy now drives its cluster through an `sg13g2_buf_2` (34b1df5), since the change had put the floorplan check's utilization at 56.7%, over its 56% (runs/r21_rtl_mends.rst). Release 1.2's netlist and layout predate this change and carry those faults. Run S2, `make signoff` on 34b1df5 from an empty build folder, reads -1.38 ns setup, TNS -105 ns, hold -0.41 ns and overflow 605 at the routing stage's global route, against R8's -2.92 ns, -147 ns, -0.27 ns and 242; its detailed routing left 180 router markers after the antenna pass, almost all Metal4 shorts of seven nets that the global router took across the lowest west search SRAM (R8: 12). Its first repair round took sign-off's extraction of the routed block from -2.30 ns to +0.03 ns setup with hold met at both corners, and its routing of the whole block left 195 markers after the antenna pass; the second round read -3.47 ns on sign-off's extraction of that block and repaired it to -0.41 ns (TNS -16.75 ns) with hold met, and its global route of the touched nets around the kept wires overflowed by 1,245. The global router blocks Metal5 over every SRAM, since the SRAM obstructs the layer below it (design review F7; trials Q1 and Q2), so that a net short of room in a channel crosses an SRAM. Since then the reroute stages (commits ca7dc83 to 84b1ef2, `flow/reroute.tcl`) take out the wires of every signal net that a router marker names and route those nets again, after each repair round's routing; on S2's routing stage and first round's routing they took 180 and 195 markers to 0 (trials V1 and V2). Trial V3 ran the final database, the GDS and one whole `signoff run` on V2's database, the first sign-off of a layout of the mended RTL, outside the flow's chain (the second and third rounds did not run): routing, DRC and LVS are clean, and antennas, IR, power, equivalence, the gate-level runs and 17 other groups pass; setup (-3.395 ns), hold (-0.81 ns), slew (192 SRAM data pins), capacitance (15 pins) and the core clock's port skew (1.057 ns against 0.5 ns on 2 port registers) fail. The second round's timer finds the same setup, hold, slew and capacitance misses on S2's block before its repair and none but -0.41 ns of setup after it; the port skew, which N3 met, is not a target of any round (runs/r22_reroute.rst). S2 was stopped in its second round's routing for run W, `make signoff` on the current flow with S2's stages up to the first round's routing: its first reroute stage took that routing's 195 markers to 0, and its second round repaired sign-off's extraction from -3.40 to -0.41 ns. The second round's detailed routing of its touched nets then took 3 h 12 min for its first pass, most of it on one thread in the west stack, and left 206 markers after 20 iterations (176 after the eleventh); its pass after the antenna repair read 400 markers in its nineteenth iteration, and W was still routing when this page was written. Trial Z runs the same chain with the rounds' routing at 10 iterations: its second round's routing took 92 min and left 387 markers on 117 nets, and its second reroute stage left 174 of them after 10 iterations where the first had left none, so that the third round will read a block with shorts (runs/r23_trunk_detours.rst). The core clock's port skew that V3 fails comes from the routed trunk: the global router detours the trunk nets (the high spine's net routed 2,870 um for pins within a box of 536 by 363 um, 0.607 pF on sign-off's extraction against 0.040 pF in the flow's estimate), so that the west stack's tap reaches the chain ends behind the strip reader's row gates about 1.5 ns later than the flow's timing before routing shows (design review F8). Since commit 2c99875 the routing stage routes the 39 trunk nets alone before the other nets (`flow/trunk.tcl`), and the first repair round, which routes every other net again, keeps the trunk's wires: on W's clock trees (trial B1) the trunk took 6,948 um against 11,937 um, and the stage's global route read setup -1.24 against -1.38 ns, hold -0.05 against -0.41 ns and overflow 616 against 605. Run B, `make signoff` on 0fafec5 (the same flow, its report mended) with W's stages up to the clock trees, read the same figures at its global route; its routing kept the trunk's wires and left 109 markers (W: 180), and on sign-off's extraction of it the 16 chain ends are clocked within 2.14 to 2.55 ns (W: 2.14 to 3.44 ns) and the head of chain 6 at 2.29 ns (W: 3.14 ns). Its first repair round took setup from -3.36 to +0.01 ns and, keeping the trunk's wires, routed the other nets globally with an overflow of 855 (W: 861); B was in that round's detailed routing when this page was written. So `make signoff` on the current commit builds a design that differs from release 1.2's and has not been through sign-off as a whole; the release's figures stay N3's until a run of the new flow replaces them.
+**Since release 1.2** the stages from global placement on have changed (commits 59518cd, ac6f02c, 74b22d2 and 98a01b7; runs/r20_gate_copies.rst): each clock gate is copied so that every copy drives one cluster of at most 8 registers, with one delay chain per tap ahead of the finer balancing; each clock sink joins the nearest tap that it reaches without crossing an SRAM; global placement is timing-driven; the fabric scan segment no longer ends on a synchronizer's first stage; a routing obstruction on Metal4 covers each SRAM; clock nets route on Metal4 and Metal5 only; and the repair rounds share their steps (`flow/round.tcl`, `flow/round_route.tcl`). Judged at the routing stage's global route against N3's stages, the first five took setup from -1.40 to -0.90 ns, TNS from -239 to -125 ns, hold from -0.62 to -0.38 ns and overflow from 389 to 253 (trials R1 to R7, before any repair on routed wires). Run R6, `make signoff` from an empty build folder at the default 8 threads, routed the block with 18 router markers (N3's stages: 23), all on two nets across an SRAM, one of them a clock net that the tap rule of 98a01b7 now keeps off it; its first repair round took sign-off's extraction of the routed block from -1.67 ns to +0.01 ns setup with hold met, before routing again (N3's first round: -0.77 ns). R6 was stopped there for run R8 on 98a01b7: its detailed routing left 12 markers, all on one signal net that the global router took over an SRAM's top edge, and its first repair round took sign-off's extraction of its routed block from -2.00 ns to +0.03 ns setup with hold met at both corners (+0.05 ns fast), before routing again. R8 had not reached the second and third repair rounds, the final database or sign-off when this page was written. Three RTL faults and a loose reset bound were then mended in one change of the design (commits 87bbeb2 and 2fe95f3; the specification's changes after the freeze and the design review's F1 to F3 and W1 and W2): the strip reader's squares at 27 lag units, a re-run lost beside `EST_CLEAR` and a later command bit meeting an update's end, the base matrix of a short update, and a 4 ns bound from `fab_rst_n` to the bridge's core-side synchronizer. Each clock-gate copy now drives its cluster through an `sg13g2_buf_2` (34b1df5), since the change had put the floorplan check's utilization at 56.7%, over its 56% (runs/r21_rtl_mends.rst). Release 1.2's netlist and layout predate this change and carry those faults. Run S2, `make signoff` on 34b1df5 from an empty build folder, reads -1.38 ns setup, TNS -105 ns, hold -0.41 ns and overflow 605 at the routing stage's global route, against R8's -2.92 ns, -147 ns, -0.27 ns and 242; its detailed routing left 180 router markers after the antenna pass, almost all Metal4 shorts of seven nets that the global router took across the lowest west search SRAM (R8: 12). Its first repair round took sign-off's extraction of the routed block from -2.30 ns to +0.03 ns setup with hold met at both corners, and its routing of the whole block left 195 markers after the antenna pass; the second round read -3.47 ns on sign-off's extraction of that block and repaired it to -0.41 ns (TNS -16.75 ns) with hold met, and its global route of the touched nets around the kept wires overflowed by 1,245. The global router blocks Metal5 over every SRAM, since the SRAM obstructs the layer below it (design review F7; trials Q1 and Q2), so that a net short of room in a channel crosses an SRAM. Since then the reroute stages (commits ca7dc83 to 84b1ef2, `flow/reroute.tcl`) take out the wires of every signal net that a router marker names and route those nets again, after each repair round's routing; on S2's routing stage and first round's routing they took 180 and 195 markers to 0 (trials V1 and V2). Trial V3 ran the final database, the GDS and one whole `signoff run` on V2's database, the first sign-off of a layout of the mended RTL, outside the flow's chain (the second and third rounds did not run): routing, DRC and LVS are clean, and antennas, IR, power, equivalence, the gate-level runs and 17 other groups pass; setup (-3.395 ns), hold (-0.81 ns), slew (192 SRAM data pins), capacitance (15 pins) and the core clock's port skew (1.057 ns against 0.5 ns on 2 port registers) fail. The second round's timer finds the same setup, hold, slew and capacitance misses on S2's block before its repair and none but -0.41 ns of setup after it; the port skew, which N3 met, is not a target of any round (runs/r22_reroute.rst). S2 was stopped in its second round's routing for run W, `make signoff` on the current flow with S2's stages up to the first round's routing: its first reroute stage took that routing's 195 markers to 0, and its second round repaired sign-off's extraction from -3.40 to -0.41 ns. The second round's detailed routing of its touched nets then took 3 h 12 min for its first pass, most of it on one thread in the west stack, and left 206 markers after 20 iterations (176 after the eleventh); its pass after the antenna repair read 400 markers in its nineteenth iteration, and W was still routing when this page was written. Trial Z runs the same chain with the rounds' routing at 10 iterations: its second round's routing took 92 min and left 387 markers on 117 nets, and its second reroute stage left 174 of them after 10 iterations where the first had left none, so that the third round will read a block with shorts (runs/r23_trunk_detours.rst). The core clock's port skew that V3 fails comes from the routed trunk: the global router detours the trunk nets (the high spine's net routed 2,870 um for pins within a box of 536 by 363 um, 0.607 pF on sign-off's extraction against 0.040 pF in the flow's estimate), so that the west stack's tap reaches the chain ends behind the strip reader's row gates about 1.5 ns later than the flow's timing before routing shows (design review F8). Since commit 2c99875 the routing stage routes the 39 trunk nets alone before the other nets (`flow/trunk.tcl`), and the first repair round, which routes every other net again, keeps the trunk's wires: on W's clock trees (trial B1) the trunk took 6,948 um against 11,937 um, and the stage's global route read setup -1.24 against -1.38 ns, hold -0.05 against -0.41 ns and overflow 616 against 605. Run B, `make signoff` on 0fafec5 (the same flow, its report mended) with W's stages up to the clock trees, read the same figures at its global route; its routing kept the trunk's wires and left 109 markers (W: 180), and on sign-off's extraction of it the 16 chain ends are clocked within 2.14 to 2.55 ns (W: 2.14 to 3.44 ns) and the head of chain 6 at 2.29 ns (W: 3.14 ns). Its first repair round took setup from -3.36 to +0.01 ns and, keeping the trunk's wires, routed the other nets globally with an overflow of 855 (W: 861); B was in that round's detailed routing when this page was written. A fourth RTL fault was then mended (commit 6c006d5; the specification's changes after the freeze and the design review's W7): a correction set that started while the estimator wrote a pair's four terms copied a mix of old and new terms, and such a set now waits until the last term is written. Its bench runs `test=commands` and `test=update` failed before the change. That change alters the netlist, so B no longer carries the whole design and run U lays the mended design out again from synthesis with B's flow: its routing stage's global route overflowed by 323 (B: 616) at -3.73 ns setup, its detailed routing left 33 markers (B: 109), and its first repair round took sign-off's extraction of that routing from -3.74 to +0.09 ns with hold met (runs/r24_set_copy_and_run_u.rst). U was in that round's detailed routing when this page was written. So `make signoff` on the current commit builds a design that differs from release 1.2's and has not been through sign-off as a whole; the release's figures stay N3's until a run of the new flow replaces them.
 
 ![Routed layout, run N3](doc/layout.png)
 
@@ -112,8 +112,8 @@ The open items with their figures are in `signoff/pending`. Each row names the i
 - Routing and LVS. The router leaves 17 markers, all shorts of signal wires with the supplies: 13 on Metal4 at the west stack's channels and 4 on Metal2 at x 877 um in the estimator's logic; LVS shows 2 shorts. The Metal4 shorts lie on nets whose global route crosses an SRAM of the west stack (`net3653` on Metal2 from y 425 to 569 um across the lowest search SRAM), where no vertical wire can pass: the SRAM's supply pins and bands close the gaps of its Metal4 obstructions, while the global router counts part of its Metal2 and Metal4 as free. Neither a region adjustment nor obstructions over the SRAMs changed the second round's guides (scratch), and the third round leaves those nets' wires in place. The global router blocks Metal5 over every SRAM, since the SRAM obstructs the layer below it, so a net short of room in a channel crosses an SRAM through gcells without capacity (design review F7; trials Q1 and Q2 in runs/r22_reroute.rst). Since release 1.2 the reroute stages route the nets of the router's markers again after each repair round's routing: on S2's routing stage and first round's routing they took 180 and 195 markers to 0 (trials V1 and V2).
 - Run time of the repair rounds' routing. The second round's detailed routing of its touched nets took 3 h 12 min for its first pass in W, against about 40 min for a routing of the whole block (the routing stage and the first round), and ended with more markers after 20 iterations (206) than after 11 (176). The stage stamps do not hash `DETAIL_ROUTE_ITERATIONS` when it is given on make's command line, as in trial Z.
 - Release run. N3 is `make signoff` in a clean checkout whose build folder began as M5's, with every stage up to the second repair round's routing found up to date by content; the last run from an empty build folder is C2, of commit b24a52f, before the repair rounds (runs/r16_routed_eco.rst). Timing-driven global placement (trial T1) halves the TNS at the routing stage's global route but not its worst slack or overflow; it was not routed, since a chain from placement takes about seven hours at six threads.
-- Port skew of the mended layout. Trial V3 reads the core clock's port skew in mode func at 1.057 ns against 0.5 ns at the slow corner, on 2 of 151 port registers: the head of chain 6, `u_correlator.u_strip_reader.g_row[0].shadow[44]` (from `scan_in[6]`), clocked at 3.68 ns, and the tail of chain 5, `u_correlator.u_strip_reader.g_row[0].channel[57]` (to `scan_out[5]`), at 3.66 ns, against a mean of 2.62 ns. The scan ports are timed in mode func, since `scan_in` still reaches the chain heads and the tails drive `scan_out`. Both registers sit behind a clock-gate copy of the strip reader's first row (gate, gate buffer and balance buffer add about 0.6 ns) on the trunk branch of `clkbuf_tap_mouth_0_1`. At W's global route they were clocked at 1.57 and 1.74 ns; on sign-off's extraction of W's routing stage `shadow[44]` is at 3.14 ns, since the global router detours the trunk nets, which route on Metal4 and Metal5 only (design review F8): the high spine's net runs 2,870 um and its guides reach the die's east edge. Trial A1, chain ends moved onto flops without a clock gate at stitching, raised the overflow from 605 to 816 and the TNS from -105 to -299 ns at the routing stage's global route and was not taken. The late tail also gives V3's setup miss at `scan_out[5]` (-0.58 ns); that at `scan_out[6]` (-0.56 ns) comes from 0.97 ns of wire between its port buffer and the port. N3 met the port skew. The trunk routed first (2c99875, trial B1, run B) removes the detours: on sign-off's extraction of B's routing stage the 16 chain ends lie within 2.14 to 2.55 ns. Whether that meets the port skew over all 151 port registers waits for B's sign-off (runs/r23_trunk_detours.rst).
-- Interface weaknesses W3 to W6 in the design review, found by reading the RTL and not simulated. W1 (a re-run lost beside `EST_CLEAR`) and W2 (a later `SEND_SET` dropped, or `MBIST_START` beside a set, at an update's end) are mended, with bench run `test=commands` and `make update-commands`.
+- Port skew of the mended layout. Trial V3 reads the core clock's port skew in mode func at 1.057 ns against 0.5 ns at the slow corner, on 2 of 151 port registers: the head of chain 6, `u_correlator.u_strip_reader.g_row[0].shadow[44]` (from `scan_in[6]`), clocked at 3.68 ns, and the tail of chain 5, `u_correlator.u_strip_reader.g_row[0].channel[57]` (to `scan_out[5]`), at 3.66 ns, against a mean of 2.62 ns. The scan ports are timed in mode func, since `scan_in` still reaches the chain heads and the tails drive `scan_out`. Both registers sit behind a clock-gate copy of the strip reader's first row (gate, gate buffer and balance buffer add about 0.6 ns) on the trunk branch of `clkbuf_tap_mouth_0_1`. At W's global route they were clocked at 1.57 and 1.74 ns; on sign-off's extraction of W's routing stage `shadow[44]` is at 3.14 ns, since the global router detours the trunk nets, which route on Metal4 and Metal5 only (design review F8): the high spine's net runs 2,870 um and its guides reach the die's east edge. Trial A1, chain ends moved onto flops without a clock gate at stitching, raised the overflow from 605 to 816 and the TNS from -105 to -299 ns at the routing stage's global route and was not taken. The late tail also gives V3's setup miss at `scan_out[5]` (-0.58 ns); that at `scan_out[6]` (-0.56 ns) comes from 0.97 ns of wire between its port buffer and the port. N3 met the port skew. The trunk routed first (2c99875, trial B1, run B) removes the detours: on sign-off's extraction of B's routing stage the 16 chain ends lie within 2.14 to 2.55 ns. On U's routing stage, the mended design's layout with the trunk routed first, they lie within 2.09 to 2.45 ns. Whether that meets the port skew over all 151 port registers waits for U's sign-off (runs/r23_trunk_detours.rst, runs/r24_set_copy_and_run_u.rst).
+- Interface weaknesses W3 to W6 in the design review, found by reading the RTL and not simulated. W1 (a re-run lost beside `EST_CLEAR`) and W2 (a later `SEND_SET` dropped, or `MBIST_START` beside a set, at an update's end) are mended, with bench run `test=commands` and `make update-commands`, and so is W7 (a set started while the estimator wrote a pair's terms), with `test=commands` and `test=update`. The follow-up set after an overrun is checked only in `test=update`, which `scripts/throughput.sh` runs at sign-off and CI does not.
 - Three mutants survive. The design review argues each equivalent, and sign-off still counts them.
 
 ## Documents
