@@ -75,7 +75,10 @@ REGION_DENSITY       = 0.6
 # Width of the column band that holds each stack's mouth buffers
 MOUTH_BAND        = 200
 # Routing
-GLOBAL_ROUTE_ITERATIONS = 30
+# The global router's extra iterations clear overflow by detours. On run U's clock trees, 30 of
+# them left an overflow of 323 at -3.73 ns, with 118 nets routed over 500 um beyond their pins'
+# box; 10 left 395 at -1.39 ns with 58 such nets, and none left 9,932 (trials I3 and I4).
+GLOBAL_ROUTE_ITERATIONS = 10
 # Run D2 reached its last 6 router markers by iteration 16 and kept them through iteration 59,
 # at about five minutes an iteration, so the router stops at 20 and the rest is left to repair.
 DETAIL_ROUTE_ITERATIONS ?= 20
