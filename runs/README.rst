@@ -896,3 +896,23 @@ Each row is one run of the flow or of sign-off that decided something. Timing is
      - 
      - 
      - r24_set_copy_and_run_u.rst
+   * - I3, ``global_route -congestion_iterations 0`` on U's clock trees
+     - 25af297 with a scratch copy of ``flow/global_route.tcl``
+     - routing stage's global route
+     - -0.66
+     - -46.53
+     - +0.04
+     - 9,932
+     - 
+     - 
+     - r24_set_copy_and_run_u.rst
+   * - I4, ``global_route -congestion_iterations 10`` on U's clock trees
+     - 25af297 with a scratch copy of ``flow/global_route.tcl``
+     - routing stage's global route
+     - -1.39
+     - -80.33
+     - +0.04
+     - 395
+     - 
+     - 
+     - r24_set_copy_and_run_u.rst

@@ -86,7 +86,30 @@ Both ran the routing stage's script on U's clock-tree database at 4 threads in a
   ``[ERROR GRT-0076] Net clkbuf_tap_mouth_0_0_net does not have route guides``, since the trunk's
   nets, routed first, carry wires and no guides from this router.
 
-Neither is taken. The detours stay, and the first round's repair absorbs them.
+Neither is taken.
+
+Trials I3 and I4: fewer extra iterations
+----------------------------------------
+
+The detours come from the global router's extra iterations, which clear overflow by routing nets
+round congested gcells. I3 and I4 ran the same script with ``-congestion_iterations`` 0 and 10
+in place of the flow's 30:
+
+.. code-block:: text
+
+                          overflow   demand     setup / TNS (ns)     hold (ns)   nets over 500 um
+                                     (gcells)                                    beyond their box
+   U (30 iterations)         323     656,021    -3.73 / -198.76      -0.08       118 (16 over 1,000)
+   I4 (10 iterations)        395     620,840    -1.39 /  -80.33      +0.04        58 (4 over 1,000)
+   I3 (none)               9,932     574,381    -0.66 /  -46.53      +0.04         0
+
+The twenty iterations after the tenth took the overflow from 395 to 323 and cost 35,000 gcells
+of wire and 2.3 ns of setup. Commit 34fc3b5 sets ``GLOBAL_ROUTE_ITERATIONS`` to 10, which the
+routing stage and the first repair round read (the later rounds' global routes of their touched
+nets use 3). Since ``flow/settings.mk`` is an input of every stage, run U2, ``make NUM_CORES=8
+signoff`` on 34fc3b5 from an empty build folder on cores 8 to 14, lays the design out again beside
+U; whether the detailed router clears the higher overflow as it cleared U's is judged at U2's
+routing stage.
 
 Not run
 -------
