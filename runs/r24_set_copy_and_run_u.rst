@@ -111,8 +111,40 @@ signoff`` on 34fc3b5 from an empty build folder on cores 8 to 14, lays the desig
 U; whether the detailed router clears the higher overflow as it cleared U's is judged at U2's
 routing stage.
 
+U to sign-off
+-------------
+
+U went on through every stage to the GDS, sign-off and the own checks. Stage times: first round's
+routing 2,895 s, reroute1 620 s, second round 148 s and its routing 1,025 s, reroute2 673 s, third
+round 235 s and its routing 546 s.
+
+.. code-block:: text
+
+   stage                       setup before / after repair (ns)   global-route overflow   markers left
+   first round                 -3.74 / +0.09                      524                     104, then 0 after reroute1
+   second round                -2.07 / -0.79 (recovery -1.20 before)  117 (touched nets)  50, then 77 after reroute2
+   third round                 -0.78 / -0.61                      82 (touched nets)       34 before the last reroute
+
+Sign-off (``signoff run signoff/bpt.toml`` in the chain): SIGNOFF FAIL. Setup -0.671 ns in mode
+func at the slow corner, 97 of 18,711 endpoints, TNS -26.32 ns (worst
+``u_correlator.u_normalizer.step[4]`` to ``quotient[0]``); hold +0.036 ns at the fast corner;
+port skew 0.164 ns; 1 clock pin at 303 ps at the typical corner; 2 SRAM ``A_DIN[15]`` pins at
+0.6051 ns against 0.5952 ns and 3 SRAM outputs over 64 fF (worst 67.99 fF); 40 Metal4 and Via4
+shorts of ``net11561`` with the supplies across the west stack's lowest search SRAM, 2 traced
+shorts and 1 LVS short on that net; DRC clean, IR 6.93 mV, power 80.59 mW; the record check fails
+against N3's recorded figures. Own checks: the clock budget fails (core insertion 3.069 ns at an
+SRAM clock pin, skew -892.7 ps, fab insertion 2.265 ns), the overflow check fails, and the virus
+window shows no toggle in the normalizer and the peak finder on the final netlist, not traced.
+Scan shift (8 chains of 853 and 854), the four-state check, the gated share, throughput, the IR
+drop (VDD 19.57 mV, VSS 18.07 mV), the reset bound and the views pass.
+
+Against release 1.2 (N3), U is better in setup (-0.67 against -1.36 ns, TNS -26.3 against
+-66.1 ns), in LVS (1 short against 2) and in clock-pin slew (1 pin against 10), and worse in the
+router's markers (40 against 17), in capacitance (3 pins against 1) and in SRAM input slew (2
+pins against none).
+
 Not run
 -------
 
-U's later stages (the first round's detailed routing onward, the final database, the GDS and
-sign-off) had not run when this record was written.
+U's ``signoff run --record`` for the record table had not finished when this record was written,
+and the layout picture and drop maps of U were not drawn. U2 (34fc3b5) had not reached sign-off.
