@@ -867,13 +867,13 @@ Each row is one run of the flow or of sign-off that decided something. Timing is
      - 
      - r23_trunk_detours.rst
    * - U, ``make signoff`` on the RTL of 6c006d5 (the set's copy mended) with 54bc583's flow, from an empty build folder
-     - 6c006d5 (RTL), 54bc583 (flow)
-     - first repair round's detailed routing, running when recorded
-     - -3.73 at the global route; -3.74 on sign-off's extraction of the routing stage, +0.09 after the first round's repair
-     - -198.76 at the global route
-     - -0.08 at the global route; met after the first round's repair
-     - 323; 524 at the first round's global route (B: 855)
-     - 33 after the routing stage (B: 109)
+     - 6c006d5 (RTL), 54bc583 (flow); the files of 25af297
+     - sign-off and own checks (SIGNOFF FAIL)
+     - -0.67 at sign-off (97 endpoints); -3.73 at the global route, -3.74 on the extraction of the routing stage
+     - -26.32 at sign-off; -198.76 at the global route
+     - +0.036 at sign-off (fast corner)
+     - 323 at the routing stage; 524, 117 and 82 at the three rounds' global routes
+     - 40 router markers at sign-off (one net across an SRAM), DRC clean, 1 LVS short
      - 2,222,208 at the global route (flow's design area)
      - r24_set_copy_and_run_u.rst
    * - I1, ``global_route -critical_nets_percentage 10`` on U's clock trees
