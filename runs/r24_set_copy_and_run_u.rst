@@ -146,5 +146,7 @@ pins against none).
 Not run
 -------
 
-U's ``signoff run --record`` for the record table had not finished when this record was written,
-and the layout picture and drop maps of U were not drawn. U2 (34fc3b5) had not reached sign-off.
+``signoff run signoff/bpt.toml --only slack,power,bench,size,placement,parasitics,design --record``
+on U's build folder wrote ``runs/signoff.csv`` from U; a whole ``signoff run`` with that table
+was not repeated, so the record check's pass against it is not shown. The layout picture and drop
+maps of U were not drawn. U2 (34fc3b5) had not reached sign-off.
