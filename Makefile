@@ -38,7 +38,7 @@ REROUTE_ROUTE := build/reroute_route/bpt.odb
 FINAL      := build/final/bpt.odb
 GDS        := build/final/bpt.gds
 
-.PHONY: all synth floorplan scan grid global_place place stitch cts global_route detail_route eco_input eco eco_route reroute1 reroute1_route eco2_input eco2 eco2_route reroute2 reroute2_route eco3_input eco3 eco3_route reroute reroute_route final gds check xcheck scan-sim gated-share throughput ir-drop clock-budget routing-overflow supply-vias routing-budget congestion-picture views views-check gatesim virus-activity signoff ci check_floorplan stitch outline clean layout-picture model-test vectors bench early picture lag-units update-commands reset-bound reset-bound-placed
+.PHONY: all synth floorplan scan grid global_place place stitch cts global_route detail_route eco_input eco eco_route reroute1 reroute1_route eco2_input eco2 eco2_route reroute2 reroute2_route eco3_input eco3 eco3_route reroute reroute_route final gds check xcheck scan-sim gated-share throughput ir-drop clock-budget routing-overflow supply-vias routing-budget congestion-picture views views-check gatesim virus-activity antenna-strict antenna-strict-test signoff ci check_floorplan stitch outline clean layout-picture model-test vectors bench early picture lag-units update-commands reset-bound reset-bound-placed
 
 all: place
 
@@ -308,7 +308,17 @@ signoff: gds
 	$(MAKE) --no-print-directory routing-overflow || status=1; \
 	$(MAKE) --no-print-directory views-check || status=1; \
 	$(MAKE) --no-print-directory virus-activity || status=1; \
+	$(MAKE) --no-print-directory antenna-strict || status=1; \
 	exit $$status
+
+# Antenna check of the GDS with the SRAMs' own metal and gates, where a diode or driver counts only
+# from the metal that joins it (scripts/antenna_strict.sh); fails on any net over its limit
+antenna-strict: gds
+	scripts/antenna_strict.sh $(GDS) bpt build/antenna_strict build/final/bpt.def
+
+# The strict antenna check on three small layouts, which it must fail, fail and pass
+antenna-strict-test:
+	tests/antenna/run.sh build/antenna_test
 
 # Placement picture for the README
 picture: place
@@ -320,7 +330,7 @@ picture: place
 layout-picture: final
 	$(PYTHON_EXE) flow/picture.py build/final/bpt.def doc/layout.png
 
-ci: model-test bench lag-units update-commands check check_floorplan early reset-bound-placed
+ci: model-test bench antenna-strict-test lag-units update-commands check check_floorplan early reset-bound-placed
 
 
 # Outline from the measured cell area
