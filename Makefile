@@ -80,7 +80,7 @@ cts: stitch
 
 # Routing
 global_route: cts
-	flow/stage.sh global_route $(GLOBAL_ROUTE) "$(CTS) $(SDC_FILES) $(FLOW_TCL) flow/trunk.tcl flow/global_route.tcl" \
+	flow/stage.sh global_route $(GLOBAL_ROUTE) "$(CTS) $(SDC_FILES) $(FLOW_TCL) flow/trunk.tcl flow/diodes.tcl flow/global_route.tcl" \
 	  $(OPENROAD) flow/global_route.tcl
 
 detail_route: global_route
@@ -97,7 +97,7 @@ eco_input: detail_route
 # The repair reads sign-off's extraction; every signal wire is then taken out and the block is
 # routed again globally (flow/eco.tcl).
 eco: eco_input
-	flow/stage.sh eco $(ECO) "$(DETAIL_ROUTE) $(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_PARASITICS)/fast_1p32V_m40C.spef $(SDC_FILES) $(FLOW_TCL) flow/repair.tcl flow/round.tcl flow/trunk.tcl flow/eco.tcl" \
+	flow/stage.sh eco $(ECO) "$(DETAIL_ROUTE) $(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_PARASITICS)/fast_1p32V_m40C.spef $(SDC_FILES) $(FLOW_TCL) flow/repair.tcl flow/round.tcl flow/diodes.tcl flow/trunk.tcl flow/eco.tcl" \
 	  $(OPENROAD) flow/eco.tcl
 
 # Detailed routing of the ECO, in an OpenROAD session of its own (flow/round_route.tcl)
@@ -125,7 +125,7 @@ eco2_input: reroute1_route
 	  signoff run signoff/bpt.toml --only parasitics -D stage=reroute1_route --out build/eco2_input/signoff
 
 eco2: eco2_input
-	flow/stage.sh eco2 $(ECO2) "$(REROUTE1_ROUTE) $(ECO2_PARASITICS)/slow_1p08V_125C.spef $(ECO2_PARASITICS)/fast_1p32V_m40C.spef $(SDC_FILES) $(FLOW_TCL) flow/repair.tcl flow/round.tcl flow/eco2.tcl" \
+	flow/stage.sh eco2 $(ECO2) "$(REROUTE1_ROUTE) $(ECO2_PARASITICS)/slow_1p08V_125C.spef $(ECO2_PARASITICS)/fast_1p32V_m40C.spef $(SDC_FILES) $(FLOW_TCL) flow/repair.tcl flow/round.tcl flow/diodes.tcl flow/eco2.tcl" \
 	  $(OPENROAD) flow/eco2.tcl
 
 eco2_route: eco2
@@ -152,7 +152,7 @@ eco3_input: reroute2_route
 	  signoff run signoff/bpt.toml --only parasitics -D stage=reroute2_route --out build/eco3_input/signoff
 
 eco3: eco3_input
-	flow/stage.sh eco3 $(ECO3) "$(REROUTE2_ROUTE) $(ECO3_PARASITICS)/slow_1p08V_125C.spef $(ECO3_PARASITICS)/fast_1p32V_m40C.spef $(SDC_FILES) $(FLOW_TCL) flow/repair.tcl flow/round.tcl flow/eco3.tcl" \
+	flow/stage.sh eco3 $(ECO3) "$(REROUTE2_ROUTE) $(ECO3_PARASITICS)/slow_1p08V_125C.spef $(ECO3_PARASITICS)/fast_1p32V_m40C.spef $(SDC_FILES) $(FLOW_TCL) flow/repair.tcl flow/round.tcl flow/diodes.tcl flow/eco3.tcl" \
 	  $(OPENROAD) flow/eco3.tcl
 
 eco3_route: eco3

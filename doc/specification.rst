@@ -274,7 +274,7 @@ Channel placement
 
 Each channel holds only its own pair's logic: the wrapper cells of its two SRAMs (read registers, read clock gate, BIST compare and fail bit, address and enable logic), found by name and by connectivity (combinational cells whose every load is already in the channel). Every net that crosses a channel's boundary gets a buffer just outside the channel's mouth, in the column, so that each net runs either inside one channel or outside all of them. The buffers of one signal sit at the same x at the three mouths of a stack, and the signals spread over a 200 um band of the column, so that each trunk is one straight vertical wire. The drivers of trunks that the global placer puts beside a stack move to the column's edge. ``flow/channels.tcl`` does this before and after global placement, and the global placer sees each channel as a soft blockage. The global placer is timing-driven: it weights the nets of the worst paths (trial T1: total negative slack at the routing stage's global route -125 ns against -239 ns, and 5.87 m of wire against 6.40 m). Without it, wires from channel to channel and from the south-west to the channels crossed the SRAMs, where only part of Metal4 is free for vertical routing, and global routing overflowed by 29,000 to 67,000 (runs/r05_routing.rst).
 
-Before global routing, every SRAM input gets an antenna diode (``sg13g2_antennanp``) 12 um into the channel at the pin's x, since the SRAM abstract gives the router's checker no gate area behind its inputs, and every ``sg13g2_buf_1`` or ``sg13g2_buf_2`` that drives an SRAM input is sized to ``sg13g2_buf_4``. A routing obstruction on Metal4 covers each SRAM: between its Metal4 supply stripes an SRAM leaves a track or two in every 11.24 um, and every Metal4 short of run N3 lay on a wire across an SRAM of the west stack. The global router's Metal4 capacity at this stage is the same with the obstruction (runs R3 and R5), so it binds the detailed router and the repair rounds' routes; the SRAM pins are on Metal2 at the SRAM edges. The repair's fanout trees drive eight SRAM pins from the smallest buffer, which the placement estimate allows, but the diodes double those nets' loads and the channel routes run longer than estimated: at run J3's global route 1,779 of the 1,976 SRAM inputs over their 0.595 ns slew limit hung on such a buffer, and 197 were left with them sized (``flow/global_route.tcl``).
+Before global routing, every SRAM input gets an antenna diode (``sg13g2_antennanp``) 12 um into the channel at the pin's x, and every cell input that an SRAM output drives gets one beside that cell (``flow/diodes.tcl``). The router's antenna checker passes nets on SRAM pins that break the kit's rule once the SRAM's own metal and gates are counted: an SRAM's wire behind an input takes up to 41% of the metal limit, and an SRAM output's driver joins its net only through the SRAM's own metal. Each repair round adds the diodes that its new nets lack before its legalization, so a net that a repair splits keeps a diode on the SRAM's side. The strict antenna check (``make antenna-strict``, ``scripts/antenna_strict.sh``) reads the GDS with the SRAMs' metal and gates, counts a diode or driver only from the metal that joins it, and holds every net to the limit without a diode (200 on metal). Every ``sg13g2_buf_1`` or ``sg13g2_buf_2`` that drives an SRAM input is sized to ``sg13g2_buf_4``. A routing obstruction on Metal4 covers each SRAM: between its Metal4 supply stripes an SRAM leaves a track or two in every 11.24 um, and every Metal4 short of run N3 lay on a wire across an SRAM of the west stack. The global router's Metal4 capacity at this stage is the same with the obstruction (runs R3 and R5), so it binds the detailed router and the repair rounds' routes; the SRAM pins are on Metal2 at the SRAM edges. The repair's fanout trees drive eight SRAM pins from the smallest buffer, which the placement estimate allows, but the diodes double those nets' loads and the channel routes run longer than estimated: at run J3's global route 1,779 of the 1,976 SRAM inputs over their 0.595 ns slew limit hung on such a buffer, and 197 were left with them sized (``flow/global_route.tcl``).
 
 After detailed routing, the ECO stage (``flow/eco.tcl``) repairs the routed block on sign-off's own extraction of it, slow and fast. It takes out the fillers and every signal wire; repairs slew, capacitance and fanout to the kit's limits, as sign-off reads them, with the scan enable free, since mode func holds it constant and its fanout tree would otherwise never be repaired (the earlier stages repair slew to 0.6 ns everywhere, which here added 1,041 buffers and, with the rest of the repair, raised the global route's overflow from 389 to 598 in run K3, against 568 in run K4); strengthens each clock buffer that gives a register clock pin an edge slower than 0.15 ns at the slow corner by one size; repairs setup at the slow corner, and hold in both modes, with the procedures used after the trees; and legalizes only the cells that it added or resized. The block is then routed again, globally and in detail, with the routing stages' settings, antenna repair and fill. During its electrical and first setup repair, nets that it changed are timed on the placement estimate and the others on sign-off's extraction; the removal of chained rebuffer cells that follows estimates the whole block again on placement (``remove_buffer_chains`` in ``flow/repair.tcl``, shared with the stages before routing), so the rest of this round's setup repair, its hold repair and its closing figure rest on the placement estimate of every net (run K4: -1.33 ns before the removal on the extraction, -0.77 ns after it on the estimate). Routed wires left in place would be blockages to the global router: on run J1's database they sent the changed nets round them (overflow 8,045, and 66,321 markers in the router's first iteration). Started from the stored guides, the global router routed only the changed nets and counted no other net's demand, and the detailed routing that followed did not converge (run K1).
 

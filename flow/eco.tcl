@@ -5,6 +5,7 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/repair.tcl
 source [file dirname [info script]]/round.tcl
+source [file dirname [info script]]/diodes.tcl
 source [file dirname [info script]]/trunk.tcl
 open_round detail_route eco
 
@@ -92,7 +93,9 @@ repair_hold_both_modes
 puts "After the timing repair:"
 report_corners
 
-# Legalize only what repair added or resized (flow/round.tcl)
+# Antenna diodes for the SRAM pins' new nets (flow/diodes.tcl), then legalize only what repair
+# added or resized (flow/round.tcl)
+protect_sram_pins eco_diode
 legalize_changed
 
 # Route the block globally around the trunk's wires, as the routing stage does

@@ -8,6 +8,7 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/repair.tcl
 source [file dirname [info script]]/round.tcl
+source [file dirname [info script]]/diodes.tcl
 open_round reroute1_route eco2
 
 # Sign-off's extraction of the routed database (flow/round.tcl)
@@ -316,8 +317,10 @@ repair_hold_both_modes
 puts "After the timing repair:"
 report_corners
 
-# Legalize only what repair added, resized or moved, take out the wires of every touched net and
-# route those nets globally around the wires that stay (flow/round.tcl)
+# Antenna diodes for the SRAM pins' new nets (flow/diodes.tcl); legalize only what repair added,
+# resized or moved, take out the wires of every touched net and route those nets globally around
+# the wires that stay (flow/round.tcl)
+protect_sram_pins eco2_diode
 legalize_changed
 route_touched_nets eco2
 save_stage eco2

@@ -13,6 +13,7 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/repair.tcl
 source [file dirname [info script]]/round.tcl
+source [file dirname [info script]]/diodes.tcl
 open_round reroute2_route eco3
 set um [dbu 1]
 
@@ -589,6 +590,8 @@ proc read_legal_parasitics {} {
   read_round_parasitics $changed
 }
 
+# Antenna diodes for the SRAM pins' new nets (flow/diodes.tcl)
+protect_sram_pins eco3_diode
 legalize_changed
 read_legal_parasitics
 puts "After legalization:"
@@ -598,6 +601,7 @@ report_corners
 # wires that the hold repair saw (scratch on run M5's routed block: fast hold +0.05 ns before
 # legalization, -0.01 ns after), and legalize the hold buffers
 repair_hold_both_modes
+protect_sram_pins eco3_diode
 legalize_changed
 read_legal_parasitics
 puts "After the hold repair on the legal places:"

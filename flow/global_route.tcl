@@ -1,40 +1,16 @@
 # Global routing
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/trunk.tcl
+source [file dirname [info script]]/diodes.tcl
 open_stage cts
 set block [ord::get_db_block]
 set db [ord::get_db]
 set ::clock_tree_built 1
 read_sdc $project_root/constraints/bpt_func.sdc
 
-# Protect the SRAM inputs with antenna diodes
-# The SRAM abstract states no antenna area, so the router's checker cannot see the gates behind
-# its inputs. The outputs drive only the read registers a few microns away.
-set diode_master [$db findMaster sg13g2_antennanp]
-set diodes 0
-proc add_diode {net x y} {
-  global block diode_master diodes
-  set diode [odb::dbInst_create $block $diode_master "sram_diode_$diodes"]
-  $diode setLocation $x $y
-  $diode setPlacementStatus PLACED
-  [$diode findITerm A] connect $net
-  incr diodes
-}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  set middle [expr {([$box yMin] + [$box yMax]) / 2}]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      set y [expr {$y < $middle ? [$box yMin] - [dbu 12] : [$box yMax] + [dbu 12]}]
-      add_diode $net $x $y
-    }
-  }
-}
-puts "Added $diodes antenna diodes at SRAM pins"
+# Antenna diodes beside the SRAMs' inputs and beside the cell inputs that their outputs drive
+# (flow/diodes.tcl)
+protect_sram_pins sram_diode
 
 # Size up the weakest drivers of the SRAM inputs
 # The repair's fanout trees drive eight SRAM pins from a buffer of the smallest size, since the

@@ -76,7 +76,7 @@ You need the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command of CI: model tests, `signoff run --only lock,design,bench,coverage,mutants`, `make lag-units`, `make update-commands`, `make reset-bound-placed`, the flow to detailed placement with the design checks in both modes, scan stitching with the floorplan and scan check, and `signoff run --early` on the placed database |
+| `make ci` | The test command of CI: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the strict antenna check's test (`make antenna-strict-test`), `make lag-units`, `make update-commands`, `make reset-bound-placed`, the flow to detailed placement with the design checks in both modes, scan stitching with the floorplan and scan check, and `signoff run --early` on the placed database |
 | `make place`, `make cts`, `make gds` | Synthesis and the flow's own stages to a placed database, to the clock trees, and on through routing and the routing repair to `build/final/bpt.gds` |
 | `make signoff` | Everything from a clean checkout to the GDS, then `signoff run signoff/bpt.toml` and the own checks below |
 | `make lag-units` | One pair for each of the 81 offsets at 18 and 27 lag units, checked against the reference model (the bench runs at the 9 units of the block and may not set parameters) |
@@ -90,6 +90,8 @@ You need the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME
 | `make clock-budget` | Insertion delay and skew between registers that share paths, for each clock in each mode, on the routed database with sign-off's slow extraction |
 | `make routing-overflow` | Fails on any overflow of the routing stage's global route or of any repair round's |
 | `make virus-activity` | Activity of the virus window from the final netlist, and each unit's toggle rate |
+| `make antenna-strict` | Antenna check of `build/final/bpt.gds` with the SRAMs' own metal and gates, in a copy of the kit's antenna deck made in the build folder, where a diode or driver counts only from the metal that joins it and every net is held to the limit without a diode (200 on metal); lists each net over its limit with its lowest failing layer and ratio and the instance under each gate (`scripts/antenna_strict.sh`; it takes tens of minutes) |
+| `make antenna-strict-test` | That check on three small layouts of one gate on a 300 um Metal2 wire: with no diode and with a diode joined only through Metal3 it must report 925 on Metal2, with a diode beside the gate it must pass (`tests/antenna`) |
 | `make gatesim` | Sign-off's gate-level runs of the bench alone |
 | `make views`, `make views-check` | Hand-off views and their read-back |
 | `make eco` | Repair of the routed database on sign-off's extraction of it (slew, capacitance and fanout to the kit's limits with the scan enable free, clock drivers of slow clock pins, setup, hold in both modes), then global and detailed routing of the whole block again around the core clock trunk's wires, which the routing stage routed first (`flow/trunk.tcl`); in the chain to the GDS |
