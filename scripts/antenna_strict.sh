@@ -14,10 +14,11 @@
 # KLayout ran every rule and reported nothing; the DEF, where given, names the instance under
 # each reported gate.
 set -euo pipefail
-gds=$1
+# KLayout reads the report path from the input's folder, so every path is made absolute
+gds=$(realpath -m "$1")
 top=$2
-out=$3
-def=${4:-}
+out=$(realpath -m "$3")
+def=${4:+$(realpath -m "$4")}
 threads=${NUM_CORES:-4}
 deck_dir=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 
@@ -47,6 +48,11 @@ if ! klayout -b -r "$out/strict.drc" -rd input="$gds" -rd topcell="$top" -rd rep
     -rd threads="$threads" >"$out/klayout.log" 2>&1; then
   tail -5 "$out/klayout.log"
   echo "ANTENNA FAIL: KLayout stopped"
+  exit 1
+fi
+if grep -q "^ERROR" "$out/klayout.log"; then
+  grep "^ERROR" "$out/klayout.log" | head -3
+  echo "ANTENNA FAIL: KLayout reported an error"
   exit 1
 fi
 if ! grep -q "Executing rule Ant.i" "$out/klayout.log" || [ ! -f "$out/antenna.lyrdb" ]; then
