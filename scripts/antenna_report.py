@@ -6,7 +6,7 @@ Reads KLayout's report database, groups the reported gates by net (gates whose p
 equal belong to one net in the deck's evaluation) and prints, for each net, the lowest layer over
 its limit with the cumulative ratio there, the highest cumulative ratio, and the instance under
 each gate. With a DEF, the instance is the placed cell or SRAM whose outline holds the gate, and
-for a gate inside an SRAM the nearest SRAM pin is named as such (it is not traced through the
+for a gate inside an SRAM the nearest SRAM signal pin is named as such (it is not traced through the
 SRAM's metal). Exits 0 only when the report holds no item; an item or a value that it cannot read
 is a failure.
 """
@@ -74,6 +74,8 @@ def read_lef_sizes(paths):
                     sizes[macro] = (float(words[1]), float(words[3]))
                 elif words[0] == "PIN" and macro:
                     pin = words[1]
+                elif words[0] == "USE" and pin and words[1] in ("POWER", "GROUND"):
+                    pin, in_port = None, False
                 elif words[0] == "PORT":
                     in_port = True
                 elif words[0] == "END" and len(words) > 1 and words[1] == pin:
