@@ -308,3 +308,7 @@ Found while reading the runs J3 to J9 (runs/r15_trunk_repeaters.rst).
      - The global router detours the core clock's trunk nets, which route on Metal4 and Metal5 only: on run W's routing stage the net of ``clkbuf_spine_high`` was guided to the die's east edge and routed 2,870 um for pins within a box of 536 by 363 um, and carried 0.607 pF on sign-off's extraction where the flow's estimate before routing gave it 0.040 pF. The west stack's tap then reaches its registers about 1.5 ns later than the flow's timing before routing shows, and the chain ends behind the strip reader's row gates on that branch break the port skew of the core clock (trial V3: 1.057 ns against 0.5 ns).
      - W's global route and sign-off's extraction of its routing stage, V3's final database (runs/r23_trunk_detours.rst)
      - the routing stage routes the trunk alone first and the first repair round keeps its wires (``flow/trunk.tcl``; trial B1 at the routing stage's global route: trunk 6,948 against 11,937 um, setup -1.24 against -1.38 ns, hold -0.05 against -0.41 ns, overflow 616 against 605; run B's routing stage on sign-off's extraction: chain ends clocked within 2.14 to 2.55 ns against W's 2.14 to 3.44 ns); not yet signed off. Trial A1 (chain ends on ungated flops) raised overflow and TNS and was not taken
+   * - F9
+     - Nets on SRAM pins break the kit's antenna rule on the GDS, where the SRAMs' own metal and gates stand and a diode or driver protects only from the metal that joins it, while the router's checker and sign-off's antenna group pass them: an SRAM's wire behind an input takes up to 41% of the limit, a diode 12 um from the pin can join only through a higher metal, and a repair that splits an SRAM input's net could leave the pin without a diode.
+     - a GDS of 40ec72a made elsewhere (233 on Metal3 at an SRAM's ``A_BIST_ADDR[1]``), trial TA (runs/r25_sram_antennas.rst)
+     - open, listed; the strict antenna check (``make antenna-strict``) reads the GDS that way, and diodes stand beside every SRAM input and every cell input on an SRAM output in every stage that changes the netlist (``flow/diodes.tcl``); no GDS of that flow yet

@@ -916,3 +916,23 @@ Each row is one run of the flow or of sign-off that decided something. Timing is
      - 
      - 
      - r24_set_copy_and_run_u.rst
+   * - AN1, ``make signoff`` with diodes at every SRAM input and every cell input on an SRAM output, from an empty build folder
+     - 6124f36
+     - routing stage's detailed routing, its second pass after the antenna repair, running when recorded
+     - -0.98 at the global route
+     - -84.80 at the global route
+     - +0.05 at the global route
+     - 450
+     - 105 after the first routing pass (20 iterations)
+     - 2,220,749 at the global route (flow's design area)
+     - r25_sram_antennas.rst
+   * - TA, AN1's routing stage cut at three router iterations, no antenna repair, then the strict antenna check
+     - 6124f36 with a scratch script
+     - strict antenna check: 170 nets over 200, two on SRAM gates (1004 and 234 on Metal3)
+     - 
+     - 
+     - 
+     - 
+     - 1,117 router markers
+     - 
+     - r25_sram_antennas.rst
