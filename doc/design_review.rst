@@ -231,7 +231,7 @@ Completing the interface description against the RTL showed the cases below. W1,
      - reading
      - accepted by the specification
    * - W6
-     - An ``S`` write in the cycle in which a set starts, or a ``B`` write in the cycle in which the estimator takes the first pair of an update, is overwritten, with OKAY.
+     - An ``S`` write in the cycle in which a set is asked for, or a ``B`` write in the cycle in which the estimator takes the first pair of an update, is overwritten, with OKAY.
      - reading
      - open, listed
    * - W7
@@ -261,7 +261,7 @@ Faults found after release 1.2
    * - F3
      - A fabric reset that clears part of the request bundle just before the core captures it was bounded only by the fabric period on its way to the core side's synchronizer, so the core could act on a partly cleared write. That path is now bounded at 4 ns, which leaves 3.3 ns of the core period before the edge at which the write check must see the reset.
      - ``make reset-bound-placed`` in CI (+2.79 ns at the slow corner on the placed block of run C4; the constraints before the change fail it) and ``make reset-bound`` on the routed block (+2.96 ns on run U's routing stage with sign-off's extraction)
-     - mended in the constraints; met on run U's routed block, not yet on a final database
+     - mended in the constraints; met on run U's final database (``make reset-bound`` in U's ``make signoff``, with sign-off's extraction, a pass; that run's log is lost and its record gives no figure)
 
 Weaknesses of the flow found in runs
 ------------------------------------

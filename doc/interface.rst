@@ -415,7 +415,7 @@ The reset values of ``P11`` and ``P22`` are fixed and do not follow ``P_INIT``.
    * - 11
      - ``SET_ACTIVE``
      - RO
-     - A correction set running, from the cycle after its start to the transfer of its last word
+     - A correction set running, from the cycle after it is asked for to the transfer of its last word
    * - 12
      - ``RERUN_ACTIVE``
      - RO
@@ -574,8 +574,8 @@ Registers and commands
      - The set copies the terms a cycle after its start, so it sends the written or cleared terms instead of the update's
    * - ``RERUN`` and ``SEND_SET`` in one write
      - The set copies the terms from before the re-run has changed them
-   * - Write of ``S11`` to ``S22`` in the cycle a set starts
-     - Accepted, then replaced by the copy of the terms a cycle later
+   * - Write of ``S11`` to ``S22`` in the cycle a set is asked for
+     - Accepted, then replaced by the copy of the terms
    * - Write of ``T11`` to ``T22`` or ``P11`` to ``P22`` in the cycle the estimator takes a pair
      - The write lands first, and the pair uses it
    * - Write of ``B11`` to ``B22`` in the cycle the estimator takes the first pair of an update
