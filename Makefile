@@ -35,10 +35,12 @@ REROUTE2       := build/reroute2/bpt.odb
 REROUTE2_ROUTE := build/reroute2_route/bpt.odb
 REROUTE       := build/reroute/bpt.odb
 REROUTE_ROUTE := build/reroute_route/bpt.odb
+ANTENNA_ECO       := build/antenna_eco/bpt.odb
+ANTENNA_ECO_ROUTE := build/antenna_eco_route/bpt.odb
 FINAL      := build/final/bpt.odb
 GDS        := build/final/bpt.gds
 
-.PHONY: all synth floorplan scan grid global_place place stitch cts global_route detail_route eco_input eco eco_route reroute1 reroute1_route eco2_input eco2 eco2_route reroute2 reroute2_route eco3_input eco3 eco3_route reroute reroute_route final gds check xcheck scan-sim gated-share throughput ir-drop clock-budget routing-overflow supply-vias routing-budget congestion-picture views views-check gatesim virus-activity antenna-strict antenna-strict-test signoff ci check_floorplan stitch outline clean layout-picture model-test vectors bench early picture lag-units update-commands reset-bound reset-bound-placed
+.PHONY: all synth floorplan scan grid global_place place stitch cts global_route detail_route eco_input eco eco_route reroute1 reroute1_route eco2_input eco2 eco2_route reroute2 reroute2_route eco3_input eco3 eco3_route reroute reroute_route antenna_eco antenna_eco_route final gds check xcheck scan-sim gated-share throughput ir-drop clock-budget routing-overflow supply-vias routing-budget congestion-picture views views-check gatesim virus-activity antenna-strict antenna-strict-test signoff ci check_floorplan stitch outline clean layout-picture model-test vectors bench early picture lag-units update-commands reset-bound reset-bound-placed
 
 all: place
 
@@ -169,9 +171,19 @@ reroute_route: reroute
 	flow/stage.sh reroute_route $(REROUTE_ROUTE) "$(REROUTE) $(FLOW_TCL) flow/round_route.tcl" \
 	  env ROUND=reroute ANTENNA_ITERATIONS=1 $(OPENROAD) flow/round_route.tcl
 
+# Antenna repair at the SRAM inputs with the SRAMs' own metal counted: a buffer beside each
+# input over the limit (flow/antenna_eco.tcl), and the detailed routing of the nets it changed
+antenna_eco: reroute_route
+	flow/stage.sh antenna_eco $(ANTENNA_ECO) "$(REROUTE_ROUTE) $(SDC_FILES) $(FLOW_TCL) flow/round.tcl flow/antenna_eco.tcl" \
+	  $(OPENROAD) flow/antenna_eco.tcl
+
+antenna_eco_route: antenna_eco
+	flow/stage.sh antenna_eco_route $(ANTENNA_ECO_ROUTE) "$(ANTENNA_ECO) $(FLOW_TCL) flow/round_route.tcl" \
+	  env ROUND=antenna_eco ANTENNA_ITERATIONS=1 $(OPENROAD) flow/round_route.tcl
+
 # Final database, netlist and GDS
-final: reroute_route
-	flow/stage.sh final $(FINAL) "$(REROUTE_ROUTE) $(SDC_FILES) $(FLOW_TCL) flow/final.tcl" \
+final: antenna_eco_route
+	flow/stage.sh final $(FINAL) "$(ANTENNA_ECO_ROUTE) $(SDC_FILES) $(FLOW_TCL) flow/final.tcl" \
 	  $(OPENROAD) flow/final.tcl
 
 gds: final
@@ -257,9 +269,9 @@ ir-drop:
 # The chain goes on to the GDS so that every other check is judged, and this check fails the
 # sign-off target while any overflow remains.
 # The routing stage's global route and each repair round's global route of its changed nets
-routing-overflow: reroute
+routing-overflow: antenna_eco
 	status=0; \
-	for log in build/global_route/global_route.log build/eco/eco.log build/reroute1/reroute1.log build/eco2/eco2.log build/reroute2/reroute2.log build/eco3/eco3.log build/reroute/reroute.log; do \
+	for log in build/global_route/global_route.log build/eco/eco.log build/reroute1/reroute1.log build/eco2/eco2.log build/reroute2/reroute2.log build/eco3/eco3.log build/reroute/reroute.log build/antenna_eco/antenna_eco.log; do \
 	  scripts/check_overflow.sh $$log || status=1; \
 	done; \
 	exit $$status

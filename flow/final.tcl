@@ -1,6 +1,6 @@
 # Final database, DEF and netlist
 source [file dirname [info script]]/load.tcl
-open_stage reroute_route
+open_stage antenna_eco_route
 set ::clock_tree_built 1
 read_sdc $project_root/constraints/bpt_func.sdc
 
