@@ -274,9 +274,9 @@ Channel placement
 
 Each channel holds only its own pair's logic: the wrapper cells of its two SRAMs (read registers, read clock gate, BIST compare and fail bit, address and enable logic), found by name and by connectivity (combinational cells whose every load is already in the channel). Every net that crosses a channel's boundary gets a buffer just outside the channel's mouth, in the column, so that each net runs either inside one channel or outside all of them. The buffers of one signal sit at the same x at the three mouths of a stack, and the signals spread over a 200 um band of the column, so that each trunk is one straight vertical wire. The drivers of trunks that the global placer puts beside a stack move to the column's edge. ``flow/channels.tcl`` does this before and after global placement, and the global placer sees each channel as a soft blockage. The global placer is timing-driven: it weights the nets of the worst paths (trial T1: total negative slack at the routing stage's global route -125 ns against -239 ns, and 5.87 m of wire against 6.40 m). Without it, wires from channel to channel and from the south-west to the channels crossed the SRAMs, where only part of Metal4 is free for vertical routing, and global routing overflowed by 29,000 to 67,000 (runs/r05_routing.rst).
 
-Before global routing, every SRAM input gets an antenna diode (``sg13g2_antennanp``) 12 um into the channel at the pin's x, and every cell input that an SRAM output drives gets one beside that cell (``flow/diodes.tcl``). The router's antenna checker passes nets on SRAM pins that break the kit's rule once the SRAM's own metal and gates are counted: an SRAM's wire behind an input takes up to 41% of the metal limit, and an SRAM output's driver joins its net only through the SRAM's own metal. Each repair round adds the diodes that its new nets lack before its legalization, so a net that a repair splits keeps a diode on the SRAM's side. The strict antenna check (``make antenna-strict``, ``scripts/antenna_strict.sh``) reads the GDS with the SRAMs' metal and gates, counts a diode or driver only from the metal that joins it, and holds every net to the limit without a diode (200 on metal). Every ``sg13g2_buf_1`` or ``sg13g2_buf_2`` that drives an SRAM input is sized to ``sg13g2_buf_4``. A routing obstruction on Metal4 covers each SRAM: between its Metal4 supply stripes an SRAM leaves a track or two in every 11.24 um, and every Metal4 short of run N3 lay on a wire across an SRAM of the west stack. The global router's Metal4 capacity at this stage is the same with the obstruction (runs R3 and R5), so it binds the detailed router and the repair rounds' routes; the SRAM pins are on Metal2 at the SRAM edges. The repair's fanout trees drive eight SRAM pins from the smallest buffer, which the placement estimate allows, but the diodes double those nets' loads and the channel routes run longer than estimated: at run J3's global route 1,779 of the 1,976 SRAM inputs over their 0.595 ns slew limit hung on such a buffer, and 197 were left with them sized (``flow/global_route.tcl``).
+Before global routing, every SRAM input gets an antenna diode (``sg13g2_antennanp``) 12 um into the channel at the pin's x, and every cell input that an SRAM output drives gets one beside that cell (``flow/diodes.tcl``). The router's antenna checker passes nets on SRAM pins that break the kit's rule once the SRAM's own metal and gates are counted: an SRAM's wire behind an input takes up to 41% of the metal limit, and an SRAM output's driver joins its net only through the SRAM's own metal. Each repair round adds the diodes that its new nets lack before its legalization, so a net that a repair splits keeps a diode on the SRAM's side. The router's checker reads an SRAM input's gate area from the SRAM abstract but not the SRAM's own metal behind the pin, which the abstract gives as the pin's cumulative ratio (``ANTENNAMAXAREACAR``), and a diode beside the pin protects it only where the router joins it below the long wire. So after the last reroute stage an antenna stage (``flow/antenna_eco.tcl``, ``make antenna_eco`` and ``make antenna_eco_route``) adds each SRAM input's own ratio to the router checker's cumulative ratio on every metal layer and gives each input over 95% of the layer's limit an ``sg13g2_buf_2`` beside it that drives that pin alone; the changed nets are routed again as a round's touched nets, with the router's antenna repair, and the final stage opens that database. A clock pin over the limit gets no buffer and is reported. The strict antenna check (``make antenna-strict``, ``scripts/antenna_strict.sh``) reads the GDS with the SRAMs' metal and gates, counts a diode or driver only from the metal that joins it, and holds every net to the limit without a diode (200 on metal). Every ``sg13g2_buf_1`` or ``sg13g2_buf_2`` that drives an SRAM input is sized to ``sg13g2_buf_4``. A routing obstruction on Metal4 covers each SRAM: between its Metal4 supply stripes an SRAM leaves a track or two in every 11.24 um, and every Metal4 short of run N3 lay on a wire across an SRAM of the west stack. The global router's Metal4 capacity at this stage is the same with the obstruction (runs R3 and R5), so it binds the detailed router and the repair rounds' routes; the SRAM pins are on Metal2 at the SRAM edges. The repair's fanout trees drive eight SRAM pins from the smallest buffer, which the placement estimate allows, but the diodes double those nets' loads and the channel routes run longer than estimated: at run J3's global route 1,779 of the 1,976 SRAM inputs over their 0.595 ns slew limit hung on such a buffer, and 197 were left with them sized (``flow/global_route.tcl``).
 
-After detailed routing, the ECO stage (``flow/eco.tcl``) repairs the routed block on sign-off's own extraction of it, slow and fast. It takes out the fillers and every signal wire; repairs slew, capacitance and fanout to the kit's limits, as sign-off reads them, with the scan enable free, since mode func holds it constant and its fanout tree would otherwise never be repaired (the earlier stages repair slew to 0.6 ns everywhere, which here added 1,041 buffers and, with the rest of the repair, raised the global route's overflow from 389 to 598 in run K3, against 568 in run K4); strengthens each clock buffer that gives a register clock pin an edge slower than 0.15 ns at the slow corner by one size; repairs setup at the slow corner, and hold in both modes, with the procedures used after the trees; and legalizes only the cells that it added or resized. The block is then routed again, globally and in detail, with the routing stages' settings, antenna repair and fill. During its electrical and first setup repair, nets that it changed are timed on the placement estimate and the others on sign-off's extraction; the removal of chained rebuffer cells that follows estimates the whole block again on placement (``remove_buffer_chains`` in ``flow/repair.tcl``, shared with the stages before routing), so the rest of this round's setup repair, its hold repair and its closing figure rest on the placement estimate of every net (run K4: -1.33 ns before the removal on the extraction, -0.77 ns after it on the estimate). Routed wires left in place would be blockages to the global router: on run J1's database they sent the changed nets round them (overflow 8,045, and 66,321 markers in the router's first iteration). Started from the stored guides, the global router routed only the changed nets and counted no other net's demand, and the detailed routing that followed did not converge (run K1).
+The routing stage's detailed routing stops after the router's sixteenth iteration and leaves antenna repair to the rounds, since the first round takes out every signal wire and the routing stage's wires serve only its extraction. After detailed routing, the ECO stage (``flow/eco.tcl``) repairs the routed block on sign-off's own extraction of it, slow and fast. It takes out the fillers and every signal wire; repairs slew, capacitance and fanout to the kit's limits, as sign-off reads them, with the scan enable free, since mode func holds it constant and its fanout tree would otherwise never be repaired (the earlier stages repair slew to 0.6 ns everywhere, which here added 1,041 buffers and, with the rest of the repair, raised the global route's overflow from 389 to 598 in run K3, against 568 in run K4); strengthens each clock buffer that gives a register clock pin an edge slower than 0.15 ns at the slow corner by one size; repairs setup at the slow corner, and hold in both modes, with the procedures used after the trees; and legalizes only the cells that it added or resized. The block is then routed again, globally and in detail, with the routing stages' settings, antenna repair and fill. During its electrical and first setup repair, nets that it changed are timed on the placement estimate and the others on sign-off's extraction; the removal of chained rebuffer cells that follows estimates the whole block again on placement (``remove_buffer_chains`` in ``flow/repair.tcl``, shared with the stages before routing), so the rest of this round's setup repair, its hold repair and its closing figure rest on the placement estimate of every net (run K4: -1.33 ns before the removal on the extraction, -0.77 ns after it on the estimate). Routed wires left in place would be blockages to the global router: on run J1's database they sent the changed nets round them (overflow 8,045, and 66,321 markers in the router's first iteration). Started from the stored guides, the global router routed only the changed nets and counted no other net's demand, and the detailed routing that followed did not converge (run K1).
 
 A second round (``flow/eco2.tcl``, ``make eco2``) then repairs the first round's routed block on sign-off's extraction of it (``make eco2_input``) and keeps every wire that it need not change. It repairs slew, capacitance and fanout with the scan enable free, then setup, removes chained rebuffer cells without estimating the block again, and repairs hold in both modes; it legalizes only the cells that it added or resized, takes out the wires of every net whose pins changed or that touches a new, resized or moved cell, and routes those nets globally around the wires that stay. The router counts each stored wire as a blockage of its tracks, so the routing stage's layer adjustments, which stand in for wires not yet routed, are off here, and it runs three congestion iterations instead of 30: with 30 it took touched nets out of the full column to the die's west edge and back (run L1: 516,348 um of guides for 2,340 nets, 85 nets over 100 fF at double their earlier load, setup -6.73 ns on the routed block), and with 3 the guides are 320,047 um long and overflow by 471, which the detailed router clears locally by moving kept wires from its fourth iteration on (run L3). The detailed routing, antenna repair and fill of the touched nets run in a session of their own (``flow/round_route.tcl``, ``make eco2_route``).
 
@@ -284,7 +284,7 @@ Before its repair the second round makes three changes that the placement estima
 
 A third round (``flow/eco3.tcl``, ``make eco3``) repairs the second round's routed block on sign-off's extraction of it (``make eco3_input``) in the same way, with four changes (runs/r19_third_repair_round.rst). Clock buffers in the two rows beside an SRAM edge, the worst fed rows of the rails, move four to seven rows into their channel, in turn along the edge, unless a sink lies beyond an SRAM. A gate of a failing path whose distance to its logic neighbours on the path exceeds their direct distance by more than 400 um moves onto the line between them, wired to them directly, or is copied there where it drives other loads too; repeaters left without a load go, and an input of the moved gate whose wire now runs over 200 um gets an ``sg13g2_buf_8`` beside its driver. A move is taken only where the timer's arrivals, less 1 ps/um on the new lengths, gain at least 0.2 ns and no other input or load ends worse than it is or below zero. Nets whose pins the round changed are left out of the SPEF that it reads, so that they keep their placement estimate. After the setup repair it removes chained rebuffer cells as the second round does, and after legalization it reads the timer on the legal places and repairs hold once more. Its touched nets are routed globally around the kept wires as in the second round, then in detail in a session of their own (``flow/round_route.tcl``, ``make eco3_route``).
 
-After each round's detailed routing, a reroute stage (``flow/reroute.tcl``; ``make reroute1``, ``make reroute2`` and ``make reroute``) reads the router's marker report, takes out the wires of every signal net that a marker names, shorts and spacing alike, routes those nets globally around the wires that stay as a round routes its touched nets, and then in detail with antenna repair and fill (``flow/round_route.tcl``). The next round reads sign-off's extraction of that database, and the final stage opens the last one (``reroute_route``). The global router blocks Metal5 over each SRAM, since the SRAM obstructs the layer below it, and a net short of room in a channel then crosses an SRAM through gcells without capacity, where the detailed router can only short on Metal4; routed again around the kept wires, such nets go round (runs/r22_reroute.rst: 180 and 195 markers to 0).
+After each round's detailed routing, a reroute stage (``flow/reroute.tcl``; ``make reroute1``, ``make reroute2`` and ``make reroute``) reads the router's marker report, takes out the wires of every signal net that a marker names, shorts and spacing alike, routes those nets globally around the wires that stay as a round routes its touched nets, and then in detail with antenna repair and fill (``flow/round_route.tcl``). The next round reads sign-off's extraction of that database, and the antenna stage reads the last one (``reroute_route``). The global router blocks Metal5 over each SRAM, since the SRAM obstructs the layer below it, and a net short of room in a channel then crosses an SRAM through gcells without capacity, where the detailed router can only short on Metal4; routed again around the kept wires, such nets go round (runs/r22_reroute.rst: 180 and 195 markers to 0).
 
 Rows stop 2 um short of each SRAM pin edge, because a rail that touches the macro gets no via stacks from the grid. Pins sit on the edge nearest their logic: pixel inputs west, deflection outputs east, AHB, test, scan, clocks and resets south. The south pins keep 1 um clear of each TopMetal1 stripe, since the stripe's via stack reaches the Metal1 rail at the die edge and its Metal2 pad would short a pin there. Signals route on Metal2 to Metal5.
 

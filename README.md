@@ -100,6 +100,7 @@ You need the IHP SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME
 | `make eco2` | A second round of that repair on sign-off's extraction of the first round's routed block: it makes the SRAM clock buffers delay cells, splits the nets whose extracted wire breaks a slew or capacitance limit, gives far clock pins a buffer of their own, repairs, keeps every wire it need not change and routes only the nets it touched (`make eco2_route` routes them in detail); in the chain to the GDS |
 | `make eco3` | A third round on sign-off's extraction of the second round's routed block: it moves the clock buffers of the rows beside an SRAM into the channels, takes the gates of failing paths off their detours (moved onto the line between their path neighbours, or copied there), repairs, removes chained rebuffer cells, repairs hold again on the legal places, keeps every wire it need not change and routes only the nets it touched (`make eco3_route` routes them in detail); in the chain to the GDS |
 | `make reroute1`, `make reroute2`, `make reroute` | Takes out the wires of every signal net that a router marker of the first, second or third round's routing names, and routes those nets again around the wires that stay, globally and then in detail (`make reroute1_route` and so on); in the chain to the GDS, before the second round, before the third and before the final database |
+| `make antenna_eco`, `make antenna_eco_route` | On the last reroute stage's routed block, adds each SRAM input's own metal ratio from the SRAM abstract to the router checker's cumulative ratio on every metal layer, gives each input over 95% of the limit a buffer beside it that drives that pin alone, and routes the changed nets again; the final stage opens its database (`flow/antenna_eco.tcl`) |
 | `make supply-vias` | Adds supply stacks to the final database's channels where the wires leave room, for a drop trial |
 | `make routing-budget`, `make congestion-picture` | Nets across each channel mouth and the column against their tracks, and the global router's usage map |
 | `make vectors` | Regenerates the bench's vectors in `tests/cases` from the reference model |
