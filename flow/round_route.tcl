@@ -11,7 +11,11 @@ source [file dirname [info script]]/load.tcl
 set round $::env(ROUND)
 open_stage $round
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set iterations $::env(DETAIL_ROUTE_ITERATIONS)
+# The router stops after its sixteenth iteration; the reroute stages take out and route again the
+# nets of the markers that remain. In run AN2 the first round's routing held 54 markers from
+# iteration 13 through 16, and in run AN1's routing stage the iterations after the sixteenth ran
+# on one thread, about 43 min each, and ended with more markers (105) than after it (46).
+set iterations 16
 set report $project_root/build/${round}_route
 file mkdir $report
 detailed_route -output_drc $report/drc.rpt -verbose 1 -or_seed 1 -droute_end_iter $iterations
