@@ -79,9 +79,8 @@ MOUTH_BAND        = 200
 # them left an overflow of 323 at -3.73 ns, with 118 nets routed over 500 um beyond their pins'
 # box; 10 left 395 at -1.39 ns with 58 such nets, and none left 9,932 (trials I3 and I4).
 GLOBAL_ROUTE_ITERATIONS = 10
-# Run D2 reached its last 6 router markers by iteration 16 and kept them through iteration 59,
-# at about five minutes an iteration, so the router stops at 20 and the rest is left to repair.
-DETAIL_ROUTE_ITERATIONS ?= 20
+# The detailed router's iterations are set in flow/detail_route.tcl and flow/round_route.tcl.
+# DETAIL_ROUTE_ANTENNA_REPAIR=0 leaves out the rounds' antenna repair (flow/round_route.tcl).
 DETAIL_ROUTE_ANTENNA_REPAIR ?= 1
 MIN_ROUTING_LAYER = Metal2
 MAX_ROUTING_LAYER = Metal5

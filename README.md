@@ -117,7 +117,7 @@ The open items with their figures are in `signoff/pending`. Each row names the i
 - Clock budget. Insertion 4.07 ns against 2.0 ns: every leaf is balanced to the deepest gated leaf. The skew figure (1,739 ps) is an SRAM clock pin against the strip reader's registers.
 - Congestion and the column's density. Global routing overflows by 389 at the routing stage, and by 568, 686 and 360 at the three repair rounds' global routes. The placer of this OpenROAD release diverges with region groups, and a scripted placement into the planned regions gave 50% more wire (run H2), so the units stay where the placer puts them.
 - Routing and LVS. The router leaves 17 markers, all shorts of signal wires with the supplies: 13 on Metal4 at the west stack's channels and 4 on Metal2 at x 877 um in the estimator's logic; LVS shows 2 shorts. The Metal4 shorts lie on nets whose global route crosses an SRAM of the west stack (`net3653` on Metal2 from y 425 to 569 um across the lowest search SRAM), where no vertical wire can pass: the SRAM's supply pins and bands close the gaps of its Metal4 obstructions, while the global router counts part of its Metal2 and Metal4 as free. Neither a region adjustment nor obstructions over the SRAMs changed the second round's guides (scratch), and the third round leaves those nets' wires in place. The global router blocks Metal5 over every SRAM, since the SRAM obstructs the layer below it, so a net short of room in a channel crosses an SRAM through gcells without capacity (design review F7; trials Q1 and Q2 in runs/r22_reroute.rst). Since release 1.2 the reroute stages route the nets of the router's markers again after each repair round's routing: on S2's routing stage and first round's routing they took 180 and 195 markers to 0 (trials V1 and V2).
-- Run time of the repair rounds' routing. The second round's detailed routing of its touched nets took 3 h 12 min for its first pass in W, against about 40 min for a routing of the whole block (the routing stage and the first round), and ended with more markers after 20 iterations (206) than after 11 (176). The stage stamps do not hash `DETAIL_ROUTE_ITERATIONS` when it is given on make's command line, as in trial Z.
+- Run time of the repair rounds' routing. The second round's detailed routing of its touched nets took 3 h 12 min for its first pass in W, against about 40 min for a routing of the whole block (the routing stage and the first round), and ended with more markers after 20 iterations (206) than after 11 (176). The stage stamps do not hash a setting given on make's command line, as `DETAIL_ROUTE_ITERATIONS` was in trial Z; the router's iterations are now set in the stage scripts (16 in the routing stage and in every round).
 - Release run. N3 is `make signoff` in a clean checkout whose build folder began as M5's, with every stage up to the second repair round's routing found up to date by content; the last run from an empty build folder is C2, of commit b24a52f, before the repair rounds (runs/r16_routed_eco.rst). Timing-driven global placement (trial T1) halves the TNS at the routing stage's global route but not its worst slack or overflow; it was not routed, since a chain from placement takes about seven hours at six threads.
 - Port skew of the mended layout. Trial V3 reads the core clock's port skew in mode func at 1.057 ns against 0.5 ns at the slow corner, on 2 of 151 port registers: the head of chain 6, `u_correlator.u_strip_reader.g_row[0].shadow[44]` (from `scan_in[6]`), clocked at 3.68 ns, and the tail of chain 5, `u_correlator.u_strip_reader.g_row[0].channel[57]` (to `scan_out[5]`), at 3.66 ns, against a mean of 2.62 ns. The scan ports are timed in mode func, since `scan_in` still reaches the chain heads and the tails drive `scan_out`. Both registers sit behind a clock-gate copy of the strip reader's first row (gate, gate buffer and balance buffer add about 0.6 ns) on the trunk branch of `clkbuf_tap_mouth_0_1`. At W's global route they were clocked at 1.57 and 1.74 ns; on sign-off's extraction of W's routing stage `shadow[44]` is at 3.14 ns, since the global router detours the trunk nets, which route on Metal4 and Metal5 only (design review F8): the high spine's net runs 2,870 um and its guides reach the die's east edge. Trial A1, chain ends moved onto flops without a clock gate at stitching, raised the overflow from 605 to 816 and the TNS from -105 to -299 ns at the routing stage's global route and was not taken. The late tail also gives V3's setup miss at `scan_out[5]` (-0.58 ns); that at `scan_out[6]` (-0.56 ns) comes from 0.97 ns of wire between its port buffer and the port. N3 met the port skew. The trunk routed first (2c99875, trial B1, run B) removes the detours: on sign-off's extraction of B's routing stage the 16 chain ends lie within 2.14 to 2.55 ns. On U's routing stage, the mended design's layout with the trunk routed first, they lie within 2.09 to 2.45 ns. Whether that meets the port skew over all 151 port registers waits for U's sign-off (runs/r23_trunk_detours.rst, runs/r24_set_copy_and_run_u.rst).
 - Interface weaknesses W3 to W6 in the design review, found by reading the RTL and not simulated. W1 (a re-run lost beside `EST_CLEAR`) and W2 (a later `SEND_SET` dropped, or `MBIST_START` beside a set, at an update's end) are mended, with bench run `test=commands` and `make update-commands`, and so is W7 (a set started while the estimator wrote a pair's terms), with `test=commands` and `test=update`. The follow-up set after an overrun is checked only in `test=update`, which `scripts/throughput.sh` runs at sign-off and CI does not.
