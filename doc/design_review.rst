@@ -310,5 +310,5 @@ Found while reading the runs J3 to J9 (runs/r15_trunk_repeaters.rst).
      - the routing stage routes the trunk alone first and the first repair round keeps its wires (``flow/trunk.tcl``; trial B1 at the routing stage's global route: trunk 6,948 against 11,937 um, setup -1.24 against -1.38 ns, hold -0.05 against -0.41 ns, overflow 616 against 605; run B's routing stage on sign-off's extraction: chain ends clocked within 2.14 to 2.55 ns against W's 2.14 to 3.44 ns); not yet signed off. Trial A1 (chain ends on ungated flops) raised overflow and TNS and was not taken
    * - F9
      - Nets on SRAM pins break the kit's antenna rule on the GDS, where the SRAMs' own metal and gates stand and a diode or driver protects only from the metal that joins it, while the router's checker and sign-off's antenna group pass them: an SRAM's wire behind an input takes up to 41% of the limit, a diode 12 um from the pin can join only through a higher metal, and a repair that splits an SRAM input's net could leave the pin without a diode.
-     - a GDS of 40ec72a made elsewhere (233 on Metal3 at an SRAM's ``A_BIST_ADDR[1]``), trial TA (runs/r25_sram_antennas.rst)
-     - open, listed; the strict antenna check (``make antenna-strict``) reads the GDS that way, and diodes stand beside every SRAM input and every cell input on an SRAM output in every stage that changes the netlist (``flow/diodes.tcl``); no GDS of that flow yet
+     - a GDS of 40ec72a made elsewhere (233 on Metal3 at an SRAM's ``A_BIST_ADDR[1]``), trial TA (runs/r25_sram_antennas.rst, runs/r26_antenna_stage.rst)
+     - open, listed; the strict antenna check (``make antenna-strict``) reads the GDS that way; diodes stand beside every SRAM input and every cell input on an SRAM output in every stage that changes the netlist (``flow/diodes.tcl``); the router's checker leaves out the SRAM's own metal behind an input (trial TA: 188.35 against the strict check's 233.9 at the beam table's ``A_ADDR[0]``), so the antenna stage (``flow/antenna_eco.tcl``) adds it and buffers each SRAM input over 95% of a limit; no GDS of that flow yet

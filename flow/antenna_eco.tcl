@@ -1,20 +1,19 @@
 # Antenna repair at the SRAM inputs on the routed block
-# The router's antenna checker reads an SRAM input's gate area from the SRAM abstract but leaves
-# out the SRAM's own metal behind the pin, which the abstract gives as the pin's cumulative ratio
-# (ANTENNAMAXAREACAR, up to 82 of the limit of 200). The strict check of the GDS
-# (scripts/antenna_strict.sh) counts that metal, so a net that the router's checker reads below
-# 200 can break the limit there: the routed block of trial TA held u_beam_table's A_ADDR[0] at
+# The router's antenna checker reads an SRAM input's gate area from the SRAM abstract but leaves out
+# the SRAM's own metal behind the pin, which the abstract gives as the pin's cumulative ratio
+# (ANTENNAMAXAREACAR, up to 70.2 against the limit of 200 in the two abstracts). The strict check of
+# the GDS (scripts/antenna_strict.sh) counts that metal, so a net that the router's checker reads
+# below 200 can break the limit there: the routed block of trial TA held u_beam_table's A_ADDR[0] at
 # 188.35 on Metal3 by the router's checker and 233.9 by the strict check, its diode joined only
 # through Metal4. This stage adds the pin's own ratio to the router checker's cumulative ratio on
-# each metal layer, for every SRAM input, and gives each pin over 95% of the layer's limit a
-# buffer beside it that drives that pin alone, so that the pin's net is a few microns of wire
-# with a driver that joins it low. The pin's old net ends at the buffer's input, a standard-cell
-# gate that the router's checker reads in full. The changed nets are then routed again as a
-# repair round's touched nets (flow/round.tcl); their detailed routing, with the router's own
-# antenna repair, is the next stage (flow/round_route.tcl with ROUND=antenna_eco).
-# Clock pins get no buffer; one over the limit is reported and left. The stage adds no diodes at
-# the SRAM pins (flow/diodes.tcl): the buffer joins its pin's net low, and each diode added here
-# would put one more net into the routing.
+# each metal layer, for every SRAM input, and gives each pin over 95% of the layer's limit a buffer
+# beside it that drives that pin alone, so that the pin's net is a few microns of wire with a driver
+# that joins it low. The pin's old net ends at the buffer's input, a standard-cell gate that the
+# router's checker reads in full. The changed nets are then routed again as a repair round's touched
+# nets (flow/round.tcl); their detailed routing, with the router's own antenna repair, is the next
+# stage (flow/round_route.tcl with ROUND=antenna_eco). Clock pins get no buffer; one over the limit
+# is reported and left. The stage adds no diodes at the SRAM pins (flow/diodes.tcl): the buffer
+# joins its pin's net low, and each diode added here would put one more net into the routing.
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/round.tcl
 open_round reroute_route antenna_eco

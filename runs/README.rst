@@ -936,3 +936,23 @@ Each row is one run of the flow or of sign-off that decided something. Timing is
      - 1,117 router markers
      - 
      - r25_sram_antennas.rst
+   * - AN2, ``make signoff`` on AN1's stages to the clock trees, routing stage stopped after iteration 16; stopped in the first round's routing
+     - d70c9d4, moved to 805d626 while running
+     - first repair round's detailed routing, second pass, stopped
+     - -0.98 at the global route
+     - -84.80 at the global route
+     - +0.05 at the global route
+     - 450
+     - 46 after the routing stage (4,681 s); 103 after the first round's eighteenth iteration
+     - 2,220,749 at the global route (flow's design area)
+     - r26_antenna_stage.rst
+   * - AN3, ``make signoff`` on AN2's stages to the first repair round, the rounds' routing stopped after iteration 16
+     - da9217f
+     - first reroute stage's detailed routing, running when recorded
+     - 
+     - 
+     - 
+     - 450 at the routing stage
+     - 98 on 10 nets after the first round's routing (6,533 s); 10 nets over the router's antenna checker
+     - 
+     - r26_antenna_stage.rst
