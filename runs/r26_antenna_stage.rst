@@ -83,9 +83,32 @@ whole block; it was in its thirteenth iteration when this record was written, ab
 after AN3 began. AN3 had not reached the second and third rounds, the antenna stage, the final
 database, the GDS, sign-off or the strict check.
 
+The strict check on AN3's first round
+-------------------------------------
+
+AN3's first round's routed block (``eco_route``, after its antenna repair) was streamed to a GDS
+outside the flow (``write_def`` and ``flow/gds.sh`` into a scratch folder) and read by
+``scripts/antenna_strict.sh`` on 7 threads (915 s): 12 nets over 200 (131 items), every one with
+its gates in standard cells and none inside an SRAM:
+
+.. code-block:: text
+
+   on Metal3   213, 298, 323
+   on Metal4   200, 201, 203, 219, 228, 246, 263, 296, 408
+
+The router's checker finds 10 nets over on that block. Three of the report's instances are the
+same as the router's (``channel_buffer_932``, ``place11632``, ``_74747_``), four are the cell
+next to one that the router names (``channel_buffer_923`` against ``_924``, ``_1460`` against
+``_1461``, ``_1298`` against ``_1299``, ``_857`` against ``_859``), and five are not among the
+router's (``fanout15826`` at 213, ``_80340_`` at 298, ``u_correlator.u_strip_reader.ref_channel[3]``
+at 201, ``channel_buffer_792`` at 200 and ``channel_buffer_1383`` at 203). Whether the report's
+instance under a gate is off by one cell or the nets differ was not traced. This block is not
+the final one: three rounds, four reroute stages and the antenna stage follow, each with the
+router's antenna repair.
+
 Not run
 -------
 
-- The strict check on a GDS of this flow: no such GDS exists.
+- The strict check on a final GDS of this flow: no such GDS exists.
 - The antenna stage in a chain: it ran only on TA's and AN3's routed blocks in scratch folders.
 - The detailed routing of the antenna stage's changed nets.

@@ -4,7 +4,7 @@ Chautauqua-BPT is the beam pitch and rotation tracker of a 91-beam scanning elec
 
 **The block is not signed off.** Run U, the first layout of the mended design through the flow's whole chain (`make NUM_CORES=8 signoff` from an empty build folder on the files of commit 25af297: the RTL of 6c006d5 and the flow of 54bc583), gives SIGNOFF FAIL: setup -0.67 ns on 97 endpoints (TNS -26.32 ns), 1 clock pin over its slew, 2 SRAM data inputs over slew and 3 SRAM outputs over capacitance, 40 router markers and 2 traced shorts on one net across the west stack's lowest search SRAM, 1 LVS short on the same net, fail or stay open, and the record check failed against N3's recorded figures (the record table now holds U's). Hold (+0.036 ns fast), recovery, the core clock's port skew (0.164 ns against 0.5 ns), DRC, antennas, power, IR, equivalence, the gate-level runs, bench, coverage and mutants pass. Of the own checks, scan shift, the four-state check, the gated share, throughput, the IR drop (VDD 19.57 mV, VSS 18.07 mV), the reset bound and the views pass; the clock budget (core insertion 3.07 ns), the global-route overflow and the virus window fail. `signoff/pending` lists U's misses. U's figures replace N3's only in this paragraph and in `signoff/pending`; the rest of this page still gives release 1.2's (runs/r24_set_copy_and_run_u.rst). Since commit 34fc3b5 the global router stops after 10 extra iterations, and run U2 of that flow was in its first repair round's routing when this page was written.
 
-**Antennas at the SRAM pins are open.** Sign-off's antenna group and the router's checker pass nets on SRAM pins that break the kit's rule once the SRAMs' own metal and gates are counted and a diode or driver counts only from the metal that joins it: a GDS of 40ec72a, made elsewhere, holds one such net at 233 on Metal3 against 200. The strict antenna check (`make antenna-strict`, one of `make signoff`'s own checks) reads the GDS that way and holds every net to 200; its test on three small layouts runs in `make ci`. The router's checker reads an SRAM input's gate area from the SRAM abstract but leaves out the SRAM's own metal behind the pin, which the abstract gives as the pin's cumulative ratio (up to 70.2 against 200): on trial TA's routed block it reads the beam table's `A_ADDR[0]` at 188.35 on Metal3 where the strict check reads 233.9, the pin's diode joining only through Metal4. Every SRAM input gets a diode beside its pin and every cell input that an SRAM output drives gets one beside it, at the routing stage and again in each repair round (`flow/diodes.tcl`), and since commit 805d626 an antenna stage after the last reroute stage (`flow/antenna_eco.tcl`) adds each SRAM input's own ratio to the router checker's and gives each input over 95% of a limit a buffer beside it that drives that pin alone; on TA's block its screen finds exactly the two SRAM nets that the strict check finds there. No GDS of this flow exists, so the strict check has not run on one: run AN3, `make NUM_CORES=8 signoff` on da9217f, was in its first reroute stage's detailed routing when this page was written, about 2 h 45 min after it began, and on its first round's routed block the antenna stage's screen finds no SRAM input over the limit (runs/r26_antenna_stage.rst). The routing stage and every round now stop the detailed router after its sixteenth iteration (commits d70c9d4 and da9217f). The item stands in `signoff/pending` as `antenna_strict`.
+**Antennas at the SRAM pins are open.** Sign-off's antenna group and the router's checker pass nets on SRAM pins that break the kit's rule once the SRAMs' own metal and gates are counted and a diode or driver counts only from the metal that joins it: a GDS of 40ec72a, made elsewhere, holds one such net at 233 on Metal3 against 200. The strict antenna check (`make antenna-strict`, one of `make signoff`'s own checks) reads the GDS that way and holds every net to 200; its test on three small layouts runs in `make ci`. The router's checker reads an SRAM input's gate area from the SRAM abstract but leaves out the SRAM's own metal behind the pin, which the abstract gives as the pin's cumulative ratio (up to 70.2 against 200): on trial TA's routed block it reads the beam table's `A_ADDR[0]` at 188.35 on Metal3 where the strict check reads 233.9, the pin's diode joining only through Metal4. Every SRAM input gets a diode beside its pin and every cell input that an SRAM output drives gets one beside it, at the routing stage and again in each repair round (`flow/diodes.tcl`), and since commit 805d626 an antenna stage after the last reroute stage (`flow/antenna_eco.tcl`) adds each SRAM input's own ratio to the router checker's and gives each input over 95% of a limit a buffer beside it that drives that pin alone; on TA's block its screen finds exactly the two SRAM nets that the strict check finds there. No GDS of this flow exists, so the strict check has not run on one: run AN3, `make NUM_CORES=8 signoff` on da9217f, was in its first reroute stage's detailed routing when this page was written, about 2 h 45 min after it began, and on its first round's routed block the antenna stage's screen finds no SRAM input over the limit, and the strict check, on a GDS of that block streamed outside the flow, finds 12 nets over 200, all on standard-cell gates (worst 408 on Metal4), with three repair rounds, four reroute stages and the antenna stage still to follow (runs/r26_antenna_stage.rst). The routing stage and every round now stop the detailed router after its sixteenth iteration (commits d70c9d4 and da9217f). The item stands in `signoff/pending` as `antenna_strict`.
 
 The latest release, 1.2, is commit 27243dd; its figures, which this page gives unless it says otherwise, come from run N3: `make NUM_CORES=6 signoff` in a clean checkout of commit 66c203e, the flow of this release (later commits change documents, records and pictures only, no input of a stage), whose build folder began as release 1.1's run M5. Every stage up to the second repair round's routing has the same inputs in 66c203e as in M5's commit bf0aca4, so make found them up to date by content and ran the rest: sign-off's extraction of the second round's routed block, the third repair round and its routing, the final database, the GDS, one whole `signoff run` and every own check. Sign-off gives SIGNOFF OPEN: slack (setup at the slow corner), clocks (clock-pin slew on 10 pins), electrical (one pin 0.88 fF over capacitance), routing (17 markers) and LVS (2 shorts) stay open; DRC, antennas, hold, recovery, power, sign-off's IR, the gate-level runs, equivalence and the record check pass. Of the own checks, scan shift, the four-state check, the gated share, throughput, the IR drop at 1.25 times the virus power, the views and the virus window pass, and the clock budget and the global-route overflow fail. Each miss is listed in `signoff/pending` with its figure and cause. Against release 1.1 (run M5, in the runs table) N3 is better in setup (-1.36 against -1.41 ns, TNS -66.1 against -79.3 ns, 227 against 293 endpoints), in the VSS drop (22.25 against 24.69 mV, now a pass) and in the router's markers (17 against 18), equal in DRC, antennas, capacitance (1 pin) and clock-pin slew (10 pins), and worse in LVS (2 shorts against 1) and in the fast corner's hold margin (+0.006 against +0.041 ns, met).
 
